@@ -1,0 +1,430 @@
+.. ===========================================================================
+.. spec.rst : Reedbuck-TRK specification and plan
+.. ===========================================================================
+
+========================================
+Reedbuck-TRK Specification
+========================================
+
+1. Design
+=========
+
+Reedbuck-TRK tracks the GPS L2 carrier and the P(Y) chip-rate tone without
+the encryption code. An L1 baseband beside it sends Doppler aiding for every
+half-millisecond segment. Two-bit I and Q samples arrive at 40.92 Msps on a
+forwarded clock and are held for 1.2 ms in a delay line of twelve SRAMs. Once
+a segment's aiding has arrived, the segment is replayed four times through
+four correlator engines, one channel per engine in each pass, so that 16
+channels are served. A loop unit closes 32 second-order loops, and a
+byte-wide host link carries configuration and aiding in and per-segment
+reports out.
+
+The chip is one flat level, ``trk``, in IHP SG13G2 inside a pad ring. The top
+module ``trk_chip`` holds the pads and the core ``trk_core``.
+
+1.1 Units
+---------
+
+The core contains the units below.
+
+=====================  ===============  ==================  ==================================================
+Unit                   Module           Clock               Function
+=====================  ===============  ==================  ==================================================
+Sample capture         samp_capture     clk_samp, clk_core  Input registers, word packer, 4-word Gray FIFO
+Delay-line control     dl_ctrl          clk_core            Slot frame, pointers, segment states, deadline
+Delay-line bank        dl_bank (12)     clk_core            SRAM wrapper with pin-edge registers
+Replay path            rpl_path         clk_core            Write-data registers, band and centre multiplexers,
+                                                            serializer, broadcast
+Correlator engine      cor_engine (4)   gated clk_core      Contexts, squared and lag products, NCO wipe, sums
+Loop unit              loop_unit        gated clk_core      32 loops, aiding store, lock detectors, reports
+Host link              lnk_if           clk_lnk, clk_core   Pad registers and two byte FIFOs
+Host protocol          lnk_proto        clk_core            Packet parser, registers, packet builder
+Clocks and resets      clk_rst          all                 Reset synchronizers, clock gates, test controls
+=====================  ===============  ==================  ==================================================
+
+SRAMs, clock gates and synchronizers are reached only through the wrappers
+``sram_256x64``, ``sram_64x64``, ``clk_gate`` and ``sync_2ff``.
+
+1.2 Sizing parameter
+--------------------
+
+``LAGS`` is the number of lag products per channel, from 2 to 5. It is set in
+``trk_pkg`` to the value whose synthesized cell count lies nearest 31,000.
+The register ``ID`` reports it. Everything in this document holds for any
+``LAGS`` in that range.
+
+2. Signal Processing
+====================
+
+2.1 Samples and words
+---------------------
+
+A sample is four bits, I in bits 3:2 and Q in bits 1:0. Each two-bit
+component is sign and magnitude, with the values below.
+
+=====  =====
+Bits   Value
+=====  =====
+00     +1
+01     +3
+10     -1
+11     -3
+=====  =====
+
+Sixteen consecutive samples form a 64-bit word, the earliest in bits 3:0 and
+sample k in bits 4k+3:4k. Samples are counted from the first sample packed
+after a sample-domain restart.
+
+2.2 Segments
+------------
+
+A segment is 20,460 consecutive samples. Segment n of an epoch holds samples
+20,460 n to 20,460 n + 20,459 of that epoch, so its first sample lies at
+offset 0, 12, 8 or 4 of a word and a pass reads 1,279 or 1,280 words.
+
+Segments are named by a 16-bit tag. Bits 15:12 hold the epoch, which counts
+sample-domain restarts modulo 16 and is 0 after ``rst_n``. Bits 11:0 hold the
+segment number modulo 4,096, which is 0 for the first segment of an epoch.
+
+2.3 Products
+------------
+
+Within a pass the samples of the segment are numbered i = 0 to 20,459, and
+s(i) = I + jQ. For each sample the engine forms the squared sample
+
+    q(i) = s(i)^2 = (I^2 - Q^2) + j 2IQ
+
+and, for each lag slot l = 0 to LAGS-1 with lag L(l) from 1 to 8, the
+delay-and-multiply product
+
+    p(i, l) = s(i) conj(s(i - L(l)))
+            = (I(i) I(i-L) + Q(i) Q(i-L)) + j (Q(i) I(i-L) - I(i) Q(i-L))
+
+A product with i < L(l) is zero, because its earlier sample lies before the
+segment start.
+
+2.4 Numerically controlled oscillators
+--------------------------------------
+
+Each channel has a carrier NCO and a chip-rate NCO, each a 32-bit phase P and
+a 32-bit rate R in units of 2^-32 cycle per sample. The phase used at sample
+i is P(i) = P(0) + i R, modulo 2^32. The phase after the pass, P(0) + 20,460 R,
+is the end phase. The top three bits of P(i) select a cosine and sine.
+
+===========  ==  ==  ==  ==  ==  ==  ==  ==
+P(i)[31:29]   0   1   2   3   4   5   6   7
+===========  ==  ==  ==  ==  ==  ==  ==  ==
+cos           2   1  -1  -2  -2  -1   1   2
+sin           1   2   2   1  -1  -2  -2  -1
+===========  ==  ==  ==  ==  ==  ==  ==  ==
+
+A product x = a + jb is wiped by multiplying it with cos - j sin, giving
+(a cos + b sin) + j (b cos - a sin). The carrier NCO wipes q(i) and the
+chip-rate NCO wipes every p(i, l).
+
+2.5 Sums
+--------
+
+Each pass gives, per channel, the carrier sum C = sum of wiped q(i) and the
+lag sums S(l) = sum of wiped p(i, l), each as 24-bit two's-complement I and
+Q. The largest wiped product is 72, so a sum over 20,460 samples stays within
+24 bits and never wraps.
+
+3. Delay Line and Replay
+========================
+
+3.1 Buffer
+----------
+
+The twelve banks form one circular buffer of 3,072 words. Word address w lies
+in bank w / 256 at row w mod 256. The writer writes words in order and wraps.
+A segment's first word is the word that holds its first sample.
+
+3.2 Slot frame
+--------------
+
+Bank accesses follow a frame of 8 core cycles.
+
+=====  ===================================================================
+Slot   Access
+=====  ===================================================================
+0      Replay read of the next word of the running pass
+2      Read-ahead, taken when the serializer buffer and the reads in flight
+       leave room for one more word
+4      Write of one word, taken when the sample FIFO holds a word
+=====  ===================================================================
+
+A word arrives every 52 core cycles on average, so slot 4 always drains the
+FIFO. Reads and writes use different slots, so a bank never sees both in one
+cycle.
+
+3.3 Read pipeline
+-----------------
+
+The replay read path takes exactly four cycles from the SRAM clock edge to
+the engines' sample windows.
+
+=====  ===================================================  ====================
+Edge   Register                                             Place
+=====  ===================================================  ====================
+0      Address and enable into the SRAM                     Bank pin edge
+1      Read data into the bank's capture register           Beside the DOUT pins
+2      Band multiplexer, 4 banks to 1                       Band, at the spine
+3      Centre multiplexer, 3 bands to 1, into serializer    Centre of the spine
+4      Two samples into each engine's window                Each engine
+=====  ===================================================  ====================
+
+3.4 Replay
+----------
+
+The serializer holds two words and sends one sample pair per cycle to all four
+engines with a valid bit and first and last marks. A pass starts at its
+segment's first sample and ends after 10,230 pairs. Pass k + 1 starts on the
+cycle after pass k ends. Windows and NCOs advance only on valid pairs. In
+normal operation every pair of a replay is valid, so the four passes take
+40,920 cycles. The register ``REPLAY_CYCLES`` gives the cycles from the first
+pair of pass 0 to the last pair of pass 3 of the last replay, and
+``REPLAY_BUBBLES`` the invalid cycles among them.
+
+In pass k engine e serves channel 4e + k.
+
+3.5 Segment states and replay start
+-----------------------------------
+
+A segment is complete when the word that holds its last sample is written.
+The oldest segment that is neither replayed nor skipped is the next segment.
+Its replay starts when all of the following hold: it is complete, its aiding
+has arrived, the loop unit has loaded pass 0's contexts, and no other replay
+runs.
+
+The writer overwrites a segment's first word 3,072 words after writing it.
+Pass 3 reads that word 30,690 cycles after the replay starts, during which at
+most 590 words are written. A replay may therefore start only while at most
+
+    3,072 - 590 - 8 = 2,474
+
+words have been written since the segment's first word, a margin of 8 words.
+At 52 cycles a word this is about 470 us after the segment ends. A next
+segment that is still not started when the writer passes that count is
+skipped, and its channels report so (section 5.6).
+
+3.6 Sample-domain restart
+-------------------------
+
+A sample-domain restart is caused by ``rst_samp_n`` or by the core watchdog,
+which counts 104 core cycles without a FIFO word as a stopped sample clock.
+The sequence is the following.
+
+1. The sample-side logic is reset asynchronously. It stops packing and
+   writing at once. The FIFO write pointer is not reset, so the Gray pointer
+   seen by the core never changes by more than one bit.
+2. The core sees the request through a synchronizer, stops reading the FIFO,
+   waits until the synchronized write pointer is stable, and discards the
+   FIFO's words by setting its read pointer equal to it.
+3. The segment being written is dropped. Complete segments that have not
+   started, and aiding not used by the running replay, are discarded. The epoch
+   increments and the segment number restarts at 0 with the next word written.
+   A running replay goes on to its end.
+4. The host gets an ``EVENT`` packet (section 4.5).
+5. The core releases its hold, and the sample side leaves reset two
+   ``clk_samp`` edges later, once ``rst_samp_n`` is high.
+
+While the sample side is held in reset, sample pins are ignored.
+
+4. Host Link
+============
+
+4.1 Byte transfer
+-----------------
+
+The link is system-synchronous on ``clk_lnk``. A byte is taken on a rising
+edge at which ``lnk_rx_valid`` and ``lnk_rx_ready`` are both high.
+``lnk_rx_ready`` is low while the chip is in reset. The chip presents an
+output byte on ``lnk_txd`` with ``lnk_tx_valid`` for one ``clk_lnk`` cycle,
+and the host takes every such byte. There is no transmit backpressure.
+
+4.2 Packets
+-----------
+
+Every packet starts with a type byte and ends with a checksum byte, chosen so
+that the sum of all bytes of the packet is 0 modulo 256. Multi-byte fields
+are little-endian. The packets into the chip are listed below.
+
+======  ===========  ========  =====================================================
+Type    Name         Bytes     Body
+======  ===========  ========  =====================================================
+0x01    WRITE_REG    7         address, data (4)
+0x02    READ_REG     3         address
+0x03    AIDING       52        tag (2), then for channels 0 to 15 the L1 Doppler (3)
+======  ===========  ========  =====================================================
+
+The packets from the chip are listed below.
+
+======  ===========  ==============  ==================================================
+Type    Name         Bytes           Body
+======  ===========  ==============  ==================================================
+0x81    REPORT       20 + 6 LAGS     tag (2), channel, flags, carrier end phase (4),
+                                     chip end phase (4), C I (3), C Q (3),
+                                     then for each lag slot S I (3), S Q (3)
+0x82    READ_DATA    7               address, data (4)
+0x83    EVENT        5               code, tag (2)
+======  ===========  ==============  ==================================================
+
+The REPORT flags byte holds the lock flag in bit 0, the skip flag in bit 1 and
+the lock count in bits 7:4. EVENT code 0x01 is a restart by ``rst_samp_n``
+and 0x02 a restart by the watchdog, and its tag names the dropped segment.
+
+4.3 Packet errors
+-----------------
+
+A packet with a wrong checksum, or whose type is not listed, is dropped and
+counted in ``LINK_ERRORS``. After an unknown type byte the parser discards
+bytes until none has arrived for 1,024 core cycles. A packet whose next byte
+has not arrived 1,024 core cycles after the previous one is truncated, dropped
+and counted.
+
+4.4 Aiding
+----------
+
+An AIDING packet gives, for the segment named by its tag, each channel's L1
+Doppler D as a 24-bit two's-complement number in units of 2^-32 cycle per
+sample. The loop unit holds aiding in two sets. An AIDING packet is dropped
+and counted when its tag is already held, when its tag is not pending, or
+when both sets are in use. A tag is pending when its epoch is the current one
+and its segment lies from the next segment to the segment being written.
+
+When a pass's context is built, the aiding is scaled to L2 in 64-bit
+arithmetic, with an arithmetic shift.
+
+    carrier aid = (D x 26,146,312) >> 24       (2 x 60/77)
+    chip aid    = (D x    108,943) >> 24       (1/154)
+
+4.5 Events and reports
+----------------------
+
+Each enabled channel sends one REPORT per segment, after the loop update of
+its pass. A skipped segment gives one REPORT per enabled channel, with the
+skip flag set and zero sums. Every sample-domain restart gives one EVENT.
+
+5. Loop Unit
+============
+
+5.1 Loop state
+--------------
+
+The loop-state SRAM holds two words for each of the 32 loops. Loop 2c is the
+carrier loop and loop 2c + 1 the chip loop of channel c, and loop m uses words
+2m and 2m + 1.
+
+======  ============  ==================================================
+Word    Bits          Field
+======  ============  ==================================================
+2m      63:32         Phase at the start of the next segment
+2m      31:0          Rate estimate without aiding (the integrator)
+2m + 1  63:32         Last aid applied, scaled to L2
+2m + 1  3:0           Lock count (carrier loops only)
+======  ============  ==================================================
+
+After ``rst_n`` the loop unit clears all 64 words before it builds any
+context. Writing ``CH_CAR_RATE`` or ``CH_CHIP_RATE`` starts that loop again:
+phase, last aid and lock count become 0 and the integrator takes the written
+rate.
+
+5.2 Context build
+-----------------
+
+For pass k of segment T, channel c = 4e + k of engine e gets its next context.
+
+* carrier rate = carrier integrator + carrier aid of T
+* chip rate = chip integrator + chip aid of T
+* phases = the stored phases
+* lags from ``CH_CFG``
+
+The aids used are stored as the last aid applied.
+
+5.3 Loop update
+---------------
+
+After each pass, every enabled channel of that pass is updated from its sums.
+The carrier error is C's Q and the chip error is S(0)'s Q, sign-extended. For
+each loop, with error e and the shifts of ``LOOP_GAIN``,
+
+* integrator = integrator + (e >> ki)
+* stored phase = end phase + (e >> kp)
+
+The proportional term is applied as a phase step, so together with the
+integrator the loop is of second order.
+
+5.4 Lock detector
+-----------------
+
+The lock count rises by one, up to 15, when abs(C I) is at least
+``LOCK_THRESH`` and greater than twice abs(C Q). Otherwise it falls by one,
+down to 0. The channel is locked when the count is 8 or more.
+
+5.5 Channel enable
+------------------
+
+A disabled channel's context is still built, but it gets no loop update and
+sends no report. ``CH_CFG`` is sampled when its pass's context is built.
+
+5.6 Skipped segments
+--------------------
+
+When a segment is skipped, each enabled channel's stored phases advance by
+20,460 x (integrator + last aid), modulo 2^32, so that the phase stays
+continuous across the gap. The lock count is unchanged.
+
+6. Registers
+============
+
+Registers are 32 bits wide. An address not listed reads 0 and ignores writes.
+
+=========  ==============  ====  ==============  ========================================================
+Address    Name            Type  Reset           Fields
+=========  ==============  ====  ==============  ========================================================
+0x00       ID              RO    0x54524B00+L    31:8 0x54524B, 7:0 LAGS
+0x01       LOOP_GAIN       RW    0x10081008      4:0 carrier kp, 12:8 carrier ki,
+                                                 20:16 chip kp, 28:24 chip ki
+0x02       LOCK_THRESH     RW    0x00000400      23:0 threshold
+0x03       STATUS          RO    0               15:0 tag being written, 31:16 tag of the last replay
+0x04       REPLAY_CYCLES   RO    0               cycles of the last complete replay
+0x05       REPLAY_BUBBLES  RO    0               invalid pairs of the last complete replay
+0x06       LINK_ERRORS     RO    0               7:0 checksum, 15:8 unknown type, 23:16 truncated,
+                                                 31:24 aiding dropped; each saturates at 255
+0x07       SEG_COUNTS      RO    0               15:0 segments skipped, 31:16 restarts; each saturates
+0x10 + c   CH_CFG          RW    see text        0 enable; lag slot l in bits 3l+10:3l+8, as L(l) - 1
+0x20 + c   CH_CAR_RATE     RW    0               write: start the carrier loop; read: integrator
+0x30 + c   CH_CHIP_RATE    RW    0               write: start the chip loop; read: integrator
+=========  ==============  ====  ==============  ========================================================
+
+``CH_CFG`` resets to disabled with lags 2, 1, 3, 4, 5 in slots 0 to 4.
+
+7. Clocks, Resets and Modes
+===========================
+
+The three clocks are mutually asynchronous.
+
+==========  ====================  ==========  ===========  =====================  ====================
+Clock       Source                Func        Shift        Setup uncertainty      Hold uncertainty
+==========  ====================  ==========  ===========  =====================  ====================
+clk_core    Pad, south            7.50 ns     50 ns        0.20 ns                0.04 ns
+clk_samp    Forwarded, west       24.43 ns    50 ns        0.70 ns                0.04 ns
+clk_lnk     System clock, south   20.00 ns    50 ns        0.60 ns                0.04 ns
+==========  ====================  ==========  ===========  =====================  ====================
+
+Data crosses domains only through the sample FIFO and the two byte FIFOs,
+all with Gray pointers and two-stage synchronizers. ``rst_n`` resets all
+three domains, asserted asynchronously and released through a synchronizer
+in each. ``rst_samp_n`` resets the sample domain alone, as in section 3.6. No
+port accepts a transfer while the logic behind it is in reset.
+
+The engines and the loop unit run on gated clocks. An engine's gate is open
+during a replay and while its next context is written. The loop unit's gate
+is open while it has work or a request waits.
+
+The sign-off modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and
+``shift`` (``test_mode`` = 1, ``scan_en`` = 1, every clock at 20 MHz). Scan
+is full in all domains, with six chains: four on clk_core, one on clk_samp
+and one on clk_lnk. In test mode the reset pins reach the flip-flops directly,
+the clock gates are open and the SRAM enables are held low.
