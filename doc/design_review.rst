@@ -1,0 +1,136 @@
+.. ===========================================================================
+.. design_review.rst : findings against the plan and their cover
+.. ===========================================================================
+
+========================================
+Reedbuck-TRK Design Review
+========================================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by engineers with no part in it,
+who had the requirements and the plan only. A second reading of the plan
+added findings 10 to 13. Each row gives the failing case, its severity, the
+fix and the test or run that covers it. The status column says whether that
+test or run has been run on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - 1
+     - One read per 8-cycle frame gives 5,115 reads in 40,920 cycles
+       against 5,116 or 5,120 needed, so passes stall at their boundaries.
+     - High
+     - Slot 2 read-ahead into a 2-word serializer buffer, and a valid bit
+       with every pair.
+     - Bench run ``workload`` (``replay_cycles`` = 40,920 at offsets 0, 12,
+       8, 4 and ``REPLAY_BUBBLES`` = 0); slot model ``dl_slots``.
+     - See runs/
+   * - 2
+     - Aiding n was added to rates loaded during replay n - 1, so segment n
+       was correlated with the aiding of n - 1.
+     - Medium
+     - Unaided loop estimates in the SRAM; aiding held per tag in two sets and
+       added when each pass's context is built.
+     - Bench run ``aiding``: a Doppler step in aiding n shows in the reports
+       of segment n.
+     - See runs/
+   * - 3
+     - An 8-sample window cannot form lags 7 and 8 for the earlier sample of
+       a pair.
+     - Medium
+     - A 10-sample window.
+     - Bench run ``lags``: lags 1 and 8 on every engine against the model.
+     - See runs/
+   * - 4
+     - A sample-domain reset cleared the write pointer while the read
+       pointer stayed, so stale words were written into the delay line.
+     - High
+     - The restart sequence of the specification, section 3.6, and a
+       104-cycle watchdog.
+     - Bench runs ``rst_samp`` (every FIFO pointer value) and
+       ``samp_stop``.
+     - See runs/
+   * - 5
+     - The count rule for ``LAGS`` could change the report format after the
+       model and bench were written.
+     - Medium
+     - Specification, model, report format and bench hold for any ``LAGS``
+       from 2 to 5.
+     - Model self-test at ``LAGS`` 2, 3 and 5; synthesis counts in runs/.
+     - See runs/
+   * - 6
+     - SRAM hold buffers could use up the revision B budget of 3% of
+       instances.
+     - High
+     - SRAM clock branch leading the register tree by about 1.0 ns; a
+       candidate list of revision B fixes at every routed run.
+     - First clock-tree run; candidate script.
+     - Not run
+   * - 7
+     - Scan flip-flops alone take 0.33 mm2, so 0.49 mm2 of cells was
+       impossible.
+     - Medium
+     - Core about 1.78 mm square for 0.60 mm2 of cells at 56%.
+     - Utilization of the first placement, floorplan check.
+     - See runs/
+   * - 8
+     - The east column and the loop SRAM did not fit the band heights.
+     - Medium
+     - Band heights of 330, 410 and 330 um; loop SRAM mid band B.
+     - First placed run's congestion map and band density.
+     - See runs/
+   * - 9
+     - The east side had room for exactly 21 pads, leaving none for the
+       supply pads' fillers.
+     - Medium
+     - 23 pad slots on a 1.78 mm core.
+     - Pad ring of the first floorplan; link port budgets at the first timed
+       run.
+     - See runs/
+   * - 10
+     - The loop-state SRAM has no reset. After power-up, ``rst_n`` or a
+       channel reassignment, a random or stale rate estimate is added to the
+       new aiding and the loop never pulls in. Two-state simulation starts
+       the memory at zero and hides it.
+     - High
+     - The loop unit clears all 64 words after ``rst_n`` before any context
+       is built, and a write of a loop's rate restarts that loop.
+     - Bench run ``rst_core``; gate simulation from random memory contents.
+     - See runs/
+   * - 11
+     - A skipped segment left the NCO phases at the end of the segment
+       before it, so later segments reported wrong phases as good data.
+     - Medium
+     - On a skip, each enabled channel's phases advance by 20,460 times its
+       rate estimate plus its last aid.
+     - Bench run ``aiding``: late aiding, then the reports of the skipped
+       and the next segment against the model.
+     - See runs/
+   * - 12
+     - An asynchronous sample reset cleared FIFO pointers next to a running
+       core, so the delay-line write pointer could take a partial update and
+       later passes read new samples as old.
+     - High
+     - The sample reset reaches the core only through a synchronizer; the
+       FIFO write pointer is never reset by it, and the core discards the
+       FIFO by moving its read pointer after it has stopped reading.
+     - Bench run ``rst_samp`` at every pointer phase; crossing check.
+     - See runs/
+   * - 13
+     - After a restart, aiding held for an old segment number matched the
+       new segment of the same number.
+     - High
+     - Tags carry a 4-bit epoch. A restart discards waiting segments and the
+       aiding not used by the running replay.
+     - Bench run ``rst_samp``: aiding held before the restart is not
+       applied after it.
+     - See runs/
