@@ -1,0 +1,28 @@
+# ===========================================================================
+# Makefile : Reedbuck-TRK build and sign-off targets
+# ===========================================================================
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+.PHONY: ci model-test model cases signoff-function
+
+# continuous integration
+ci: model-test signoff-function
+
+# reference model
+model-test:
+	$(PYTHON) model/trk_model.py --selftest
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model/murphi all
+
+# sign-off of the sources
+signoff-function:
+	$(SIGNOFF) run signoff/trk.toml --only lock,design,bench --out build/signoff/ci-function
+
+-include flow/flow.mk

@@ -1,0 +1,46 @@
+# ===========================================================================
+# trk.toml : sign-off configuration of revision A
+# ===========================================================================
+
+include = "signoff/trk.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/trk/results/ihp-sg13g2/trk_chip/base/1_2_yosys.v"
+odb   = "build/trk/results/ihp-sg13g2/trk_chip/base/6_final.odb"
+gds   = "build/trk/results/ihp-sg13g2/trk_chip/base/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/trk.sdc"]
+vars = { TRK_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/trk.sdc"]
+vars = { TRK_MODE = "shift" }
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; scan_out is tied low in the RTL"
