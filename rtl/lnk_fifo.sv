@@ -22,12 +22,15 @@ module lnk_fifo #(
 
   localparam int ADDR = $clog2(DEPTH);
 
+  logic [ADDR:0] wr_binary;
+  logic [ADDR:0] wr_gray;
+  logic [ADDR:0] rd_binary;
+  logic [ADDR:0] rd_gray;
+
   // =========================================================================
   // Write side
   // =========================================================================
 
-  logic [ADDR:0] wr_binary;
-  logic [ADDR:0] wr_gray;
   logic [ADDR:0] rd_gray_synced;
   logic [ADDR:0] rd_binary_synced;
   logic [ADDR:0] wr_binary_next;
@@ -82,8 +85,6 @@ module lnk_fifo #(
   // Read side
   // =========================================================================
 
-  logic [ADDR:0] rd_binary;
-  logic [ADDR:0] rd_gray;
   logic [ADDR:0] wr_gray_synced;
   logic [ADDR:0] rd_binary_next;
   logic          rd_take;

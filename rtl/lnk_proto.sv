@@ -119,7 +119,10 @@ module lnk_proto
   logic                 write_forwarded;
   logic                 read_forwarded;
   logic                 local_write;
-  logic [31:0]          local_read;
+  logic                 read_known;
+  logic                 read_load;
+  logic [31:0]          read_selected;
+  logic [31:0]          read_value;
 
   // body fields
   // Bytes shift in from the top, so a packet's fields end up at fixed places
@@ -153,7 +156,6 @@ module lnk_proto
       remaining <= '0;
       rx_sum <= '0;
       body <= '0;
-      read_data <= '0;
     end else begin
       case (rx_state)
         RX_IDLE: begin
@@ -190,7 +192,6 @@ module lnk_proto
                 end
               end
               KIND_READ: begin
-                read_data <= local_read;
                 if (read_forwarded) begin
                   rx_state <= RX_REGISTER;
                 end else begin
@@ -215,7 +216,6 @@ module lnk_proto
         RX_REGISTER: begin
           if (reg_ack) begin
             if (kind == KIND_READ) begin
-              read_data <= reg_rdata;
               rx_state <= RX_REPLY;
             end else begin
               rx_state <= RX_IDLE;
@@ -333,24 +333,41 @@ module lnk_proto
   assign link_errors = {aiding_dropped, truncated_errors, unknown_errors, checksum_errors};
 
   // read multiplexer
+  logic [31:0] low_registers [8];
+  logic [31:0] channel_register;
+
+  assign low_registers[0] = {24'h54524B, 8'(LAGS)};
+  assign low_registers[1] = loop_gain_reg;
+  assign low_registers[2] = {8'h00, lock_thresh_reg};
+  assign low_registers[3] = {status_run_tag, status_wr_tag};
+  assign low_registers[4] = replay_cycles;
+  assign low_registers[5] = replay_bubbles;
+  assign low_registers[6] = link_errors;
+  assign low_registers[7] = {restarts, seg_skipped};
+
   always_comb begin
-    local_read = '0;
-    case (read_address)
-      8'h00: local_read = {24'h54524B, 8'(LAGS)};
-      8'h01: local_read = loop_gain_reg;
-      8'h02: local_read = {8'h00, lock_thresh_reg};
-      8'h03: local_read = {status_run_tag, status_wr_tag};
-      8'h04: local_read = replay_cycles;
-      8'h05: local_read = replay_bubbles;
-      8'h06: local_read = link_errors;
-      8'h07: local_read = {restarts, seg_skipped};
-      default: begin
-        if (read_address[7:4] == 4'h1) begin
-          local_read[0] = enable_reg[read_address[3:0]];
-          local_read[8 +: LAG_BITS] = lags_reg[read_address[3:0]];
-        end
+    channel_register = '0;
+    for (int channel = 0; channel < 16; channel++) begin
+      if (read_address[3:0] == 4'(channel)) begin
+        channel_register[0] = enable_reg[channel];
+        channel_register[8 +: LAG_BITS] = lags_reg[channel];
       end
-    endcase
+    end
+  end
+
+  assign read_known = read_address[7:3] == 5'h00 || read_address[7:4] == 4'h1 || read_forwarded;
+  assign read_selected = read_address[4] ? channel_register : low_registers[read_address[2:0]];
+  assign read_value = (read_forwarded ? reg_rdata : read_selected) & {32{read_known}};
+
+  // read data capture
+  assign read_load = (packet_good && kind == KIND_READ && !read_forwarded) || (reg_rd && reg_ack);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else if (read_load) begin
+      read_data <= read_value;
+    end
   end
 
   // =========================================================================

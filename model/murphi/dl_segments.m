@@ -98,6 +98,12 @@ var
 -- Lookups
 -- ==========================================================================
 
+function deadline() : since_t;
+begin
+  if BREAK = 1 then return DEADLINE + 1; end;
+  return DEADLINE;
+end;
+
 function pending(r : record_t) : boolean;
 begin
   return segment[r].state = Writing | segment[r].state = Complete
@@ -232,7 +238,7 @@ begin
   switch segment[r].state
   case Complete, Aided:
     resolve(r);
-    if BREAK != 6 then release_set(r); end;
+    release_set(r);
     release(r);
   case Replaying:
   else
@@ -248,7 +254,7 @@ procedure write_word();
 var next : record_t;
 begin
   for r : record_t do
-    if segment[r].state != Free then
+    if segment[r].state != Free & segment[r].since < BUFFER_WORDS + MAX_WORDS then
       segment[r].since := segment[r].since + 1;
       if segment[r].since = BUFFER_WORDS then
         first_word_overwritten(r);
@@ -287,7 +293,7 @@ begin
   if BREAK != 2 then
     for r : record_t do
       if segment[r].state != Free then
-        if segment[r].since > DEADLINE then deadline_passed(r); end;
+        if segment[r].since > deadline() then deadline_passed(r); end;
       end;
     end;
   end;
@@ -332,7 +338,7 @@ begin
   for q : quarter_t do
     if consumed < PASSES * SEG_QUARTERS then read_quarter(); end;
   end;
-  if consumed = PASSES * SEG_QUARTERS then
+  if consumed = PASSES * SEG_QUARTERS & BREAK != 6 then
     assert passes = PASSES "replay ended early";
     undefine aiding[active_set];
     release(active);
@@ -425,8 +431,7 @@ ruleset r : record_t do
   rule "replay start"
     isundefined(active) & segment[r].state = Aided & segment[r].contexts
     & (BREAK = 4 | r = oldest())
-    & (BREAK = 2 | segment[r].since <= DEADLINE
-       | (BREAK = 1 & segment[r].since <= DEADLINE + 1))
+    & (BREAK = 2 | segment[r].since <= deadline())
   ==>
   var s : find_set_t;
   begin
@@ -454,7 +459,7 @@ begin
   for r : record_t do
     switch segment[r].state
     case Writing, Complete, Aided:
-      if BREAK != 6 then release_set(r); end;
+      release_set(r);
       release(r);
     case Replaying:
       if segment[r].age < 2 then segment[r].age := segment[r].age + 1; end;
@@ -463,10 +468,10 @@ begin
   end;
   for s : set_t do
     if !isundefined(aiding[s].tag) then
-      if !isundefined(active_set) & s = active_set then
-        if aiding[s].age < 2 then aiding[s].age := aiding[s].age + 1; end;
-      elsif BREAK != 6 then
+      if isundefined(active_set) | s != active_set then
         undefine aiding[s];
+      elsif aiding[s].age < 2 then
+        aiding[s].age := aiding[s].age + 1;
       end;
     end;
   end;
@@ -510,5 +515,8 @@ end;
 -- Progress
 -- ==========================================================================
 
-liveness "a replay can always run again"
+liveness "a replay can always start"
   !isundefined(active);
+
+liveness "the replay path can always become free"
+  isundefined(active);

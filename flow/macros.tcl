@@ -1,0 +1,113 @@
+# ============================================================================
+# macros.tcl : delay-line banks and loop SRAM placement
+# ============================================================================
+
+set block [ord::get_db_block]
+set bank_master "RM_IHPSG13_1P_256x64_c2_bm_bist"
+set loop_master "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Find the SRAMs
+# ----------------------------------------------------------------------------
+
+# Banks are ordered by the number that follows "bank" in the hierarchy,
+# whether the name reads u_bank_3 or gen_bank[3].u_bank.
+set banks {}
+set loops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $bank_master} {
+    if {![regexp {bank\D*?(\d+)} [$inst getName] -> number]} {
+      utl::error FLW 911 "No bank number in [$inst getName]."
+    }
+    lappend banks [list $number $inst]
+  } elseif {$master eq $loop_master} {
+    lappend loops $inst
+  }
+}
+set banks [lsort -integer -index 0 $banks]
+
+if {[llength $banks] != 12 || [llength $loops] != 1} {
+  utl::error FLW 912 "Expected 12 banks and one loop SRAM, found [llength $banks] and [llength $loops]."
+}
+foreach entry $banks expected {0 1 2 3 4 5 6 7 8 9 10 11} {
+  if {[lindex $entry 0] != $expected} {
+    utl::error FLW 913 "Bank numbers are not 0 to 11: [lsearch -all -inline -index 0 -subindices $banks *]."
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Geometry
+# ----------------------------------------------------------------------------
+
+set core [$block getCoreArea]
+set core_left   [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_right  [ord::dbu_to_microns [$core xMax]]
+set core_top    [ord::dbu_to_microns [$core yMax]]
+
+set bank_master_db [[ord::get_db] findMaster $bank_master]
+set loop_master_db [[ord::get_db] findMaster $loop_master]
+set bank_width  [ord::dbu_to_microns [$bank_master_db getWidth]]
+set bank_height [ord::dbu_to_microns [$bank_master_db getHeight]]
+set loop_width  [ord::dbu_to_microns [$loop_master_db getWidth]]
+set loop_height [ord::dbu_to_microns [$loop_master_db getHeight]]
+
+set row_height 3.78
+
+# Positions snap to the cell rows so that no sliver rows are left.
+proc snap {offset} {
+  global row_height
+  return [expr {round($offset / $row_height) * $row_height}]
+}
+
+# Band B is the control band. Bands A and C share the rest of the height.
+set band_b 410.0
+set free [expr {$core_top - $core_bottom - 6 * $bank_height}]
+set band_a [snap [expr {($free - $band_b) / 2.0}]]
+
+# Bottom edge of each bank row, south to north, and its orientation.
+# MX rows face their pins north, R0 rows south, so each band has pins on
+# both sides.
+set row_bottom [list \
+  $core_bottom \
+  [expr {$core_bottom + $bank_height + $band_a}] \
+  [expr {$core_bottom + 2 * $bank_height + $band_a}] \
+  [expr {$core_top - 3 * $bank_height - $band_a}] \
+  [expr {$core_top - 2 * $bank_height - $band_a}] \
+  [expr {$core_top - $bank_height}]]
+set row_orient {MX R0 MX R0 MX R0}
+
+set column_left [list $core_left [expr {$core_right - $bank_width}]]
+
+# ----------------------------------------------------------------------------
+# Place
+# ----------------------------------------------------------------------------
+
+foreach entry $banks {
+  lassign $entry number inst
+  set row [expr {$number / 2}]
+  set column [expr {$number % 2}]
+  place_macro -macro_name [$inst getName] \
+    -location [list [lindex $column_left $column] [lindex $row_bottom $row]] \
+    -orientation [lindex $row_orient $row]
+  $inst setPlacementStatus FIRM
+}
+
+# The loop SRAM sits flush east in the middle of band B, pins facing bank 5.
+set band_b_bottom [expr {[lindex $row_bottom 2] + $bank_height}]
+set band_b_top    [lindex $row_bottom 3]
+set loop_bottom   [expr {$core_bottom + [snap [expr {($band_b_bottom + $band_b_top - $loop_height) / 2.0 - $core_bottom}]]}]
+set loop_inst     [lindex $loops 0]
+place_macro -macro_name [$loop_inst getName] \
+  -location [list [expr {$core_right - $loop_width}] $loop_bottom] \
+  -orientation R0
+$loop_inst setPlacementStatus FIRM
+
+foreach entry [concat $banks [list [list loop $loop_inst]]] {
+  set inst [lindex $entry 1]
+  set box [$inst getBBox]
+  utl::info FLW 914 [format "%-48s %s  %.2f %.2f  %.2f %.2f" [$inst getName] [$inst getOrient] \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
