@@ -1,0 +1,68 @@
+# Reedbuck-TRK
+
+Reedbuck-TRK is a codeless GPS L2 carrier and chip-rate tracking chip in IHP
+SG13G2 at 133 MHz. Two-bit I and Q samples at 40.92 Msps are kept for 1.2 ms
+in a delay line of twelve 256x64 SRAMs and replayed four times per
+half-millisecond segment through four correlator engines, so that 16 channels
+are served. A loop unit with a 64x64 state SRAM closes 32 second-order loops
+with Doppler aiding from an L1 baseband, and a byte-wide host link carries
+configuration and aiding in and per-segment reports out. The design is one
+flat level, `trk` (top `trk_chip` with the pad ring, core `trk_core`).
+
+No layout picture exists yet: the design has not been placed.
+
+## Status
+
+The design is **not signed off**. It is at the trial-netlist stage.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Replay of four passes | 40,920 cycles | not measured | - |
+| Core clock | 7.5 ns, slow corner | not timed | - |
+| Starting utilization | 56% | not placed | - |
+| Max transition, core nets | 1.2 ns | not routed | - |
+| Hold buffers | under 10% of cell area | not built | - |
+| Static IR drop | under 3% per rail | not analysed | - |
+| Cell count | about 31,000 | not synthesized | - |
+
+Closed: the specification (`doc/spec.rst`), the interface and access order
+(`doc/interface.rst`), the review table (`doc/design_review.rst`), and the
+packet-level reference model, whose self-test passes at `LAGS` 2, 3 and 5.
+
+Open: see `signoff/pending`. Every RTL unit but the loop unit has a first
+version; the bench, constraints and flow scripts have first versions that
+have not yet been run together. No placement, clock tree, routing or GDS
+exists.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off:
+only `SIGNOFF PASS` from it signs the design off. It also needs
+OpenROAD-flow-scripts with the ihp-sg13g2 platform, Yosys with `read_slang`,
+Verilator, Python 3 with NumPy, and `rumur` for the protocol models.
+
+## Test command
+
+```
+make ci
+```
+
+This runs the model's self-test and
+`signoff run signoff/trk.toml --only lock,design,bench`. `make model` runs
+the Murphi models of the delay line outside CI.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | Specification, interface, design review |
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | Self-checking bench `trk_tb` |
+| `model/` | Python reference model, case generator, Murphi models |
+| `tests/cases/` | Bench vectors written by `model/gen_cases.py` |
+| `constraints/` | SDC by mode |
+| `flow/` | ORFS configuration and hooks |
+| `signoff/` | Sign-off configuration, locked limits, open items |
+| `runs/` | Run table and run records |
+
+`build/` is not part of the repository.
