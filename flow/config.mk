@@ -50,10 +50,10 @@ export HOLD_SLACK_MARGIN = 0.03
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Two SRAM columns of 784.48 um and a 211.04 um spine. The pad ring needs
+# Two SRAM columns of 784.48 um and a 211.36 um spine, on the site grid. The pad ring needs
 # 320 um from the die edge, and a 50 um gap holds the core ring.
 export DIE_AREA  = 0 0 2520 2525
-export CORE_AREA = 370 370 2150 2155
+export CORE_AREA = 370.08 370.44 2150.40 2154.60
 
 export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl

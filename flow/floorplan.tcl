@@ -2,6 +2,9 @@
 # floorplan.tcl : trk_chip pad ring
 # ============================================================================
 
+# Hooks run inside a procedure, so the script keeps its state in a namespace.
+namespace eval ::trk_ring {
+
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -19,23 +22,24 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 
 # Signal pads are found by the port on their pad pin, supply pads by master,
 # so the ring does not depend on instance names.
-set supply_masters {
-  VDD   sg13g2_IOPadVdd
-  VSS   sg13g2_IOPadVss
-  IOVDD sg13g2_IOPadIOVdd
-  IOVSS sg13g2_IOPadIOVss
+set supply_kind {
+  sg13g2_IOPadVdd   VDD
+  sg13g2_IOPadVss   VSS
+  sg13g2_IOPadIOVdd IOVDD
+  sg13g2_IOPadIOVss IOVSS
 }
 array set supply_pool {VDD {} VSS {} IOVDD {} IOVSS {}}
 array set signal_pad {}
+set pad_names {}
 
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match sg13g2_IOPad* $master]} {
     continue
   }
-  set kind [lsearch -inline -stride 2 -index 1 $supply_masters $master]
-  if {$kind ne ""} {
-    lappend supply_pool([lindex $kind 0]) [$inst getName]
+  lappend pad_names [$inst getName]
+  if {[dict exists $supply_kind $master]} {
+    lappend supply_pool([dict get $supply_kind $master]) [$inst getName]
     continue
   }
   set pad_pin [$inst findITerm pad]
@@ -50,7 +54,8 @@ foreach kind [array names supply_pool] {
 }
 
 proc pad_instance {token} {
-  global supply_pool signal_pad
+  variable supply_pool
+  variable signal_pad
   if {[info exists supply_pool($token)]} {
     if {![llength $supply_pool($token)]} {
       utl::error FLW 902 "The ring needs more $token pads than the netlist has."
@@ -91,13 +96,14 @@ set die_height [ord::dbu_to_microns [$die dy]]
 # Usable span of each side, between the corner cells
 set span_start [expr {$ring_offset + $pad_depth}]
 proc span_end {length} {
-  global span_start
+  variable span_start
   return [expr {$length - $span_start}]
 }
 
 # Places tokens with their centres at fractions of the side, snapped to 1 um.
 proc place_side {row length tokens fractions} {
-  global span_start pad_width
+  variable span_start
+  variable pad_width
   set span [expr {[span_end $length] - $span_start}]
   foreach token $tokens fraction $fractions {
     set centre [expr {$span_start + $fraction * $span}]
@@ -117,7 +123,7 @@ proc spread {count} {
 
 # Fractions of a contiguous group of pads centred at a fraction of the side
 proc cluster {count centre length pitch} {
-  global span_start
+  variable span_start
   set span [expr {[span_end $length] - $span_start}]
   set fractions {}
   for {set index 0} {$index < $count} {incr index} {
@@ -232,6 +238,10 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 
 connect_by_abutment
 
-place_bondpad -bond $::env(IO_BONDPAD_NAME) sg13g2_IOPad* -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
+# The command matches names as patterns, and escaped brackets do not match.
+set pad_patterns [lmap name $pad_names {string map {"\\\[" ? "\\\]" ?} $name}]
+place_bondpad -bond $::env(IO_BONDPAD_NAME) $pad_patterns -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
 
 remove_io_rows
+
+}

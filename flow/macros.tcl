@@ -2,6 +2,9 @@
 # macros.tcl : delay-line banks and loop SRAM placement
 # ============================================================================
 
+# Hooks run inside a procedure, so the script keeps its state in a namespace.
+namespace eval ::trk_macros {
+
 set block [ord::get_db_block]
 set bank_master "RM_IHPSG13_1P_256x64_c2_bm_bist"
 set loop_master "RM_IHPSG13_1P_64x64_c2_bm_bist"
@@ -17,7 +20,7 @@ set loops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq $bank_master} {
-    if {![regexp {bank\D*?(\d+)} [$inst getName] -> number]} {
+    if {![regexp {bank\D*(\d+)} [$inst getName] -> number]} {
       utl::error FLW 911 "No bank number in [$inst getName]."
     }
     lappend banks [list $number $inst]
@@ -57,7 +60,7 @@ set row_height 3.78
 
 # Positions snap to the cell rows so that no sliver rows are left.
 proc snap {offset} {
-  global row_height
+  variable row_height
   return [expr {round($offset / $row_height) * $row_height}]
 }
 
@@ -110,4 +113,6 @@ foreach entry [concat $banks [list [list loop $loop_inst]]] {
   utl::info FLW 914 [format "%-48s %s  %.2f %.2f  %.2f %.2f" [$inst getName] [$inst getOrient] \
     [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
     [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+
 }

@@ -56,6 +56,8 @@ module cor_engine
   // Next context
   // =========================================================================
 
+  // A write in the cycle of a first pair is too late for that pass, which
+  // starts from the context held before the write.
   logic [31:0]       next_car_phase;
   logic [31:0]       next_car_rate;
   logic [31:0]       next_chip_phase;
@@ -83,7 +85,7 @@ module cor_engine
   // =========================================================================
 
   logic              start;
-  logic [3:0]        window [10];
+  logic [9:0][3:0]   window;
   logic [2:0]        pair_index;
   logic [3*LAGS-1:0] lags;
   logic              a_valid;
@@ -92,19 +94,13 @@ module cor_engine
 
   assign start = str_valid & str_first;
 
-  // The window takes the stream straight from the input pins. Samples
+  // The window takes the stream straight from the ports. Samples
   // 8 and 9 are the incoming pair, 0 to 7 the eight before it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int slot = 0; slot < 10; slot++) begin
-        window[slot] <= '0;
-      end
+      window <= '0;
     end else if (str_valid) begin
-      for (int slot = 0; slot < 8; slot++) begin
-        window[slot] <= window[slot + 2];
-      end
-      window[8] <= str_pair[3:0];
-      window[9] <= str_pair[7:4];
+      window <= {str_pair, window[9:2]};
     end
   end
 
@@ -145,35 +141,32 @@ module cor_engine
   // Stage A: squared and lag products
   // =========================================================================
 
-  logic signed [5:0] product_real [2][TERMS];
-  logic signed [5:0] product_imag [2][TERMS];
+  logic [1:0][TERMS-1:0][5:0] product_real;
+  logic [1:0][TERMS-1:0][5:0] product_imag;
 
-  always_comb begin
-    for (int sample = 0; sample < 2; sample++) begin
-      logic [3:0] current;
-      logic [3:0] prior;
-      logic [3:0] position;
+  for (genvar sample = 0; sample < 2; sample++) begin : g_product
+    logic [3:0] current;
+    logic [3:0] position;
+
+    assign current = window[8 + sample];
+    assign position = {pair_index, 1'b0} + 4'(sample);
+
+    // squared sample
+    assign product_real[sample][0] = 6'(multiply(current[3:2], current[3:2])) - 6'(multiply(current[1:0], current[1:0]));
+    assign product_imag[sample][0] = 6'(multiply(current[3:2], current[1:0])) <<< 1;
+
+    // lag products, zero before the pass start
+    for (genvar slot = 0; slot < LAGS; slot++) begin : g_slot
       logic [2:0] lag;
+      logic [3:0] prior;
+      logic       masked;
 
-      current = window[8 + sample];
-      position = {pair_index, 1'b0} + 4'(sample);
+      assign lag = lags[3 * slot +: 3];
+      assign prior = window[7 + sample - int'(lag)];
+      assign masked = (position <= {1'b0, lag});
 
-      // squared sample
-      product_real[sample][0] = 6'(multiply(current[3:2], current[3:2])) - 6'(multiply(current[1:0], current[1:0]));
-      product_imag[sample][0] = 6'(multiply(current[3:2], current[1:0])) <<< 1;
-
-      // lag products, zero before the pass start
-      for (int slot = 0; slot < LAGS; slot++) begin
-        lag = lags[3 * slot +: 3];
-        prior = window[7 + sample - int'(lag)];
-        if (position <= {1'b0, lag}) begin
-          product_real[sample][slot + 1] = '0;
-          product_imag[sample][slot + 1] = '0;
-        end else begin
-          product_real[sample][slot + 1] = 6'(multiply(current[3:2], prior[3:2])) + 6'(multiply(current[1:0], prior[1:0]));
-          product_imag[sample][slot + 1] = 6'(multiply(current[1:0], prior[3:2])) - 6'(multiply(current[3:2], prior[1:0]));
-        end
-      end
+      assign product_real[sample][slot + 1] = masked ? 6'd0 : 6'(multiply(current[3:2], prior[3:2])) + 6'(multiply(current[1:0], prior[1:0]));
+      assign product_imag[sample][slot + 1] = masked ? 6'd0 : 6'(multiply(current[1:0], prior[3:2])) - 6'(multiply(current[3:2], prior[1:0]));
     end
   end
 
@@ -181,20 +174,16 @@ module cor_engine
   // Stage B: product registers and NCOs
   // =========================================================================
 
-  logic signed [5:0] b_real [2][TERMS];
-  logic signed [5:0] b_imag [2][TERMS];
-  logic              b_valid;
-  logic              b_first;
-  logic              b_last;
+  logic [1:0][TERMS-1:0][5:0] b_real;
+  logic [1:0][TERMS-1:0][5:0] b_imag;
+  logic                       b_valid;
+  logic                       b_first;
+  logic                       b_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int sample = 0; sample < 2; sample++) begin
-        for (int term = 0; term < TERMS; term++) begin
-          b_real[sample][term] <= '0;
-          b_imag[sample][term] <= '0;
-        end
-      end
+      b_real <= '0;
+      b_imag <= '0;
     end else if (a_valid) begin
       b_real <= product_real;
       b_imag <= product_imag;
@@ -214,10 +203,10 @@ module cor_engine
   end
 
   // carrier and chip-rate NCOs
-  logic [2:0]  car_code [2];
-  logic [2:0]  chip_code [2];
-  logic [31:0] car_end_phase;
-  logic [31:0] chip_end_phase;
+  logic [1:0][2:0] car_code;
+  logic [1:0][2:0] chip_code;
+  logic [31:0]     car_end_phase;
+  logic [31:0]     chip_end_phase;
 
   cor_nco u_car_nco (
     .clk         (clk),
@@ -251,56 +240,46 @@ module cor_engine
   // Stage B: wipe and pair sums
   // =========================================================================
 
-  logic signed [8:0] pair_sum [SUMS];
+  logic [SUMS-1:0][8:0] pair_sum;
 
-  always_comb begin
-    for (int term = 0; term < TERMS; term++) begin
-      logic signed [8:0] sum_real;
-      logic signed [8:0] sum_imag;
+  for (genvar term = 0; term < TERMS; term++) begin : g_wipe
+    logic [1:0][7:0] wiped_real;
+    logic [1:0][7:0] wiped_imag;
 
-      sum_real = '0;
-      sum_imag = '0;
-      for (int sample = 0; sample < 2; sample++) begin
-        logic [2:0] code;
-        logic       cos_double;
-        logic       cos_negative;
-        logic       sin_double;
-        logic       sin_negative;
-        logic signed [7:0] wiped_real;
-        logic signed [7:0] wiped_imag;
+    for (genvar sample = 0; sample < 2; sample++) begin : g_sample
+      logic [2:0] code;
+      logic       cos_double;
+      logic       cos_negative;
+      logic       sin_double;
+      logic       sin_negative;
 
-        code = (term == 0) ? car_code[sample] : chip_code[sample];
-        cos_double = (code[1] == code[0]);
-        cos_negative = code[2] ^ code[1];
-        sin_double = ~cos_double;
-        sin_negative = code[2];
+      assign code = (term == 0) ? car_code[sample] : chip_code[sample];
+      assign cos_double = (code[1] == code[0]);
+      assign cos_negative = code[2] ^ code[1];
+      assign sin_double = ~cos_double;
+      assign sin_negative = code[2];
 
-        // (a + jb)(cos - j sin)
-        wiped_real = weigh(b_real[sample][term], cos_double, cos_negative) + weigh(b_imag[sample][term], sin_double, sin_negative);
-        wiped_imag = weigh(b_imag[sample][term], cos_double, cos_negative) - weigh(b_real[sample][term], sin_double, sin_negative);
-
-        sum_real = sum_real + 9'(wiped_real);
-        sum_imag = sum_imag + 9'(wiped_imag);
-      end
-      pair_sum[2 * term] = sum_real;
-      pair_sum[2 * term + 1] = sum_imag;
+      // (a + jb)(cos - j sin)
+      assign wiped_real[sample] = weigh(b_real[sample][term], cos_double, cos_negative) + weigh(b_imag[sample][term], sin_double, sin_negative);
+      assign wiped_imag[sample] = weigh(b_imag[sample][term], cos_double, cos_negative) - weigh(b_real[sample][term], sin_double, sin_negative);
     end
+
+    assign pair_sum[2 * term] = 9'($signed(wiped_real[0])) + 9'($signed(wiped_real[1]));
+    assign pair_sum[2 * term + 1] = 9'($signed(wiped_imag[0])) + 9'($signed(wiped_imag[1]));
   end
 
   // =========================================================================
   // Stage C: pair sum registers
   // =========================================================================
 
-  logic signed [8:0] c_sum [SUMS];
-  logic              c_valid;
-  logic              c_first;
-  logic              c_last;
+  logic [SUMS-1:0][8:0] c_sum;
+  logic                 c_valid;
+  logic                 c_first;
+  logic                 c_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int index = 0; index < SUMS; index++) begin
-        c_sum[index] <= '0;
-      end
+      c_sum <= '0;
     end else if (b_valid) begin
       c_sum <= pair_sum;
     end
@@ -322,10 +301,10 @@ module cor_engine
   // Stages C and D: accumulators
   // =========================================================================
 
-  logic        d_valid;
-  logic        d_first;
-  logic        d_last;
-  logic [23:0] total [SUMS];
+  logic                  d_valid;
+  logic                  d_first;
+  logic                  d_last;
+  logic [SUMS-1:0][23:0] total;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -356,10 +335,10 @@ module cor_engine
   // Dump register
   // =========================================================================
 
-  logic [31:0] dump_car_phase;
-  logic [31:0] dump_chip_phase;
-  logic [23:0] dump_sum [SUMS];
-  logic        dump_write;
+  logic [31:0]           dump_car_phase;
+  logic [31:0]           dump_chip_phase;
+  logic [SUMS-1:0][23:0] dump_sum;
+  logic                  dump_write;
 
   assign dump_write = d_last;
 
@@ -367,9 +346,7 @@ module cor_engine
     if (!rst_n) begin
       dump_car_phase <= '0;
       dump_chip_phase <= '0;
-      for (int index = 0; index < SUMS; index++) begin
-        dump_sum[index] <= '0;
-      end
+      dump_sum <= '0;
       dump_valid <= 1'b0;
     end else if (dump_write) begin
       dump_car_phase <= car_end_phase;
@@ -380,19 +357,19 @@ module cor_engine
   end
 
   // dump read
-  always_comb begin
-    dump_data = '0;
-    case (dump_addr)
-      4'd0:    dump_data = dump_car_phase;
-      4'd1:    dump_data = dump_chip_phase;
-      default: begin
-        for (int index = 0; index < SUMS; index++) begin
-          if (dump_addr == 4'(index + 2)) begin
-            dump_data = {{8{dump_sum[index][23]}}, dump_sum[index]};
-          end
-        end
-      end
-    endcase
+  logic [15:0][31:0] dump_word;
+
+  assign dump_word[0] = dump_car_phase;
+  assign dump_word[1] = dump_chip_phase;
+
+  for (genvar index = 0; index < SUMS; index++) begin : g_dump_sum
+    assign dump_word[index + 2] = {{8{dump_sum[index][23]}}, dump_sum[index]};
   end
+
+  for (genvar index = SUMS + 2; index < 16; index++) begin : g_dump_unused
+    assign dump_word[index] = '0;
+  end
+
+  assign dump_data = dump_word[dump_addr];
 
 endmodule

@@ -28,7 +28,7 @@ module dl_ctrl
   output logic        replay_start,
   output logic [2:0]  start_pair,
   output logic        pass_ready,
-  input  logic [1:0]  held_next,
+  input  logic [2:0]  held_next,
   input  logic [1:0]  pass,
   input  logic        pass_settled,
   input  logic        emit,
@@ -110,6 +110,7 @@ module dl_ctrl
 
   sample_state_t sample_state;
   logic [6:0]    quiet_cycles;
+  logic          watchdog_armed;
   logic [1:0]    settle_cycles;
   logic          watchdog_fire;
   logic          restart;
@@ -117,7 +118,7 @@ module dl_ctrl
   logic          flush_issue;
   logic          sample_ready;
 
-  assign watchdog_fire = !fifo_valid && quiet_cycles == WATCHDOG_LAST;
+  assign watchdog_fire = watchdog_armed && !fifo_valid && quiet_cycles == WATCHDOG_LAST;
   assign restart = sample_state == SAMPLE_RUN && (!samp_active || watchdog_fire);
   assign sample_ready = (sample_state == SAMPLE_WAIT || sample_state == SAMPLE_RUN) && !restart;
 
@@ -128,6 +129,7 @@ module dl_ctrl
       sample_state <= SAMPLE_WAIT;
       core_hold <= 1'b0;
       quiet_cycles <= '0;
+      watchdog_armed <= 1'b0;
       settle_cycles <= '0;
       fifo_discard <= 1'b0;
       evt_valid <= 1'b0;
@@ -145,10 +147,16 @@ module dl_ctrl
         flush_wanted <= 1'b0;
       end
 
+      // watchdog, armed by the first word after each release
       if (sample_state == SAMPLE_RUN && !fifo_valid) begin
         quiet_cycles <= quiet_cycles + 7'd1;
       end else begin
         quiet_cycles <= '0;
+      end
+      if (sample_state != SAMPLE_RUN) begin
+        watchdog_armed <= 1'b0;
+      end else if (fifo_valid) begin
+        watchdog_armed <= 1'b1;
       end
 
       case (sample_state)
@@ -491,14 +499,16 @@ module dl_ctrl
   logic        read_pass_end;
   logic [2:0]  read_history;
   logic [1:0]  in_flight;
+  logic [2:0]  buffered;
   logic [2:0]  buffer_room;
 
   // A read decided in this cycle meets the SRAM one cycle later, so the
   // room check looks at the buffer as it will be then. Three earlier
   // decisions are still on their way to the buffer.
   assign in_flight = 2'(read_history[0]) + 2'(read_history[1]) + 2'(read_history[2]);
-  assign buffer_room = 3'(held_next) + 3'(in_flight);
-  assign read_take = read_active && (slot == 3'd0 || (slot == 3'd2 && buffer_room < 3'd2));
+  assign buffered = held_next == 3'd0 ? 3'd0 : held_next - 3'd1;
+  assign buffer_room = buffered + 3'(in_flight);
+  assign read_take = read_active && (slot == 3'd0 || (slot == 3'd2 && buffer_room < 3'd3));
   assign read_pass_end = read_count == (read_long ? 11'd1279 : 11'd1278);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -345,13 +345,23 @@ module lnk_proto
   assign low_registers[6] = link_errors;
   assign low_registers[7] = {restarts, seg_skipped};
 
+  // Each lag bit gets its own 16-way select, which keeps the array index
+  // from turning into a shifter.
+  logic [15:0] lag_bit_columns [LAG_BITS];
+
+  always_comb begin
+    for (int lag_bit = 0; lag_bit < LAG_BITS; lag_bit++) begin
+      for (int channel = 0; channel < 16; channel++) begin
+        lag_bit_columns[lag_bit][channel] = lags_reg[channel][lag_bit];
+      end
+    end
+  end
+
   always_comb begin
     channel_register = '0;
-    for (int channel = 0; channel < 16; channel++) begin
-      if (read_address[3:0] == 4'(channel)) begin
-        channel_register[0] = enable_reg[channel];
-        channel_register[8 +: LAG_BITS] = lags_reg[channel];
-      end
+    channel_register[0] = enable_reg[read_address[3:0]];
+    for (int lag_bit = 0; lag_bit < LAG_BITS; lag_bit++) begin
+      channel_register[8 + lag_bit] = lag_bit_columns[lag_bit][read_address[3:0]];
     end
   end
 

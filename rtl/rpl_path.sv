@@ -21,8 +21,7 @@ module rpl_path
   input  logic            replay_start,
   input  logic [2:0]      start_pair,
   input  logic            pass_ready,
-  output logic [1:0]      held,
-  output logic [1:0]      held_next,
+  output logic [2:0]      held_next,
   output logic [1:0]      pass,
   output logic            pass_settled,
   output logic            emit,
@@ -87,41 +86,62 @@ module rpl_path
   // Serializer
   // =========================================================================
 
-  logic [63:0] head_word;
-  logic [63:0] tail_word;
+  // The buffer holds the word being serialized and up to three behind it.
+  // A replay's first pair waits for two words, so that the short words at
+  // pass boundaries never run the buffer dry.
+  localparam int DEPTH = 4;
+
+  logic [63:0] words [DEPTH];
+  logic [2:0]  held;
+  logic [1:0]  head;
+  logic [1:0]  tail;
   logic        running;
+  logic        streaming;
   logic        in_pass;
   logic [2:0]  pair_index;
   logic [13:0] pass_pairs;
+  logic        pass_final;
   logic        pop;
   logic [7:0]  pair;
+  logic        may_start;
 
-  assign emit = running && held != 2'd0 && (in_pass || pass_ready);
+  assign may_start = pass_ready && (streaming || held >= 3'd2);
+  assign emit = running && held != 3'd0 && (in_pass || may_start);
   assign emit_first = emit && !in_pass;
-  assign emit_last = emit && pass_pairs == 14'(SEG_PAIRS - 1);
+  assign emit_last = emit && pass_final;
   assign pop = emit && (emit_last || pair_index == 3'd7);
-  assign pair = head_word[8*pair_index +: 8];
+  assign pair = words[head][8*pair_index +: 8];
   assign pass_settled = in_pass && pass_pairs[13:6] != '0;
+  assign tail = head + held[1:0];
 
   // pair position
+  // The last-pair flag is registered because the buffer count feeds the
+  // read decision and the bank pin registers in the same cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
+      streaming <= 1'b0;
       in_pass <= 1'b0;
       pair_index <= '0;
       pass_pairs <= '0;
+      pass_final <= 1'b0;
       pass <= '0;
     end else if (replay_start) begin
       running <= 1'b1;
+      streaming <= 1'b0;
       in_pass <= 1'b0;
       pair_index <= start_pair;
       pass_pairs <= '0;
+      pass_final <= 1'b0;
       pass <= '0;
     end else if (emit) begin
+      streaming <= 1'b1;
+      pass_final <= pass_pairs == 14'(SEG_PAIRS - 2);
       if (emit_last) begin
         in_pass <= 1'b0;
         pair_index <= start_pair;
         pass_pairs <= '0;
+        pass_final <= 1'b0;
         pass <= pass + 2'd1;
         if (pass == 2'd3) begin
           running <= 1'b0;
@@ -134,45 +154,30 @@ module rpl_path
     end
   end
 
-  // two-word buffer
+  // word buffer
   always_comb begin
-    held_next = held;
     case ({centre_valid, pop})
-      2'b01:   held_next = held - 2'd1;
-      2'b10:   held_next = held + 2'd1;
+      2'b01:   held_next = held - 3'd1;
+      2'b10:   held_next = held + 3'd1;
       default: held_next = held;
     endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_word <= '0;
-      tail_word <= '0;
+      for (int w = 0; w < DEPTH; w++) begin
+        words[w] <= '0;
+      end
+      head <= '0;
       held <= '0;
     end else begin
       held <= held_next;
-      case ({centre_valid, pop})
-        2'b01: begin
-          head_word <= tail_word;
-        end
-        2'b10: begin
-          if (held == 2'd0) begin
-            head_word <= centre_word;
-          end else begin
-            tail_word <= centre_word;
-          end
-        end
-        2'b11: begin
-          if (held == 2'd1) begin
-            head_word <= centre_word;
-          end else begin
-            head_word <= tail_word;
-            tail_word <= centre_word;
-          end
-        end
-        default: begin
-        end
-      endcase
+      if (pop) begin
+        head <= head + 2'd1;
+      end
+      if (centre_valid) begin
+        words[tail] <= centre_word;
+      end
     end
   end
 

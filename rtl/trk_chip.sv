@@ -3,22 +3,22 @@
 // ===========================================================================
 
 module trk_chip (
-  input  logic       clk_core,
-  input  logic       clk_samp,
-  input  logic       clk_lnk,
-  input  logic       rst_n,
-  input  logic       rst_samp_n,
-  input  logic [1:0] samp_i,
-  input  logic [1:0] samp_q,
-  input  logic [7:0] lnk_rxd,
-  input  logic       lnk_rx_valid,
-  output logic       lnk_rx_ready,
-  output logic [7:0] lnk_txd,
-  output logic       lnk_tx_valid,
-  input  logic       test_mode,
-  input  logic       scan_en,
-  input  logic [5:0] scan_in,
-  output logic [5:0] scan_out
+  input  wire       clk_core,
+  input  wire       clk_samp,
+  input  wire       clk_lnk,
+  input  wire       rst_n,
+  input  wire       rst_samp_n,
+  input  wire [1:0] samp_i,
+  input  wire [1:0] samp_q,
+  input  wire [7:0] lnk_rxd,
+  input  wire       lnk_rx_valid,
+  output wire       lnk_rx_ready,
+  output wire [7:0] lnk_txd,
+  output wire       lnk_tx_valid,
+  input  wire       test_mode,
+  input  wire       scan_en,
+  input  wire [5:0] scan_in,
+  output wire [5:0] scan_out
 );
 
   // =========================================================================
@@ -45,7 +45,6 @@ module trk_chip (
   sg13g2_IOPadIn pad_rst_samp_n   (.pad (rst_samp_n),   .p2c (rst_samp_n_pad));
   sg13g2_IOPadIn pad_lnk_rx_valid (.pad (lnk_rx_valid), .p2c (lnk_rx_valid_pad));
   sg13g2_IOPadIn pad_test_mode    (.pad (test_mode),    .p2c (test_mode_pad));
-  sg13g2_IOPadIn pad_scan_en      (.pad (scan_en),      .p2c (scan_en_pad));
 
   for (genvar i = 0; i < 2; i++) begin : pad_samp
     sg13g2_IOPadIn pad_i (.pad (samp_i[i]), .p2c (samp_i_pad[i]));
@@ -56,8 +55,12 @@ module trk_chip (
     sg13g2_IOPadIn pad (.pad (lnk_rxd[i]), .p2c (lnk_rxd_pad[i]));
   end
 
+  // Scan inputs have no load until the chains are stitched, so their pads
+  // are kept through synthesis.
+  (* keep *) sg13g2_IOPadIn pad_scan_en (.pad (scan_en), .p2c (scan_en_pad));
+
   for (genvar i = 0; i < 6; i++) begin : pad_scan_in
-    sg13g2_IOPadIn pad (.pad (scan_in[i]), .p2c (scan_in_pad[i]));
+    (* keep *) sg13g2_IOPadIn pad (.pad (scan_in[i]), .p2c (scan_in_pad[i]));
   end
 
   // =========================================================================
@@ -68,7 +71,7 @@ module trk_chip (
   logic [7:0] lnk_txd_core;
   logic       lnk_tx_valid_core;
 
-  // Scan chains are stitched after synthesis, so the outputs start tied low.
+  // scan outputs tied low until the chains are stitched
   logic [5:0] scan_out_core;
 
   assign scan_out_core = '0;

@@ -94,7 +94,7 @@ module trk_core
   logic        replay_start;
   logic [2:0]  start_pair;
   logic        pass_ready;
-  logic [1:0]  held;
+  logic [2:0]  held_next;
   logic [1:0]  pass;
   logic        pass_settled;
   logic        emit;
@@ -149,7 +149,7 @@ module trk_core
     .replay_start   (replay_start),
     .start_pair     (start_pair),
     .pass_ready     (pass_ready),
-    .held           (held),
+    .held_next      (held_next),
     .pass           (pass),
     .pass_settled   (pass_settled),
     .emit           (emit),
@@ -229,7 +229,7 @@ module trk_core
     .replay_start (replay_start),
     .start_pair   (start_pair),
     .pass_ready   (pass_ready),
-    .held         (held),
+    .held_next    (held_next),
     .pass         (pass),
     .pass_settled (pass_settled),
     .emit         (emit),

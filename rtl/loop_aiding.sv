@@ -1,0 +1,147 @@
+// ===========================================================================
+// loop_aiding.sv : two-set Doppler aiding store
+// ===========================================================================
+
+module loop_aiding (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // packets
+  input  logic             aid_valid,
+  input  logic [15:0]      aid_tag,
+  input  logic [16*24-1:0] aid_doppler,
+  output logic             aid_ack,
+  output logic             aid_drop,
+
+  // segment range
+  input  logic             flush_req,
+  output logic             flush_ack,
+  input  logic [15:0]      run_tag,
+  input  logic             replay_busy,
+  input  logic [15:0]      next_tag,
+  input  logic [15:0]      wr_tag,
+  output logic             aided_next,
+
+  // lookup
+  input  logic [15:0]      lookup_tag,
+  input  logic [3:0]       lookup_channel,
+  output logic [23:0]      lookup_doppler
+);
+
+  logic [1:0]         set_valid;
+  logic [15:0]        set_tag [2];
+  logic [16*24-1:0]   set_doppler [2];
+
+  // =========================================================================
+  // Pending range
+  // =========================================================================
+
+  // When the next segment still belongs to an older epoch, the range of the
+  // current epoch starts at segment 0.
+  logic        same_epoch;
+  logic [11:0] range_base;
+  logic [11:0] range_span;
+
+  assign same_epoch = next_tag[15:12] == wr_tag[15:12];
+  assign range_base = same_epoch ? next_tag[11:0] : 12'd0;
+  assign range_span = wr_tag[11:0] - range_base;
+
+  function automatic logic pending(input logic [15:0] tag);
+    logic [11:0] offset;
+    offset = tag[11:0] - range_base;
+    return tag[15:12] == wr_tag[15:12] && offset <= range_span;
+  endfunction
+
+  // =========================================================================
+  // Set use
+  // =========================================================================
+
+  logic [1:0] live;
+  logic [1:0] holds_packet;
+  logic [1:0] holds_next;
+  logic       accept;
+  logic       target;
+
+  for (genvar set = 0; set < 2; set++) begin : g_use
+    assign live[set] = set_valid[set] && ((replay_busy && set_tag[set] == run_tag) || pending(set_tag[set]));
+    assign holds_packet[set] = live[set] && set_tag[set] == aid_tag;
+    assign holds_next[set] = live[set] && set_tag[set] == next_tag;
+  end
+
+  assign accept = pending(aid_tag) && holds_packet == 2'b00 && live != 2'b11;
+  assign target = live[0];
+  assign aided_next = holds_next != 2'b00;
+
+  // =========================================================================
+  // Packet and flush handling
+  // =========================================================================
+
+  // The ack flags block a second service while the request is still high.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aid_ack <= 1'b0;
+      aid_drop <= 1'b0;
+      flush_ack <= 1'b0;
+    end else begin
+      aid_ack <= 1'b0;
+      aid_drop <= 1'b0;
+      flush_ack <= 1'b0;
+      if (flush_req && !flush_ack) begin
+        flush_ack <= 1'b1;
+      end else if (aid_valid && !aid_ack) begin
+        aid_ack <= 1'b1;
+        aid_drop <= !accept;
+      end
+    end
+  end
+
+  for (genvar set = 0; set < 2; set++) begin : g_set
+    logic keep;
+    logic load;
+
+    assign keep = replay_busy && set_tag[set] == run_tag;
+    assign load = !(flush_req && !flush_ack) && aid_valid && !aid_ack && accept && target == set;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        set_valid[set] <= 1'b0;
+        set_tag[set] <= '0;
+      end else if (flush_req && !flush_ack) begin
+        set_valid[set] <= set_valid[set] && keep;
+      end else if (load) begin
+        set_valid[set] <= 1'b1;
+        set_tag[set] <= aid_tag;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        set_doppler[set] <= '0;
+      end else if (load) begin
+        set_doppler[set] <= aid_doppler;
+      end
+    end
+  end
+
+  // =========================================================================
+  // Lookup
+  // =========================================================================
+
+  logic [1:0]  matches;
+  logic [23:0] doppler [2];
+
+  for (genvar set = 0; set < 2; set++) begin : g_lookup
+    assign matches[set] = set_valid[set] && set_tag[set] == lookup_tag;
+    assign doppler[set] = set_doppler[set][24*lookup_channel +: 24];
+  end
+
+  always_comb begin
+    lookup_doppler = '0;
+    if (matches[0]) begin
+      lookup_doppler = doppler[0];
+    end else if (matches[1]) begin
+      lookup_doppler = doppler[1];
+    end
+  end
+
+endmodule
