@@ -127,19 +127,19 @@ module loop_aiding (
   // Lookup
   // =========================================================================
 
-  logic [1:0]  matches;
+  logic [1:0]  found;
   logic [23:0] doppler [2];
 
   for (genvar set = 0; set < 2; set++) begin : g_lookup
-    assign matches[set] = set_valid[set] && set_tag[set] == lookup_tag;
+    assign found[set] = set_valid[set] && set_tag[set] == lookup_tag;
     assign doppler[set] = set_doppler[set][24*lookup_channel +: 24];
   end
 
   always_comb begin
     lookup_doppler = '0;
-    if (matches[0]) begin
+    if (found[0]) begin
       lookup_doppler = doppler[0];
-    end else if (matches[1]) begin
+    end else if (found[1]) begin
       lookup_doppler = doppler[1];
     end
   end

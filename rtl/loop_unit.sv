@@ -1,0 +1,624 @@
+// ===========================================================================
+// loop_unit.sv : carrier and chip loops, aiding and reports
+// ===========================================================================
+
+module loop_unit
+  import trk_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   test_mode,
+
+  // delay-line control
+  input  logic                   ctx_req,
+  input  logic [15:0]            ctx_tag,
+  input  logic [1:0]             ctx_pass,
+  output logic                   ctx_ack,
+  input  logic                   upd_req,
+  input  logic [15:0]            upd_tag,
+  input  logic [1:0]             upd_pass,
+  output logic                   upd_ack,
+  input  logic                   skip_req,
+  input  logic [15:0]            skip_tag,
+  output logic                   skip_ack,
+  input  logic                   flush_req,
+  output logic                   flush_ack,
+  input  logic [15:0]            run_tag,
+  input  logic                   replay_busy,
+  input  logic [15:0]            next_tag,
+  input  logic [15:0]            wr_tag,
+  output logic                   aided_next,
+
+  // aiding and loop registers
+  input  logic                   aid_valid,
+  input  logic [15:0]            aid_tag,
+  input  logic [16*24-1:0]       aid_doppler,
+  output logic                   aid_ack,
+  output logic                   aid_drop,
+  input  logic                   reg_wr,
+  input  logic                   reg_rd,
+  input  logic [7:0]             reg_addr,
+  input  logic [31:0]            reg_wdata,
+  output logic                   reg_ack,
+  output logic [31:0]            reg_rdata,
+
+  // configuration
+  input  logic [31:0]            loop_gain,
+  input  logic [23:0]            lock_thresh,
+  input  logic [15:0]            ch_enable,
+  input  logic [16*3*LAGS-1:0]   ch_lags,
+
+  // engines
+  output logic [3:0]             ctx_we,
+  output logic [31:0]            ctx_car_phase,
+  output logic [31:0]            ctx_car_rate,
+  output logic [31:0]            ctx_chip_phase,
+  output logic [31:0]            ctx_chip_rate,
+  output logic [3*LAGS-1:0]      ctx_lags,
+  output logic [3:0]             dump_addr,
+  input  logic [4*32-1:0]        dump_data,
+
+  // reports
+  output logic                   rpt_valid,
+  output logic [7:0]             rpt_data,
+  output logic                   rpt_last,
+  input  logic                   rpt_ready,
+
+  // status and clock gate
+  output logic                   init_done,
+  output logic                   clk_en
+);
+
+  localparam int          LAST_FIELD   = 4 + 2 * LAGS;
+  localparam int          LAG_BITS     = 3 * LAGS;
+  localparam logic [31:0] SKIP_SAMPLES = 32'(SEG_SAMPLES);
+
+  typedef enum logic [2:0] {
+    OP_CONTEXT,
+    OP_UPDATE,
+    OP_SKIP,
+    OP_WRITE,
+    OP_READ
+  } op_t;
+
+  typedef enum logic [4:0] {
+    S_CLEAR,
+    S_IDLE,
+    S_CHANNEL,
+    S_READ,
+    S_PREPARE,
+    S_MULTIPLY,
+    S_SCALE,
+    S_ADVANCE,
+    S_SHIFT,
+    S_APPLY,
+    S_STORE_PHASE,
+    S_MAGNITUDE,
+    S_LOCK,
+    S_STORE_AID,
+    S_LOAD,
+    S_FETCH,
+    S_SEND,
+    S_NEXT,
+    S_REPLY
+  } state_t;
+
+  state_t      state;
+  op_t         op;
+  logic [2:0]  step;
+  logic [3:0]  channel;
+  logic        kind;
+  logic [1:0]  engine;
+  logic [5:0]  clear_address;
+
+  assign engine = channel[3:2];
+
+  // =========================================================================
+  // Loop-state SRAM
+  // =========================================================================
+
+  logic        memory_enable;
+  logic        memory_write;
+  logic [5:0]  memory_address;
+  logic [63:0] memory_wdata;
+  logic [63:0] memory_rdata;
+  logic [63:0] read_word;
+
+  sram_64x64 state_memory (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .en        (memory_enable),
+    .we        (memory_write),
+    .addr      (memory_address),
+    .wdata     (memory_wdata),
+    .rdata     (memory_rdata)
+  );
+
+  // Read data is registered with no logic in front, because the macro output
+  // arrives late in the cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_word <= '0;
+    end else begin
+      read_word <= memory_rdata;
+    end
+  end
+
+  // =========================================================================
+  // Dump read
+  // =========================================================================
+
+  logic [31:0] dump_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_word <= '0;
+    end else begin
+      dump_word <= dump_data[32*engine +: 32];
+    end
+  end
+
+  // =========================================================================
+  // Aiding store
+  // =========================================================================
+
+  logic [23:0] doppler;
+
+  loop_aiding aiding (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .aid_valid      (aid_valid),
+    .aid_tag        (aid_tag),
+    .aid_doppler    (aid_doppler),
+    .aid_ack        (aid_ack),
+    .aid_drop       (aid_drop),
+    .flush_req      (flush_req),
+    .flush_ack      (flush_ack),
+    .run_tag        (run_tag),
+    .replay_busy    (replay_busy),
+    .next_tag       (next_tag),
+    .wr_tag         (wr_tag),
+    .aided_next     (aided_next),
+    .lookup_tag     (ctx_tag),
+    .lookup_channel (channel),
+    .lookup_doppler (doppler)
+  );
+
+  // =========================================================================
+  // Multiplier
+  // =========================================================================
+
+  logic [63:0] word0;
+  logic [63:0] word1;
+  logic        multiply_start;
+  logic [31:0] multiplicand;
+  logic [31:0] multiplier;
+  logic        multiply_busy;
+  logic [63:0] product;
+  logic [31:0] scaled_aid;
+
+  assign multiply_start = state == S_PREPARE;
+
+  // skip advance or aiding scale
+  always_comb begin
+    if (op == OP_SKIP) begin
+      multiplicand = word0[31:0] + word1[63:32];
+      multiplier = SKIP_SAMPLES;
+    end else begin
+      multiplicand = {{8{doppler[23]}}, doppler};
+      multiplier = kind ? CHIP_AID_SCALE : CAR_AID_SCALE;
+    end
+  end
+
+  loop_mul scaler (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .start        (multiply_start),
+    .multiplicand (multiplicand),
+    .multiplier   (multiplier),
+    .busy         (multiply_busy),
+    .product      (product)
+  );
+
+  assign scaled_aid = product[55:24];
+
+  // =========================================================================
+  // Loop arithmetic
+  // =========================================================================
+
+  logic [4:0]  proportional_shift;
+  logic [4:0]  integral_shift;
+  logic [31:0] error;
+  logic [31:0] integral_step;
+  logic [31:0] proportional_step;
+  logic [23:0] magnitude_q;
+  logic [23:0] magnitude_i;
+  logic [3:0]  lock_count;
+  logic        lock_strong;
+  logic [3:0]  lock_next;
+  logic [31:0] advanced_phase;
+
+  assign proportional_shift = kind ? loop_gain[20:16] : loop_gain[4:0];
+  assign integral_shift = kind ? loop_gain[28:24] : loop_gain[12:8];
+
+  function automatic logic [23:0] magnitude(input logic [23:0] value);
+    return value[23] ? 24'(-value) : value;
+  endfunction
+
+  // lock detector
+  assign lock_strong = magnitude_i >= lock_thresh && {1'b0, magnitude_i} > {magnitude_q, 1'b0};
+
+  always_comb begin
+    lock_next = word1[3:0];
+    if (lock_strong && word1[3:0] != 4'd15) begin
+      lock_next = word1[3:0] + 4'd1;
+    end else if (!lock_strong && word1[3:0] != 4'd0) begin
+      lock_next = word1[3:0] - 4'd1;
+    end
+  end
+
+  assign advanced_phase = word0[63:32] + product[31:0];
+
+  // =========================================================================
+  // Reports
+  // =========================================================================
+
+  logic [3:0]  field;
+  logic [2:0]  byte_count;
+  logic [31:0] report_shift;
+  logic [31:0] report_word;
+  logic [15:0] report_tag;
+  logic [7:0]  report_flags;
+  logic        skipping;
+
+  assign skipping = op == OP_SKIP;
+  assign report_tag = skipping ? skip_tag : upd_tag;
+  assign report_flags = {lock_count, 2'b00, skipping, lock_count[3]};
+
+  // field contents
+  always_comb begin
+    if (field == 4'd0) begin
+      report_word = {report_flags, 4'd0, channel, report_tag};
+    end else if (!skipping) begin
+      report_word = dump_word;
+    end else if (field == 4'd1) begin
+      report_word = ctx_car_phase;
+    end else if (field == 4'd2) begin
+      report_word = ctx_chip_phase;
+    end else begin
+      report_word = '0;
+    end
+  end
+
+  assign rpt_data = report_shift[7:0];
+  assign rpt_last = rpt_valid && field == 4'(LAST_FIELD) && byte_count == 3'd1;
+
+  // =========================================================================
+  // Sequencer
+  // =========================================================================
+
+  logic [15:0] pass_enable;
+  logic        acking;
+  logic        channel_active;
+  logic        last_channel;
+
+  assign acking = ctx_ack || upd_ack || skip_ack || reg_ack;
+
+  always_comb begin
+    case (op)
+      OP_UPDATE: channel_active = pass_enable[channel];
+      OP_SKIP:   channel_active = ch_enable[channel];
+      default:   channel_active = 1'b1;
+    endcase
+  end
+
+  assign last_channel = skipping ? channel == 4'd15 : engine == 2'd3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= S_CLEAR;
+      op <= OP_CONTEXT;
+      step <= '0;
+      channel <= '0;
+      kind <= 1'b0;
+      clear_address <= '0;
+      init_done <= 1'b0;
+      memory_enable <= 1'b0;
+      memory_write <= 1'b0;
+      memory_address <= '0;
+      memory_wdata <= '0;
+      word0 <= '0;
+      word1 <= '0;
+      error <= '0;
+      integral_step <= '0;
+      proportional_step <= '0;
+      magnitude_q <= '0;
+      magnitude_i <= '0;
+      lock_count <= '0;
+      ctx_we <= '0;
+      ctx_car_phase <= '0;
+      ctx_car_rate <= '0;
+      ctx_chip_phase <= '0;
+      ctx_chip_rate <= '0;
+      ctx_lags <= '0;
+      dump_addr <= '0;
+      pass_enable <= '0;
+      field <= '0;
+      byte_count <= '0;
+      report_shift <= '0;
+      rpt_valid <= 1'b0;
+      ctx_ack <= 1'b0;
+      upd_ack <= 1'b0;
+      skip_ack <= 1'b0;
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      memory_enable <= 1'b0;
+      ctx_we <= '0;
+      ctx_ack <= 1'b0;
+      upd_ack <= 1'b0;
+      skip_ack <= 1'b0;
+      reg_ack <= 1'b0;
+
+      case (state)
+
+        // clear all loops after reset
+        S_CLEAR: begin
+          memory_enable <= 1'b1;
+          memory_write <= 1'b1;
+          memory_address <= clear_address;
+          memory_wdata <= '0;
+          clear_address <= clear_address + 6'd1;
+          if (clear_address == 6'd63) begin
+            init_done <= 1'b1;
+            state <= S_IDLE;
+          end
+        end
+
+        // request selection
+        S_IDLE: begin
+          if (acking) begin
+            state <= S_IDLE;
+          end else if (upd_req) begin
+            op <= OP_UPDATE;
+            channel <= {2'd0, upd_pass};
+            state <= S_CHANNEL;
+          end else if (skip_req) begin
+            op <= OP_SKIP;
+            channel <= '0;
+            state <= S_CHANNEL;
+          end else if (ctx_req) begin
+            op <= OP_CONTEXT;
+            channel <= {2'd0, ctx_pass};
+            state <= S_CHANNEL;
+          end else if (reg_wr || reg_rd) begin
+            channel <= reg_addr[3:0];
+            kind <= reg_addr[4];
+            step <= '0;
+            word0 <= {32'd0, reg_wdata};
+            word1 <= '0;
+            if (reg_addr[7:5] != 3'b001) begin
+              reg_rdata <= '0;
+              reg_ack <= 1'b1;
+            end else if (reg_wr) begin
+              op <= OP_WRITE;
+              state <= S_STORE_PHASE;
+            end else begin
+              op <= OP_READ;
+              state <= S_READ;
+            end
+          end
+        end
+
+        S_CHANNEL: begin
+          kind <= 1'b0;
+          step <= '0;
+          state <= channel_active ? S_READ : S_NEXT;
+        end
+
+        // both words of loop {channel, kind}
+        S_READ: begin
+          step <= step + 3'd1;
+          case (step)
+            3'd0: begin
+              memory_enable <= 1'b1;
+              memory_write <= 1'b0;
+              memory_address <= {channel, kind, 1'b0};
+              dump_addr <= kind ? 4'd5 : 4'd3;
+            end
+            3'd1: begin
+              memory_enable <= 1'b1;
+              memory_write <= 1'b0;
+              memory_address <= {channel, kind, 1'b1};
+            end
+            3'd3: begin
+              word0 <= read_word;
+            end
+            3'd4: begin
+              word1 <= read_word;
+              error <= dump_word;
+              dump_addr <= {3'd0, kind};
+              case (op)
+                OP_UPDATE: state <= S_SHIFT;
+                OP_READ:   state <= S_REPLY;
+                default:   state <= S_PREPARE;
+              endcase
+            end
+            default: begin
+            end
+          endcase
+        end
+
+        // aiding scale and skip advance
+        S_PREPARE: begin
+          state <= S_MULTIPLY;
+        end
+
+        S_MULTIPLY: begin
+          if (!multiply_busy) begin
+            state <= skipping ? S_ADVANCE : S_SCALE;
+          end
+        end
+
+        S_SCALE: begin
+          word1[63:32] <= scaled_aid;
+          if (kind) begin
+            ctx_chip_phase <= word0[63:32];
+            ctx_chip_rate <= word0[31:0] + scaled_aid;
+          end else begin
+            ctx_car_phase <= word0[63:32];
+            ctx_car_rate <= word0[31:0] + scaled_aid;
+          end
+          state <= S_STORE_AID;
+        end
+
+        S_ADVANCE: begin
+          word0[63:32] <= advanced_phase;
+          if (kind) begin
+            ctx_chip_phase <= advanced_phase;
+          end else begin
+            ctx_car_phase <= advanced_phase;
+            lock_count <= word1[3:0];
+          end
+          state <= S_STORE_PHASE;
+        end
+
+        // loop update from the dump
+        S_SHIFT: begin
+          integral_step <= $signed(error) >>> integral_shift;
+          proportional_step <= $signed(error) >>> proportional_shift;
+          magnitude_q <= magnitude(error[23:0]);
+          state <= S_APPLY;
+        end
+
+        S_APPLY: begin
+          word0[63:32] <= dump_word + proportional_step;
+          word0[31:0] <= word0[31:0] + integral_step;
+          dump_addr <= 4'd2;
+          state <= S_STORE_PHASE;
+        end
+
+        S_STORE_PHASE: begin
+          memory_enable <= 1'b1;
+          memory_write <= 1'b1;
+          memory_address <= {channel, kind, 1'b0};
+          memory_wdata <= word0;
+          step <= '0;
+          field <= '0;
+          case (op)
+            OP_WRITE: begin
+              state <= S_STORE_AID;
+            end
+            OP_UPDATE: begin
+              state <= kind ? S_FETCH : S_MAGNITUDE;
+            end
+            default: begin
+              kind <= 1'b1;
+              state <= kind ? S_FETCH : S_READ;
+            end
+          endcase
+        end
+
+        S_MAGNITUDE: begin
+          magnitude_i <= magnitude(dump_word[23:0]);
+          state <= S_LOCK;
+        end
+
+        S_LOCK: begin
+          word1[3:0] <= lock_next;
+          lock_count <= lock_next;
+          state <= S_STORE_AID;
+        end
+
+        S_STORE_AID: begin
+          memory_enable <= 1'b1;
+          memory_write <= 1'b1;
+          memory_address <= {channel, kind, 1'b1};
+          memory_wdata <= word1;
+          step <= '0;
+          case (op)
+            OP_WRITE: begin
+              reg_ack <= 1'b1;
+              state <= S_IDLE;
+            end
+            OP_CONTEXT: begin
+              kind <= 1'b1;
+              state <= kind ? S_LOAD : S_READ;
+            end
+            default: begin
+              kind <= 1'b1;
+              state <= S_READ;
+            end
+          endcase
+        end
+
+        // next context to the engine
+        S_LOAD: begin
+          ctx_we[engine] <= 1'b1;
+          ctx_lags <= ch_lags[LAG_BITS*channel +: LAG_BITS];
+          pass_enable[channel] <= ch_enable[channel];
+          state <= S_NEXT;
+        end
+
+        // report fields
+        S_FETCH: begin
+          step <= step + 3'd1;
+          if (step == 3'd0) begin
+            dump_addr <= field - 4'd1;
+          end
+          if (step == 3'd2) begin
+            report_shift <= report_word;
+            byte_count <= field < 4'd3 ? 3'd4 : 3'd3;
+            rpt_valid <= 1'b1;
+            state <= S_SEND;
+          end
+        end
+
+        S_SEND: begin
+          if (rpt_ready) begin
+            report_shift <= report_shift >> 8;
+            byte_count <= byte_count - 3'd1;
+            if (byte_count == 3'd1) begin
+              rpt_valid <= 1'b0;
+              step <= '0;
+              field <= field + 4'd1;
+              state <= field == 4'(LAST_FIELD) ? S_NEXT : S_FETCH;
+            end
+          end
+        end
+
+        S_NEXT: begin
+          if (last_channel) begin
+            ctx_ack <= op == OP_CONTEXT;
+            upd_ack <= op == OP_UPDATE;
+            skip_ack <= op == OP_SKIP;
+            state <= S_IDLE;
+          end else begin
+            channel <= channel + (skipping ? 4'd1 : 4'd4);
+            state <= S_CHANNEL;
+          end
+        end
+
+        // integrator read
+        S_REPLY: begin
+          reg_rdata <= word0[31:0];
+          reg_ack <= 1'b1;
+          state <= S_IDLE;
+        end
+
+        default: begin
+          state <= S_IDLE;
+        end
+
+      endcase
+    end
+  end
+
+  // =========================================================================
+  // Clock gate enable
+  // =========================================================================
+
+  assign clk_en = state != S_IDLE || memory_enable || acking || aid_ack || flush_ack
+                  || ctx_req || upd_req || skip_req || flush_req || aid_valid || reg_wr || reg_rd;
+
+endmodule
