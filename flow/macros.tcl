@@ -87,14 +87,21 @@ set column_left [list $core_left [expr {$core_right - $bank_width}]]
 # Place
 # ----------------------------------------------------------------------------
 
+# Puts the lower left corner of the oriented outline exactly at x, y, so that
+# banks stay flush with the core edges.
+proc place_flush {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation 0 0
+  set box [$inst getBBox]
+  $inst setLocation [expr {[ord::microns_to_dbu $x] - [$box xMin]}] [expr {[ord::microns_to_dbu $y] - [$box yMin]}]
+  $inst setPlacementStatus FIRM
+}
+
 foreach entry $banks {
   lassign $entry number inst
   set row [expr {$number / 2}]
   set column [expr {$number % 2}]
-  place_macro -macro_name [$inst getName] \
-    -location [list [lindex $column_left $column] [lindex $row_bottom $row]] \
-    -orientation [lindex $row_orient $row]
-  $inst setPlacementStatus FIRM
+  place_flush $inst [lindex $column_left $column] [lindex $row_bottom $row] [lindex $row_orient $row]
 }
 
 # The loop SRAM sits flush east in the middle of band B, pins facing bank 5.
@@ -102,10 +109,7 @@ set band_b_bottom [expr {[lindex $row_bottom 2] + $bank_height}]
 set band_b_top    [lindex $row_bottom 3]
 set loop_bottom   [expr {$core_bottom + [snap [expr {($band_b_bottom + $band_b_top - $loop_height) / 2.0 - $core_bottom}]]}]
 set loop_inst     [lindex $loops 0]
-place_macro -macro_name [$loop_inst getName] \
-  -location [list [expr {$core_right - $loop_width}] $loop_bottom] \
-  -orientation R0
-$loop_inst setPlacementStatus FIRM
+place_flush $loop_inst [expr {$core_right - $loop_width}] $loop_bottom R0
 
 foreach entry [concat $banks [list [list loop $loop_inst]]] {
   set inst [lindex $entry 1]

@@ -101,11 +101,12 @@ module dl_ctrl
   // Sample-domain restart
   // =========================================================================
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     SAMPLE_WAIT,
     SAMPLE_RUN,
     SAMPLE_SETTLE,
-    SAMPLE_FLUSH
+    SAMPLE_FLUSH,
+    SAMPLE_NOTIFY
   } sample_state_t;
 
   sample_state_t sample_state;
@@ -114,12 +115,14 @@ module dl_ctrl
   logic [1:0]    settle_cycles;
   logic          watchdog_fire;
   logic          restart;
+  logic          renew;
   logic          flush_wanted;
   logic          flush_issue;
   logic          sample_ready;
 
   assign watchdog_fire = watchdog_armed && !fifo_valid && quiet_cycles == WATCHDOG_LAST;
   assign restart = sample_state == SAMPLE_RUN && (!samp_active || watchdog_fire);
+  assign renew = sample_state == SAMPLE_SETTLE && !samp_active && !fifo_moving && settle_cycles == 2'd3;
   assign sample_ready = (sample_state == SAMPLE_WAIT || sample_state == SAMPLE_RUN) && !restart;
 
   // The hold drives the sample-domain reset, so it comes straight from a
@@ -171,10 +174,8 @@ module dl_ctrl
             sample_state <= SAMPLE_SETTLE;
             core_hold <= 1'b1;
             settle_cycles <= '0;
-            evt_valid <= 1'b1;
             evt_code <= samp_active ? EVENT_WATCHDOG : EVENT_SAMPLE_RESET;
             evt_tag <= wr_tag;
-            flush_wanted <= 1'b1;
             if (restarts != 16'hFFFF) begin
               restarts <= restarts + 16'd1;
             end
@@ -183,18 +184,28 @@ module dl_ctrl
 
         // sample side in reset and write pointer quiet for four cycles
         SAMPLE_SETTLE: begin
-          if (samp_active || fifo_moving) begin
-            settle_cycles <= '0;
-          end else if (settle_cycles == 2'd3) begin
+          if (renew) begin
             sample_state <= SAMPLE_FLUSH;
             fifo_discard <= 1'b1;
+            flush_wanted <= 1'b1;
+          end else if (samp_active || fifo_moving) begin
+            settle_cycles <= '0;
           end else begin
             settle_cycles <= settle_cycles + 2'd1;
           end
         end
 
+        // The event waits for the flush, so aiding that the host sends in
+        // answer to it is never discarded.
         SAMPLE_FLUSH: begin
-          if (!evt_valid && !flush_wanted && !flush_req) begin
+          if (!flush_wanted && !flush_req) begin
+            sample_state <= SAMPLE_NOTIFY;
+            evt_valid <= 1'b1;
+          end
+        end
+
+        SAMPLE_NOTIFY: begin
+          if (evt_valid && evt_ack) begin
             sample_state <= SAMPLE_WAIT;
             core_hold <= 1'b0;
           end
@@ -229,7 +240,7 @@ module dl_ctrl
       wr_remaining <= SEG_LENGTH;
       wr_number <= '0;
       epoch <= '0;
-    end else if (restart) begin
+    end else if (renew) begin
       wr_remaining <= SEG_LENGTH;
       wr_number <= '0;
       epoch <= epoch + 4'd1;
@@ -285,7 +296,7 @@ module dl_ctrl
       next_first_word <= '0;
       next_offset <= '0;
       next_distance <= '0;
-    end else if (restart) begin
+    end else if (renew) begin
       next_number <= '0;
       next_first_word <= wr_pointer;
       next_offset <= '0;
@@ -326,6 +337,9 @@ module dl_ctrl
   logic        job_done;
 
   logic        start;
+  logic        streaming;
+  logic        committed;
+  logic        final_update;
   logic        context_loaded;
   logic        first_loaded;
   logic [15:0] first_tag;
@@ -333,8 +347,11 @@ module dl_ctrl
   logic        context_more;
   logic        update_wanted;
   logic [1:0]  update_pass;
+  logic [15:0] update_tag;
   logic [4:0]  dump_wait;
   logic [1:0]  dump_pass;
+  logic [15:0] dump_tag;
+  logic        engines_free;
   logic        engines_running;
 
   logic        want_update;
@@ -342,10 +359,14 @@ module dl_ctrl
   logic        want_skip;
   logic        want_first;
 
+  // The engines take the next replay's first contexts once the running
+  // replay is in its last pass.
+  assign engines_free = !streaming || (pass == 2'd3 && pass_settled);
+
   assign want_update = update_wanted;
-  assign want_context = replay_busy && context_more && !context_loaded && pass_settled && pass == context_pass - 2'd1;
-  assign want_skip = !replay_busy && next_late && sample_ready;
-  assign want_first = !replay_busy && aided_next && !next_late && sample_ready
+  assign want_context = streaming && context_more && !context_loaded && pass_settled && pass == context_pass - 2'd1;
+  assign want_skip = !replay_busy && next_late && !committed && sample_ready;
+  assign want_first = engines_free && aided_next && (committed || !next_late) && sample_ready
                     && !(first_loaded && first_tag == next_tag);
 
   assign flush_issue = job == JOB_NONE && flush_wanted;
@@ -383,7 +404,7 @@ module dl_ctrl
         job <= JOB_FLUSH;
       end else if (want_update) begin
         job <= JOB_UPDATE;
-        job_tag <= run_tag;
+        job_tag <= update_tag;
         job_pass <= update_pass;
       end else if (want_context) begin
         job <= JOB_CONTEXT;
@@ -409,13 +430,19 @@ module dl_ctrl
   // Replay sequence
   // =========================================================================
 
-  assign start = !replay_busy && sample_ready && next_complete && aided_next && !next_late
-               && context_loaded && first_loaded && first_tag == next_tag;
+  // A complete and aided segment is committed to its replay inside the
+  // deadline, and the start follows once its first contexts are loaded. The
+  // build takes far less than the deadline margin of eight words.
+  assign start = committed && !streaming && sample_ready && context_loaded && first_loaded
+               && first_tag == next_tag;
   assign pass_ready = context_loaded;
+  assign replay_busy = streaming || final_update;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      replay_busy <= 1'b0;
+      streaming <= 1'b0;
+      committed <= 1'b0;
+      final_update <= 1'b0;
       run_tag <= '0;
       replay_start <= 1'b0;
       start_pair <= '0;
@@ -426,11 +453,20 @@ module dl_ctrl
       context_more <= 1'b0;
       update_wanted <= 1'b0;
       update_pass <= '0;
+      update_tag <= '0;
       dump_wait <= '0;
       dump_pass <= '0;
+      dump_tag <= '0;
       engines_running <= 1'b0;
     end else begin
       replay_start <= start;
+
+      // commitment
+      if (next_advance || renew) begin
+        committed <= 1'b0;
+      end else if (sample_ready && next_complete && aided_next && !next_late && !streaming) begin
+        committed <= 1'b1;
+      end
 
       // contexts
       if (job == JOB_CONTEXT && ctx_ack) begin
@@ -445,32 +481,27 @@ module dl_ctrl
       end else if (emit_first) begin
         context_loaded <= 1'b0;
       end
-      if (restart) begin
+      if (renew) begin
         first_loaded <= 1'b0;
-      end
-
-      // start
-      if (start) begin
-        replay_busy <= 1'b1;
-        run_tag <= next_tag;
-        start_pair <= next_offset[3:1];
-        first_loaded <= 1'b0;
-        context_pass <= 2'd1;
-        context_more <= 1'b1;
-        engines_running <= 1'b1;
       end
 
       // loop update once the dump is written
       if (emit_last) begin
         dump_wait <= DUMP_WAIT;
         dump_pass <= pass;
+        dump_tag <= run_tag;
+        if (pass == 2'd3) begin
+          streaming <= 1'b0;
+          final_update <= 1'b1;
+        end
       end else if (dump_wait != 5'd0) begin
         dump_wait <= dump_wait - 5'd1;
       end
       if (dump_wait == 5'd1) begin
         update_wanted <= 1'b1;
         update_pass <= dump_pass;
-        if (dump_pass == 2'd3) begin
+        update_tag <= dump_tag;
+        if (dump_pass == 2'd3 && !streaming) begin
           engines_running <= 1'b0;
         end
       end
@@ -478,7 +509,18 @@ module dl_ctrl
         update_wanted <= 1'b0;
       end
       if (job == JOB_UPDATE && upd_ack && job_pass == 2'd3) begin
-        replay_busy <= 1'b0;
+        final_update <= 1'b0;
+      end
+
+      // start
+      if (start) begin
+        streaming <= 1'b1;
+        run_tag <= next_tag;
+        start_pair <= next_offset[3:1];
+        first_loaded <= 1'b0;
+        context_pass <= 2'd1;
+        context_more <= 1'b1;
+        engines_running <= 1'b1;
       end
     end
   end

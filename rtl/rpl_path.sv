@@ -114,7 +114,6 @@ module rpl_path
   assign pass_settled = in_pass && pass_pairs[13:6] != '0;
   assign tail = head + held[1:0];
 
-  // pair position
   // The last-pair flag is registered because the buffer count feeds the
   // read decision and the bank pin registers in the same cycle.
   always_ff @(posedge clk or negedge rst_n) begin

@@ -42,7 +42,8 @@ module samp_capture (
   // =========================================================================
 
   // Samples shift in from the top, so after sixteen the earliest sits in
-  // bits 3:0. Fifteen are held here and the sixteenth goes straight to the FIFO.
+  // bits 3:0. Fifteen are held here and the sixteenth goes straight to the
+  // FIFO.
   logic [59:0] packed_samples;
   logic [3:0]  sample_count;
   logic        word_done;

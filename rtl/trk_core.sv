@@ -300,6 +300,7 @@ module trk_core
   loop_unit u_loop_unit (
     .clk            (clk_loop),
     .rst_n          (rst_core_n),
+    .test_mode      (test_mode),
     .ctx_req        (ctx_req),
     .ctx_tag        (ctx_tag),
     .ctx_pass       (ctx_pass),

@@ -125,6 +125,7 @@ module trk_tb;
   int    lags = 0;
   real   core_period = 7.5;
   logic [31:0] last_replay_cycles = 0;
+  real   limit_us = 3000.0;
 
   function automatic void fail(input string text);
     error_count++;
@@ -390,6 +391,8 @@ module trk_tb;
   int received_reports = 0;
   int received_events  = 0;
   int report_tags [int];
+  real report_times [int];
+  real aiding_time = 0.0;
 
   // outstanding reads
   int         read_owners [$];
@@ -453,6 +456,7 @@ module trk_tb;
       end
       REPORT: begin
         received_reports++;
+        report_times[field(1, 2) * CHANNELS + rx_packet[3]] = $realtime;
         if (report_tags.exists(field(1, 2)))
           report_tags[field(1, 2)]++;
         else
@@ -912,6 +916,7 @@ module trk_tb;
     logic [31:0] carrier_step, chip_step, carrier_end, chip_end;
     logic [7:0] flags;
     bit skipped;
+    int carrier_integral, carrier_proportional, chip_integral, chip_proportional;
 
     tag = field(1, 2);
     channel = rx_packet[3];
@@ -966,11 +971,15 @@ module trk_tb;
       carrier_end = car_phase[channel] + SEGMENT_SAMPLES * carrier_step;
       chip_end = chip_phase[channel] + SEGMENT_SAMPLES * chip_step;
 
-      // loop update
-      car_rate[channel] += sum_q[0] >>> loop_gain[12:8];
-      car_phase[channel] = carrier_end + (sum_q[0] >>> loop_gain[4:0]);
-      chip_rate[channel] += sum_q[1] >>> loop_gain[28:24];
-      chip_phase[channel] = chip_end + (sum_q[1] >>> loop_gain[20:16]);
+      // loop update, with the shifts taken on signed values
+      carrier_integral = sum_q[0] >>> loop_gain[12:8];
+      carrier_proportional = sum_q[0] >>> loop_gain[4:0];
+      chip_integral = sum_q[1] >>> loop_gain[28:24];
+      chip_proportional = sum_q[1] >>> loop_gain[20:16];
+      car_rate[channel] += carrier_integral;
+      car_phase[channel] = carrier_end + carrier_proportional;
+      chip_rate[channel] += chip_integral;
+      chip_phase[channel] = chip_end + chip_proportional;
 
       // lock detector
       if (magnitude(sum_i[0]) >= int'(lock_thresh[23:0]) &&
@@ -1131,6 +1140,7 @@ module trk_tb;
       @(link_edge);
     host_queue.push_back(packet_bytes[packet_size - 1]);
     link_send_queue();
+    aiding_time = $realtime;
     link_release();
     note($sformatf("aiding %04h complete at sample %0d of the epoch (word %0.2f)", tag, stream_taken,
                    real'(stream_taken) / WORD_SAMPLES));
@@ -1340,15 +1350,28 @@ module trk_tb;
     monitor_on = 1'b1;
   endtask
 
-  // Restart the sample domain through rst_samp_n, a given time after an edge.
+  // The core may take any time to acknowledge a restart, and the sample side
+  // leaves reset only after that, so rst_samp_n is held low until the EVENT
+  // has arrived.
   task automatic samp_restart(input real offset, input logic [15:0] dropped);
+    int events;
+    real limit;
+    events = received_events;
     @(posedge clk_samp);
     #(offset);
     rst_samp_n = 1'b0;
     stream_hold();
     event_codes.push_back(EVENT_RESET);
     event_tags.push_back(dropped);
-    #1500.0;
+    limit = $realtime + 50000.0;
+    while (received_events == events) begin
+      @(link_edge);
+      if ($realtime > limit) begin
+        fail("no EVENT within 50 us of rst_samp_n");
+        finish_bench();
+      end
+    end
+    #1000.0;
     epoch = (epoch + 1) % 16;
     epoch_seed[epoch] = epoch_seed[0] + 1000 * epoch;
     @(posedge clk_samp);
@@ -1802,36 +1825,54 @@ module trk_tb;
     expect_reg(REG_LINK_ERRORS, 32'h030202FF, "LINK_ERRORS after 262 wrong checksums");
   endtask
 
-  // Replay at the last allowed word count, then a skip one word later
+  // The context build time is measured first, because a replay starts only
+  // once pass 0's contexts are loaded. Segment 0 has its aiding early and
+  // segment 1 gets it after completion, so the difference of their report
+  // delays is the time from aiding to replay start.
   task automatic test_deadline();
+    real complete_time;
+    real build_time;
+    int  build_samples;
+
     track_mode = 1'b1;
-    limit_us = 2500.0;
+    limit_us = 3000.0;
     chip_reset(61, -1);
     read_id();
     configure(16'hFFFF, 1'b1);
 
-    // segment 0 just inside the deadline
+    // segment 0, aiding early
     segment_plan[tag_of(0, 0)] = PLAN_REPLAY;
-    send_aiding_at(tag_of(0, 0), 0, 1'b1, WORD_SAMPLES * (first_word(0) + DEADLINE_WORDS - 1) + 10);
+    send_aiding(tag_of(0, 0), 0, 1'b1);
+    wait_samples(WORD_SAMPLES * (last_word(0) + 1));
+    complete_time = $realtime;
     wait_reports(tag_of(0, 0), CHANNELS, 500.0);
     check_replay_cycles(tag_of(0, 0));
 
-    // segment 1 just after it
-    segment_plan[tag_of(0, 1)] = PLAN_SKIP;
-    send_aiding_at(tag_of(0, 1), 1, 1'b0, WORD_SAMPLES * (first_word(1) + DEADLINE_WORDS + 1) + 12);
-    wait_reports(tag_of(0, 1), CHANNELS, 100.0);
+    // segment 1, aiding after completion
+    segment_plan[tag_of(0, 1)] = PLAN_REPLAY;
+    send_aiding_at(tag_of(0, 1), 1, 1'b1, WORD_SAMPLES * (last_word(1) + 1) + 200);
+    wait_reports(tag_of(0, 1), CHANNELS, 500.0);
+    check_replay_cycles(tag_of(0, 1));
+    build_time = (report_times[tag_of(0, 1) * CHANNELS] - aiding_time) -
+                 (report_times[tag_of(0, 0) * CHANNELS] - complete_time);
+    build_samples = int'(build_time / SAMPLE_PERIOD + 0.5);
+    note($sformatf("aiding to replay start takes %0.0f ns (%0d samples) more than completion to start",
+                   build_time, build_samples));
+    if (build_samples < 0 || build_samples > 40 * WORD_SAMPLES)
+      fail($sformatf("context build time of %0.0f ns leaves no test of the deadline", build_time));
+
+    // segment 2, aiding one word after the deadline
+    segment_plan[tag_of(0, 2)] = PLAN_SKIP;
+    send_aiding_at(tag_of(0, 2), 2, 1'b0, WORD_SAMPLES * (first_word(2) + DEADLINE_WORDS + 1) + 12);
+    wait_reports(tag_of(0, 2), CHANNELS, 100.0);
     expect_reg(REG_SEG_COUNTS, 32'h00000001, "SEG_COUNTS after the skip");
     expect_reg(REG_LINK_ERRORS, 32'h01000000, "LINK_ERRORS after the late aiding");
 
-    // segments 2 and 3 at word offsets 8 and 4
-    segment_plan[tag_of(0, 2)] = PLAN_REPLAY;
-    send_aiding(tag_of(0, 2), 2, 1'b1);
-    wait_reports(tag_of(0, 2), 4, 700.0);
+    // segment 3 starts in the last allowed word
     segment_plan[tag_of(0, 3)] = PLAN_REPLAY;
-    send_aiding(tag_of(0, 3), 3, 1'b1);
-    wait_reports(tag_of(0, 2), CHANNELS, 400.0);
-    check_replay_cycles(tag_of(0, 2));
-    wait_reports(tag_of(0, 3), CHANNELS, 900.0);
+    send_aiding_at(tag_of(0, 3), 3, 1'b1,
+                   WORD_SAMPLES * (first_word(3) + DEADLINE_WORDS + 1) - build_samples - 24);
+    wait_reports(tag_of(0, 3), CHANNELS, 500.0);
     check_replay_cycles(tag_of(0, 3));
     check_segments();
     expect_reg(REG_SEG_COUNTS, 32'h00000001, "SEG_COUNTS at the end");
@@ -1841,8 +1882,6 @@ module trk_tb;
   // =========================================================================
   // Main
   // =========================================================================
-
-  real limit_us = 3000.0;
 
   initial begin
     $timeformat(-6, 3, " us", 14);
