@@ -134,3 +134,12 @@ test or run has been run on the design as it stands.
      - Bench run ``rst_samp``: aiding held before the restart is not
        applied after it.
      - See runs/
+   * - 14
+     - The plan's 2-word serializer buffer runs dry at a pass boundary at
+       offset 12: the read-ahead is refused while the slot-0 read is in
+       flight, and two short words are used in six cycles.
+     - High
+     - Three words behind the word being sent, room counted with reads in
+       flight, and the first pair held until two words are present.
+     - Slot model ``dl_slots``; bench run ``workload``.
+     - Run

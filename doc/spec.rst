@@ -149,8 +149,8 @@ Bank accesses follow a frame of 8 core cycles.
 Slot   Access
 =====  ===================================================================
 0      Replay read of the next word of the running pass
-2      Read-ahead, taken when the serializer buffer and the reads in flight
-       leave room for one more word
+2      Read-ahead, taken when the words held behind the one being sent
+       and the reads in flight are fewer than three
 4      Write of one word, taken when the sample FIFO holds a word
 =====  ===================================================================
 
@@ -177,8 +177,11 @@ Edge   Register                                             Place
 3.4 Replay
 ----------
 
-The serializer holds two words and sends one sample pair per cycle to all four
-engines with a valid bit and first and last marks. A pass starts at its
+The serializer holds the word being sent and up to three words behind it.
+It sends one sample pair per cycle to all four engines with a valid bit and
+first and last marks, and a replay's first pair waits until two words are
+held. With only two words of storage a pass boundary at offset 12 runs the
+buffer dry for one cycle, as the slot model shows. A pass starts at its
 segment's first sample and ends after 10,230 pairs. Pass k + 1 starts on the
 cycle after pass k ends. Windows and NCOs advance only on valid pairs. In
 normal operation every pair of a replay is valid, so the four passes take
