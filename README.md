@@ -17,7 +17,7 @@ The design is **not signed off**. It is at the trial-netlist stage.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Replay of four passes | 40,920 cycles | not measured | - |
+| Replay of four passes | 40,920 cycles | 40,920 | f01-function, cec06bf |
 | Core clock | 7.5 ns, slow corner | not timed | - |
 | Starting utilization | 56% | not placed | - |
 | Max transition, core nets | 1.2 ns | not routed | - |
@@ -29,10 +29,20 @@ Closed: the specification (`doc/spec.rst`), the interface and access order
 (`doc/interface.rst`), the review table (`doc/design_review.rst`), and the
 packet-level reference model, whose self-test passes at `LAGS` 2, 3 and 5.
 
-Open: see `signoff/pending`. Every RTL unit but the loop unit has a first
-version; the bench, constraints and flow scripts have first versions that
-have not yet been run together. No placement, clock tree, routing or GDS
-exists.
+The full RTL elaborates, and all eight bench runs pass on it
+(`runs/f01-function.rst`). Both Murphi models pass (`runs/m01-murphi.rst`).
+
+Open:
+
+- mutants and coverage have not been run, so the bench's strength is unknown;
+- the deadlock check of the segment model has not been seen to fail;
+- no synthesis count yet, so `LAGS` stays at the planned 3;
+- the constraints and flow scripts are written but not yet run: no
+  floorplan, placement, clock tree, routing or GDS exists, and
+  `signoff run --early`, the floorplan check and the flow through global
+  placement are not yet in CI;
+- scan chains, the four-state simulation and the revision B candidate
+  script are not written.
 
 ## Tools
 
