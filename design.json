@@ -15,6 +15,8 @@
     "rtl/cor_nco.sv",
     "rtl/cor_acc.sv",
     "rtl/cor_engine.sv",
+    "rtl/loop_mul.sv",
+    "rtl/loop_aiding.sv",
     "rtl/loop_unit.sv",
     "rtl/lnk_fifo.sv",
     "rtl/lnk_if.sv",
@@ -24,26 +26,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "clk_samp", "period_ns": 24.43, "target_ns": 24.43},
-    {"port": "clk_lnk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "clk_samp",
+      "period_ns": 24.43,
+      "target_ns": 24.43
+    },
+    {
+      "port": "clk_lnk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_samp_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_samp_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "trk_tb",
-    "files": ["tb/trk_tb.sv"],
+    "files": [
+      "tb/trk_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=aiding", "+test=lags", "+test=rst_core", "+test=rst_samp",
-                 "+test=samp_stop", "+test=link_errors", "+test=deadline"]
+    "plusargs": [
+      "+test=workload",
+      "+test=aiding",
+      "+test=lags",
+      "+test=rst_core",
+      "+test=rst_samp",
+      "+test=samp_stop",
+      "+test=link_errors",
+      "+test=deadline"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/trk_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/trk.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/trk.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
