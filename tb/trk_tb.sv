@@ -489,7 +489,6 @@ module trk_tb;
   int          case_expect_bytes = 0;
   int          expect_count = 0;
   int          expect_start [MAX_PACKETS];
-  int          expect_length [MAX_PACKETS];
   bit          expect_done [MAX_PACKETS];
   int          model_received = 0;
   string       case_directory;
@@ -543,7 +542,6 @@ module trk_tb;
         return;
       end
       expect_start[expect_count] = position;
-      expect_length[expect_count] = length;
       expect_done[expect_count] = 1'b0;
       expect_count++;
       position += length;
@@ -1508,7 +1506,6 @@ module trk_tb;
 
   // Chip reset in mid-traffic, then a clean start
   task automatic test_rst_core();
-    logic [31:0] data;
     int start_edge;
     int start_taken;
     int target;
@@ -1688,7 +1685,6 @@ module trk_tb;
 
   // Packet errors and recovery
   task automatic test_link_errors();
-    logic [31:0] data;
     int answers;
 
     track_mode = 1'b1;
