@@ -129,10 +129,15 @@ module loop_aiding (
 
   logic [1:0]  found;
   logic [23:0] doppler [2];
+  logic [23:0] channel_doppler [2][16];
 
   for (genvar set = 0; set < 2; set++) begin : g_lookup
+    for (genvar index = 0; index < 16; index++) begin : g_channel
+      assign channel_doppler[set][index] = set_doppler[set][24*index +: 24];
+    end
+
     assign found[set] = set_valid[set] && set_tag[set] == lookup_tag;
-    assign doppler[set] = set_doppler[set][24*lookup_channel +: 24];
+    assign doppler[set] = channel_doppler[set][lookup_channel];
   end
 
   always_comb begin

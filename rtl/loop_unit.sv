@@ -90,17 +90,15 @@ module loop_unit
     S_MULTIPLY,
     S_SCALE,
     S_ADVANCE,
-    S_SHIFT,
-    S_APPLY,
+    S_INTEGRATE,
+    S_STEP,
     S_STORE_PHASE,
-    S_MAGNITUDE,
     S_LOCK,
     S_STORE_AID,
     S_LOAD,
     S_FETCH,
     S_SEND,
-    S_NEXT,
-    S_REPLY
+    S_NEXT
   } state_t;
 
   state_t      state;
@@ -109,7 +107,8 @@ module loop_unit
   logic [3:0]  channel;
   logic        kind;
   logic [1:0]  engine;
-  logic [5:0]  clear_address;
+  logic [63:0] word0;
+  logic [63:0] word1;
 
   assign engine = channel[3:2];
 
@@ -119,18 +118,20 @@ module loop_unit
 
   logic        memory_enable;
   logic        memory_write;
+  logic        memory_high;
   logic [5:0]  memory_address;
-  logic [63:0] memory_wdata;
   logic [63:0] memory_rdata;
   logic [63:0] read_word;
 
+  // Write data comes straight from the word registers, which hold still in
+  // the cycle after a write is issued.
   sram_64x64 state_memory (
     .clk       (clk),
     .test_mode (test_mode),
     .en        (memory_enable),
     .we        (memory_write),
     .addr      (memory_address),
-    .wdata     (memory_wdata),
+    .wdata     (memory_high ? word1 : word0),
     .rdata     (memory_rdata)
   );
 
@@ -149,12 +150,17 @@ module loop_unit
   // =========================================================================
 
   logic [31:0] dump_word;
+  logic [31:0] engine_dump [4];
+
+  for (genvar index = 0; index < 4; index++) begin : g_dump
+    assign engine_dump[index] = dump_data[32*index +: 32];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_word <= '0;
     end else begin
-      dump_word <= dump_data[32*engine +: 32];
+      dump_word <= engine_dump[engine];
     end
   end
 
@@ -185,30 +191,69 @@ module loop_unit
   );
 
   // =========================================================================
-  // Multiplier
+  // Multiplier and adder
   // =========================================================================
 
-  logic [63:0] word0;
-  logic [63:0] word1;
   logic        multiply_start;
   logic [31:0] multiplicand;
   logic [31:0] multiplier;
   logic        multiply_busy;
   logic [63:0] product;
-  logic [31:0] scaled_aid;
+  logic [4:0]  shift;
+  logic [31:0] shifted_error;
+  logic [31:0] augend;
+  logic [31:0] addend;
+  logic [31:0] sum;
 
-  assign multiply_start = state == S_PREPARE;
+  // shared adder operands
+  always_comb begin
+    augend = word0[31:0];
+    addend = word1[63:32];
+    case (state)
+      S_SCALE: begin
+        addend = product[55:24];
+      end
+      S_ADVANCE: begin
+        augend = word0[63:32];
+        addend = product[31:0];
+      end
+      S_INTEGRATE: begin
+        addend = shifted_error;
+      end
+      S_STEP: begin
+        augend = word0[63:32];
+        addend = shifted_error;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign sum = augend + addend;
+
+  // loop gain shifts
+  always_comb begin
+    if (state == S_INTEGRATE) begin
+      shift = kind ? loop_gain[28:24] : loop_gain[12:8];
+    end else begin
+      shift = kind ? loop_gain[20:16] : loop_gain[4:0];
+    end
+  end
+
+  assign shifted_error = $signed(dump_word) >>> shift;
 
   // skip advance or aiding scale
   always_comb begin
     if (op == OP_SKIP) begin
-      multiplicand = word0[31:0] + word1[63:32];
+      multiplicand = sum;
       multiplier = SKIP_SAMPLES;
     end else begin
       multiplicand = {{8{doppler[23]}}, doppler};
       multiplier = kind ? CHIP_AID_SCALE : CAR_AID_SCALE;
     end
   end
+
+  assign multiply_start = state == S_PREPARE;
 
   loop_mul scaler (
     .clk          (clk),
@@ -220,32 +265,21 @@ module loop_unit
     .product      (product)
   );
 
-  assign scaled_aid = product[55:24];
-
   // =========================================================================
-  // Loop arithmetic
+  // Lock detector
   // =========================================================================
 
-  logic [4:0]  proportional_shift;
-  logic [4:0]  integral_shift;
-  logic [31:0] error;
-  logic [31:0] integral_step;
-  logic [31:0] proportional_step;
   logic [23:0] magnitude_q;
   logic [23:0] magnitude_i;
   logic [3:0]  lock_count;
   logic        lock_strong;
   logic [3:0]  lock_next;
-  logic [31:0] advanced_phase;
-
-  assign proportional_shift = kind ? loop_gain[20:16] : loop_gain[4:0];
-  assign integral_shift = kind ? loop_gain[28:24] : loop_gain[12:8];
 
   function automatic logic [23:0] magnitude(input logic [23:0] value);
     return value[23] ? 24'(-value) : value;
   endfunction
 
-  // lock detector
+  assign magnitude_i = magnitude(dump_word[23:0]);
   assign lock_strong = magnitude_i >= lock_thresh && {1'b0, magnitude_i} > {magnitude_q, 1'b0};
 
   always_comb begin
@@ -256,8 +290,6 @@ module loop_unit
       lock_next = word1[3:0] - 4'd1;
     end
   end
-
-  assign advanced_phase = word0[63:32] + product[31:0];
 
   // =========================================================================
   // Reports
@@ -297,12 +329,18 @@ module loop_unit
   // Sequencer
   // =========================================================================
 
-  logic [15:0] pass_enable;
-  logic        acking;
-  logic        channel_active;
-  logic        last_channel;
+  logic [15:0]         pass_enable;
+  logic [LAG_BITS-1:0] channel_lags [16];
+  logic                acking;
+  logic                channel_active;
+  logic                last_channel;
+
+  for (genvar index = 0; index < 16; index++) begin : g_lags
+    assign channel_lags[index] = ch_lags[LAG_BITS*index +: LAG_BITS];
+  end
 
   assign acking = ctx_ack || upd_ack || skip_ack || reg_ack;
+  assign last_channel = skipping ? channel == 4'd15 : engine == 2'd3;
 
   always_comb begin
     case (op)
@@ -312,8 +350,6 @@ module loop_unit
     endcase
   end
 
-  assign last_channel = skipping ? channel == 4'd15 : engine == 2'd3;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= S_CLEAR;
@@ -321,19 +357,14 @@ module loop_unit
       step <= '0;
       channel <= '0;
       kind <= 1'b0;
-      clear_address <= '0;
       init_done <= 1'b0;
       memory_enable <= 1'b0;
       memory_write <= 1'b0;
+      memory_high <= 1'b0;
       memory_address <= '0;
-      memory_wdata <= '0;
       word0 <= '0;
       word1 <= '0;
-      error <= '0;
-      integral_step <= '0;
-      proportional_step <= '0;
       magnitude_q <= '0;
-      magnitude_i <= '0;
       lock_count <= '0;
       ctx_we <= '0;
       ctx_car_phase <= '0;
@@ -351,7 +382,6 @@ module loop_unit
       upd_ack <= 1'b0;
       skip_ack <= 1'b0;
       reg_ack <= 1'b0;
-      reg_rdata <= '0;
     end else begin
       memory_enable <= 1'b0;
       ctx_we <= '0;
@@ -362,14 +392,13 @@ module loop_unit
 
       case (state)
 
-        // clear all loops after reset
+        // Every word is written from word0, which is still zero from reset.
         S_CLEAR: begin
           memory_enable <= 1'b1;
           memory_write <= 1'b1;
-          memory_address <= clear_address;
-          memory_wdata <= '0;
-          clear_address <= clear_address + 6'd1;
-          if (clear_address == 6'd63) begin
+          memory_high <= 1'b0;
+          memory_address <= memory_address + 6'(memory_enable);
+          if (memory_address == 6'd62) begin
             init_done <= 1'b1;
             state <= S_IDLE;
           end
@@ -395,10 +424,9 @@ module loop_unit
             channel <= reg_addr[3:0];
             kind <= reg_addr[4];
             step <= '0;
-            word0 <= {32'd0, reg_wdata};
+            word0 <= {32'd0, reg_wr ? reg_wdata : 32'd0};
             word1 <= '0;
             if (reg_addr[7:5] != 3'b001) begin
-              reg_rdata <= '0;
               reg_ack <= 1'b1;
             end else if (reg_wr) begin
               op <= OP_WRITE;
@@ -424,27 +452,37 @@ module loop_unit
               memory_enable <= 1'b1;
               memory_write <= 1'b0;
               memory_address <= {channel, kind, 1'b0};
-              dump_addr <= kind ? 4'd5 : 4'd3;
+              dump_addr <= {3'd0, kind};
             end
             3'd1: begin
               memory_enable <= 1'b1;
               memory_write <= 1'b0;
               memory_address <= {channel, kind, 1'b1};
             end
-            3'd3: begin
-              word0 <= read_word;
+            3'd2: begin
+              dump_addr <= kind ? 4'd5 : 4'd3;
             end
-            3'd4: begin
-              word1 <= read_word;
-              error <= dump_word;
-              dump_addr <= {3'd0, kind};
-              case (op)
-                OP_UPDATE: state <= S_SHIFT;
-                OP_READ:   state <= S_REPLY;
-                default:   state <= S_PREPARE;
-              endcase
+            3'd3: begin
+              // An update replaces the stored phase by the end phase.
+              word0 <= read_word;
+              if (op == OP_UPDATE) begin
+                word0[63:32] <= dump_word;
+              end
             end
             default: begin
+              word1 <= read_word;
+              case (op)
+                OP_UPDATE: begin
+                  state <= S_INTEGRATE;
+                end
+                OP_READ: begin
+                  reg_ack <= 1'b1;
+                  state <= S_IDLE;
+                end
+                default: begin
+                  state <= S_PREPARE;
+                end
+              endcase
             end
           endcase
         end
@@ -461,39 +499,37 @@ module loop_unit
         end
 
         S_SCALE: begin
-          word1[63:32] <= scaled_aid;
+          word1[63:32] <= product[55:24];
           if (kind) begin
             ctx_chip_phase <= word0[63:32];
-            ctx_chip_rate <= word0[31:0] + scaled_aid;
+            ctx_chip_rate <= sum;
           end else begin
             ctx_car_phase <= word0[63:32];
-            ctx_car_rate <= word0[31:0] + scaled_aid;
+            ctx_car_rate <= sum;
           end
           state <= S_STORE_AID;
         end
 
         S_ADVANCE: begin
-          word0[63:32] <= advanced_phase;
+          word0[63:32] <= sum;
           if (kind) begin
-            ctx_chip_phase <= advanced_phase;
+            ctx_chip_phase <= sum;
           end else begin
-            ctx_car_phase <= advanced_phase;
+            ctx_car_phase <= sum;
             lock_count <= word1[3:0];
           end
           state <= S_STORE_PHASE;
         end
 
-        // loop update from the dump
-        S_SHIFT: begin
-          integral_step <= $signed(error) >>> integral_shift;
-          proportional_step <= $signed(error) >>> proportional_shift;
-          magnitude_q <= magnitude(error[23:0]);
-          state <= S_APPLY;
+        // loop update, dump_word holds the error
+        S_INTEGRATE: begin
+          word0[31:0] <= sum;
+          magnitude_q <= magnitude(dump_word[23:0]);
+          state <= S_STEP;
         end
 
-        S_APPLY: begin
-          word0[63:32] <= dump_word + proportional_step;
-          word0[31:0] <= word0[31:0] + integral_step;
+        S_STEP: begin
+          word0[63:32] <= sum;
           dump_addr <= 4'd2;
           state <= S_STORE_PHASE;
         end
@@ -501,8 +537,8 @@ module loop_unit
         S_STORE_PHASE: begin
           memory_enable <= 1'b1;
           memory_write <= 1'b1;
+          memory_high <= 1'b0;
           memory_address <= {channel, kind, 1'b0};
-          memory_wdata <= word0;
           step <= '0;
           field <= '0;
           case (op)
@@ -510,7 +546,7 @@ module loop_unit
               state <= S_STORE_AID;
             end
             OP_UPDATE: begin
-              state <= kind ? S_FETCH : S_MAGNITUDE;
+              state <= kind ? S_FETCH : S_LOCK;
             end
             default: begin
               kind <= 1'b1;
@@ -519,11 +555,7 @@ module loop_unit
           endcase
         end
 
-        S_MAGNITUDE: begin
-          magnitude_i <= magnitude(dump_word[23:0]);
-          state <= S_LOCK;
-        end
-
+        // dump_word holds C I
         S_LOCK: begin
           word1[3:0] <= lock_next;
           lock_count <= lock_next;
@@ -533,8 +565,8 @@ module loop_unit
         S_STORE_AID: begin
           memory_enable <= 1'b1;
           memory_write <= 1'b1;
+          memory_high <= 1'b1;
           memory_address <= {channel, kind, 1'b1};
-          memory_wdata <= word1;
           step <= '0;
           case (op)
             OP_WRITE: begin
@@ -555,7 +587,7 @@ module loop_unit
         // next context to the engine
         S_LOAD: begin
           ctx_we[engine] <= 1'b1;
-          ctx_lags <= ch_lags[LAG_BITS*channel +: LAG_BITS];
+          ctx_lags <= channel_lags[channel];
           pass_enable[channel] <= ch_enable[channel];
           state <= S_NEXT;
         end
@@ -599,13 +631,6 @@ module loop_unit
           end
         end
 
-        // integrator read
-        S_REPLY: begin
-          reg_rdata <= word0[31:0];
-          reg_ack <= 1'b1;
-          state <= S_IDLE;
-        end
-
         default: begin
           state <= S_IDLE;
         end
@@ -613,6 +638,8 @@ module loop_unit
       endcase
     end
   end
+
+  assign reg_rdata = word0[31:0];
 
   // =========================================================================
   // Clock gate enable

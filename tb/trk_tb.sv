@@ -1350,12 +1350,16 @@ module trk_tb;
 
   // The core may take any time to acknowledge a restart, and the sample side
   // leaves reset only after that, so rst_samp_n is held low until the EVENT
-  // has arrived.
-  task automatic samp_restart(input real offset, input logic [15:0] dropped);
+  // has arrived. Aiding for the new epoch can follow the EVENT at once.
+  task automatic samp_restart(input int samples, input real offset, input logic [15:0] dropped,
+                              input int aiding_set, input bit aiding_held);
     int events;
     real limit;
     events = received_events;
-    @(posedge clk_samp);
+    do begin
+      @(posedge clk_samp);
+      #0.5;
+    end while (stream_next < 0 || stream_taken < samples);
     #(offset);
     rst_samp_n = 1'b0;
     stream_hold();
@@ -1369,6 +1373,8 @@ module trk_tb;
         finish_bench();
       end
     end
+    if (aiding_set >= 0)
+      send_aiding(tag_of((epoch + 1) % 16, 0), aiding_set, aiding_held);
     #1000.0;
     epoch = (epoch + 1) % 16;
     epoch_seed[epoch] = epoch_seed[0] + 1000 * epoch;
@@ -1603,25 +1609,24 @@ module trk_tb;
     read_id();
     configure(16'hFFFF, 1'b1);
 
-    // restarts in segment 0 of epochs 0 to 7, aiding held in each
+    // Restarts in segment 0 of epochs 0 to 7 fall 0 to 3 edges after a word
+    // completes, while it crosses the FIFO. Each epoch's aiding is sent right
+    // after the EVENT that opens it and is discarded by the next restart.
+    segment_plan[tag_of(8, 0)] = PLAN_REPLAY;
+    send_aiding(tag_of(0, 0), 10, 1'b0);
     for (int round = 0; round < 8; round++) begin
-      send_aiding(tag_of(epoch, 0), 10 + round, 1'b0);
-      wait_samples(9 * WORD_SAMPLES + 2 * round + 3);
-      samp_restart(2.9 * round + 1.0, tag_of(epoch, 0));
+      int samples;
+      samples = (round == 3) ? 1 : WORD_SAMPLES * (9 + round) + (7 - round) % 4;
+      samp_restart(samples, 2.3 * round + 0.5, tag_of(epoch, 0), round < 7 ? 11 + round : 1, round == 7);
       wait_events(round + 1, 50.0);
+      expect_reg(REG_LINK_ERRORS, 0, $sformatf("LINK_ERRORS after restart %0d and its aiding", round + 1));
     end
     expect_reg(REG_SEG_COUNTS, 32'h00080000, "SEG_COUNTS after 8 restarts");
-    expect_reg(REG_LINK_ERRORS, 0, "LINK_ERRORS after 8 restarts");
-
-    // epoch 8 takes fresh aiding for segment 0
-    segment_plan[tag_of(8, 0)] = PLAN_REPLAY;
-    send_aiding(tag_of(8, 0), 1, 1'b1);
-    expect_reg(REG_LINK_ERRORS, 0, "LINK_ERRORS after aiding of epoch 8");
 
     // restart during the replay
     wait_reports(tag_of(8, 0), 4, 1000.0);
     send_aiding(tag_of(8, 1), 2, 1'b0);
-    samp_restart(11.0, tag_of(8, 1));
+    samp_restart(0, 11.0, tag_of(8, 1), -1, 1'b0);
     wait_events(9, 50.0);
     wait_reports(tag_of(8, 0), CHANNELS, 400.0);
     check_replay_cycles(tag_of(8, 0));
