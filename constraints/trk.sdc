@@ -121,7 +121,10 @@ for {set chain 0} {$chain < 6} {incr chain} {
 
 # Scan data is not selected in functional mode, but the scan flip-flop's
 # Liberty times its SCD pin whatever SCE holds, so cut the scan pins there.
-if {$trk_mode eq "func"} {
+# Before scan insertion the pins reach no register, and the cuts are left
+# out since they would match nothing.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_sdf*"]
+if {$trk_mode eq "func" && [llength $scan_flops]} {
   set_false_path -from $scan_inputs
   set_false_path -to $scan_outputs
 }

@@ -29,9 +29,12 @@ export REMOVE_ABC_BUFFERS     = 1
 SRAM_NAMES = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 
 export ADDITIONAL_LEFS       = $(foreach sram,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(sram).lef)
-export ADDITIONAL_SLOW_LIBS  = $(foreach sram,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
-export ADDITIONAL_FAST_LIBS  = $(foreach sram,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
-export ADDITIONAL_TYP_LIBS   = $(foreach sram,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+# The kit's SRAM Liberty gives max_capacitance in farads under a pF unit, so
+# the flow reads copies with 0.064 pF (made by flow.mk in the build folder).
+SRAM_VIEWS ?= $(WORK_HOME)/views
+export ADDITIONAL_SLOW_LIBS  = $(foreach sram,$(SRAM_NAMES),$(SRAM_VIEWS)/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS  = $(foreach sram,$(SRAM_NAMES),$(SRAM_VIEWS)/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS   = $(foreach sram,$(SRAM_NAMES),$(SRAM_VIEWS)/$(sram)_typ_1p20V_25C.lib)
 export ADDITIONAL_LIBS       = $(ADDITIONAL_TYP_LIBS) $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 export ADDITIONAL_GDS        = $(foreach sram,$(SRAM_NAMES),$(PLATFORM_DIR)/gds/$(sram).gds)
 
@@ -81,4 +84,3 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export CTS_CLUSTER_SIZE  = 8
 export CTS_BUF_DISTANCE  = 100
 
-export SKIP_REPORT_METRICS = 0

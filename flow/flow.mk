@@ -7,28 +7,55 @@ NUM_CORES ?= 8
 
 TRK_BUILD  = build/trk
 TRK_RESULT = $(TRK_BUILD)/results/ihp-sg13g2/trk/base
+TRK_VIEWS  = $(TRK_BUILD)/views
+KIT_LIB    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+KIT_LEF    = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+
+SRAMS       = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+SRAM_LIBS   = $(foreach sram,$(SRAMS),$(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(sram)_$(corner).lib))
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(TRK_BUILD) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place floorplan-image flow-clean
+.PHONY: sram-views synth floorplan place floorplan-image flow-clean
 
-synth:
+# ----------------------------------------------------------------------------
+# SRAM views
+# ----------------------------------------------------------------------------
+
+# The kit states the output load limit in farads under a pF unit.
+$(TRK_VIEWS)/%.lib: $(KIT_LIB)/%.lib
+	mkdir -p $(dir $@)
+	sed -E 's/max_capacitance( *): *"6\.4e-14"/max_capacitance\1: 0.064/' $< > $@
+
+sram-views: $(addprefix $(TRK_VIEWS)/,$(SRAM_LIBS))
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+synth: sram-views
 	$(ORFS) synth
 
-floorplan:
+floorplan: sram-views
 	$(ORFS) floorplan
 
-place:
+place: sram-views
 	$(ORFS) place
 
-# A small picture of the floorplan with its ring, macros and grid
+# ----------------------------------------------------------------------------
+# Floorplan picture
+# ----------------------------------------------------------------------------
+
 floorplan-image: floorplan
 	mkdir -p runs
-	TRK_ODB=$(TRK_RESULT)/2_floorplan.odb TRK_IMAGE=runs/floorplan.png \
-	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/image.tcl
+	echo 'read_db $(TRK_RESULT)/2_floorplan.odb; write_def $(TRK_BUILD)/floorplan.def' > $(TRK_BUILD)/write_def.tcl
+	openroad -no_init -exit $(TRK_BUILD)/write_def.tcl
+	TRK_DEF=$(TRK_BUILD)/floorplan.def TRK_IMAGE=runs/floorplan.png \
+	TRK_LEFS="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/sg13g2_io.lef $(KIT_LEF)/bondpad_70x70.lef $(foreach sram,$(SRAMS),$(KIT_LEF)/$(sram).lef)" \
+	klayout -zz -r flow/image.py
 
 flow-clean:
 	$(ORFS) clean_all

@@ -24,13 +24,18 @@ view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
+view.set_config("ghost-cells-visible", "false")
 
 # Supply and macro layers only
-shown = ("Metal4", "Metal5", "TopMetal1", "TopMetal2", "OUTLINE")
+shown = ("Metal5", "TopMetal1", "TopMetal2", "OUTLINE")
 iterator = view.begin_layers()
 while not iterator.at_end():
     properties = iterator.current()
-    properties.visible = any(name in properties.source_name or name in properties.name for name in shown)
+    layer = properties.source_name.split("(")[0].strip()
+    properties.visible = layer in shown
+    if layer == "OUTLINE":
+        properties.dither_pattern = 1
     view.set_layer_properties(iterator, properties)
     iterator.next()
 

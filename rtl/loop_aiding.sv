@@ -14,6 +14,8 @@ module loop_aiding (
   output logic             aid_drop,
 
   // segment range
+  input  logic             release_set,
+  input  logic [15:0]      release_tag,
   input  logic             flush_req,
   output logic             flush_ack,
   input  logic [15:0]      run_tag,
@@ -65,7 +67,7 @@ module loop_aiding (
   for (genvar set = 0; set < 2; set++) begin : g_use
     assign live[set] = set_valid[set] && ((replay_busy && set_tag[set] == run_tag) || pending(set_tag[set]));
     assign holds_packet[set] = live[set] && set_tag[set] == aid_tag;
-    assign holds_next[set] = live[set] && set_tag[set] == next_tag;
+    assign holds_next[set] = set_valid[set] && set_tag[set] == next_tag;
   end
 
   assign accept = pending(aid_tag) && holds_packet == 2'b00 && live != 2'b11;
@@ -76,41 +78,63 @@ module loop_aiding (
   // Packet and flush handling
   // =========================================================================
 
-  // The ack flags block a second service while the request is still high.
+  // A packet is judged in one cycle and stored in the next, to keep the
+  // range arithmetic away from the wide load enables. A flush in between
+  // discards the judgement. The ack flags block a second service while the
+  // request is still high.
+  logic flushing;
+  logic judged;
+  logic judged_accept;
+  logic judged_target;
+
+  assign flushing = flush_req && !flush_ack;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aid_ack <= 1'b0;
       aid_drop <= 1'b0;
       flush_ack <= 1'b0;
+      judged <= 1'b0;
+      judged_accept <= 1'b0;
+      judged_target <= 1'b0;
     end else begin
       aid_ack <= 1'b0;
       aid_drop <= 1'b0;
       flush_ack <= 1'b0;
-      if (flush_req && !flush_ack) begin
+      if (flushing) begin
         flush_ack <= 1'b1;
-      end else if (aid_valid && !aid_ack) begin
+        judged <= 1'b0;
+      end else if (judged) begin
         aid_ack <= 1'b1;
-        aid_drop <= !accept;
+        aid_drop <= !judged_accept;
+        judged <= 1'b0;
+      end else if (aid_valid && !aid_ack) begin
+        judged <= 1'b1;
+        judged_accept <= accept;
+        judged_target <= target;
       end
     end
   end
 
+  // Sets are released after the last pass of their segment or its skip.
   for (genvar set = 0; set < 2; set++) begin : g_set
     logic keep;
     logic load;
 
     assign keep = replay_busy && set_tag[set] == run_tag;
-    assign load = !(flush_req && !flush_ack) && aid_valid && !aid_ack && accept && target == set;
+    assign load = !flushing && judged && judged_accept && judged_target == set;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         set_valid[set] <= 1'b0;
         set_tag[set] <= '0;
-      end else if (flush_req && !flush_ack) begin
+      end else if (flushing) begin
         set_valid[set] <= set_valid[set] && keep;
       end else if (load) begin
         set_valid[set] <= 1'b1;
         set_tag[set] <= aid_tag;
+      end else if (release_set && set_tag[set] == release_tag) begin
+        set_valid[set] <= 1'b0;
       end
     end
 

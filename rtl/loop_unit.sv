@@ -79,7 +79,7 @@ module loop_unit
     OP_SKIP,
     OP_WRITE,
     OP_READ
-  } op_t;
+  } operation_t;
 
   typedef enum logic [4:0] {
     S_CLEAR,
@@ -102,13 +102,15 @@ module loop_unit
   } state_t;
 
   state_t      state;
-  op_t         op;
+  operation_t  operation;
   logic [2:0]  step;
   logic [3:0]  channel;
-  logic        kind;
+  logic        chip_loop;
   logic [1:0]  engine;
-  logic [63:0] word0;
-  logic [63:0] word1;
+  logic [31:0] loop_phase;
+  logic [31:0] loop_integrator;
+  logic [31:0] loop_aid;
+  logic [3:0]  loop_lock;
 
   assign engine = channel[3:2];
 
@@ -123,7 +125,7 @@ module loop_unit
   logic [63:0] memory_rdata;
   logic [63:0] read_word;
 
-  // Write data comes straight from the word registers, which hold still in
+  // Write data comes straight from the loop registers, which hold still in
   // the cycle after a write is issued.
   sram_64x64 state_memory (
     .clk       (clk),
@@ -131,7 +133,7 @@ module loop_unit
     .en        (memory_enable),
     .we        (memory_write),
     .addr      (memory_address),
-    .wdata     (memory_high ? word1 : word0),
+    .wdata     (memory_high ? {loop_aid, 28'd0, loop_lock} : {loop_phase, loop_integrator}),
     .rdata     (memory_rdata)
   );
 
@@ -169,6 +171,13 @@ module loop_unit
   // =========================================================================
 
   logic [23:0] doppler;
+  logic        release_set;
+  logic [15:0] release_tag;
+
+  // Aiding is released when the last pass of its segment is updated, or
+  // when the segment is skipped.
+  assign release_set = state == S_CHANNEL && (operation == OP_SKIP || (operation == OP_UPDATE && channel[1:0] == 2'd3));
+  assign release_tag = operation == OP_SKIP ? skip_tag : upd_tag;
 
   loop_aiding aiding (
     .clk            (clk),
@@ -178,6 +187,8 @@ module loop_unit
     .aid_doppler    (aid_doppler),
     .aid_ack        (aid_ack),
     .aid_drop       (aid_drop),
+    .release_set    (release_set),
+    .release_tag    (release_tag),
     .flush_req      (flush_req),
     .flush_ack      (flush_ack),
     .run_tag        (run_tag),
@@ -207,21 +218,21 @@ module loop_unit
 
   // shared adder operands
   always_comb begin
-    augend = word0[31:0];
-    addend = word1[63:32];
+    augend = loop_integrator;
+    addend = loop_aid;
     case (state)
       S_SCALE: begin
         addend = product[55:24];
       end
       S_ADVANCE: begin
-        augend = word0[63:32];
+        augend = loop_phase;
         addend = product[31:0];
       end
       S_INTEGRATE: begin
         addend = shifted_error;
       end
       S_STEP: begin
-        augend = word0[63:32];
+        augend = loop_phase;
         addend = shifted_error;
       end
       default: begin
@@ -234,9 +245,9 @@ module loop_unit
   // loop gain shifts
   always_comb begin
     if (state == S_INTEGRATE) begin
-      shift = kind ? loop_gain[28:24] : loop_gain[12:8];
+      shift = chip_loop ? loop_gain[28:24] : loop_gain[12:8];
     end else begin
-      shift = kind ? loop_gain[20:16] : loop_gain[4:0];
+      shift = chip_loop ? loop_gain[20:16] : loop_gain[4:0];
     end
   end
 
@@ -244,12 +255,12 @@ module loop_unit
 
   // skip advance or aiding scale
   always_comb begin
-    if (op == OP_SKIP) begin
+    if (operation == OP_SKIP) begin
       multiplicand = sum;
       multiplier = SKIP_SAMPLES;
     end else begin
       multiplicand = {{8{doppler[23]}}, doppler};
-      multiplier = kind ? CHIP_AID_SCALE : CAR_AID_SCALE;
+      multiplier = chip_loop ? CHIP_AID_SCALE : CAR_AID_SCALE;
     end
   end
 
@@ -283,11 +294,11 @@ module loop_unit
   assign lock_strong = magnitude_i >= lock_thresh && {1'b0, magnitude_i} > {magnitude_q, 1'b0};
 
   always_comb begin
-    lock_next = word1[3:0];
-    if (lock_strong && word1[3:0] != 4'd15) begin
-      lock_next = word1[3:0] + 4'd1;
-    end else if (!lock_strong && word1[3:0] != 4'd0) begin
-      lock_next = word1[3:0] - 4'd1;
+    lock_next = loop_lock;
+    if (lock_strong && loop_lock != 4'd15) begin
+      lock_next = loop_lock + 4'd1;
+    end else if (!lock_strong && loop_lock != 4'd0) begin
+      lock_next = loop_lock - 4'd1;
     end
   end
 
@@ -303,7 +314,7 @@ module loop_unit
   logic [7:0]  report_flags;
   logic        skipping;
 
-  assign skipping = op == OP_SKIP;
+  assign skipping = operation == OP_SKIP;
   assign report_tag = skipping ? skip_tag : upd_tag;
   assign report_flags = {lock_count, 2'b00, skipping, lock_count[3]};
 
@@ -343,7 +354,7 @@ module loop_unit
   assign last_channel = skipping ? channel == 4'd15 : engine == 2'd3;
 
   always_comb begin
-    case (op)
+    case (operation)
       OP_UPDATE: channel_active = pass_enable[channel];
       OP_SKIP:   channel_active = ch_enable[channel];
       default:   channel_active = 1'b1;
@@ -353,17 +364,15 @@ module loop_unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= S_CLEAR;
-      op <= OP_CONTEXT;
+      operation <= OP_CONTEXT;
       step <= '0;
       channel <= '0;
-      kind <= 1'b0;
+      chip_loop <= 1'b0;
       init_done <= 1'b0;
       memory_enable <= 1'b0;
       memory_write <= 1'b0;
       memory_high <= 1'b0;
       memory_address <= '0;
-      word0 <= '0;
-      word1 <= '0;
       magnitude_q <= '0;
       lock_count <= '0;
       ctx_we <= '0;
@@ -392,7 +401,7 @@ module loop_unit
 
       case (state)
 
-        // Every word is written from word0, which is still zero from reset.
+        // Every word is written from the loop registers, still zero from reset.
         S_CLEAR: begin
           memory_enable <= 1'b1;
           memory_write <= 1'b1;
@@ -409,69 +418,59 @@ module loop_unit
           if (acking) begin
             state <= S_IDLE;
           end else if (upd_req) begin
-            op <= OP_UPDATE;
+            operation <= OP_UPDATE;
             channel <= {2'd0, upd_pass};
             state <= S_CHANNEL;
           end else if (skip_req) begin
-            op <= OP_SKIP;
+            operation <= OP_SKIP;
             channel <= '0;
             state <= S_CHANNEL;
           end else if (ctx_req) begin
-            op <= OP_CONTEXT;
+            operation <= OP_CONTEXT;
             channel <= {2'd0, ctx_pass};
             state <= S_CHANNEL;
           end else if (reg_wr || reg_rd) begin
             channel <= reg_addr[3:0];
-            kind <= reg_addr[4];
+            chip_loop <= reg_addr[4];
             step <= '0;
-            word0 <= {32'd0, reg_wr ? reg_wdata : 32'd0};
-            word1 <= '0;
             if (reg_addr[7:5] != 3'b001) begin
               reg_ack <= 1'b1;
             end else if (reg_wr) begin
-              op <= OP_WRITE;
+              operation <= OP_WRITE;
               state <= S_STORE_PHASE;
             end else begin
-              op <= OP_READ;
+              operation <= OP_READ;
               state <= S_READ;
             end
           end
         end
 
         S_CHANNEL: begin
-          kind <= 1'b0;
+          chip_loop <= 1'b0;
           step <= '0;
           state <= channel_active ? S_READ : S_NEXT;
         end
 
-        // both words of loop {channel, kind}
+        // both words of loop {channel, chip_loop}
         S_READ: begin
           step <= step + 3'd1;
           case (step)
             3'd0: begin
               memory_enable <= 1'b1;
               memory_write <= 1'b0;
-              memory_address <= {channel, kind, 1'b0};
-              dump_addr <= {3'd0, kind};
+              memory_address <= {channel, chip_loop, 1'b0};
+              dump_addr <= {3'd0, chip_loop};
             end
             3'd1: begin
               memory_enable <= 1'b1;
               memory_write <= 1'b0;
-              memory_address <= {channel, kind, 1'b1};
+              memory_address <= {channel, chip_loop, 1'b1};
             end
             3'd2: begin
-              dump_addr <= kind ? 4'd5 : 4'd3;
+              dump_addr <= chip_loop ? 4'd5 : 4'd3;
             end
-            3'd3: begin
-              // An update replaces the stored phase by the end phase.
-              word0 <= read_word;
-              if (op == OP_UPDATE) begin
-                word0[63:32] <= dump_word;
-              end
-            end
-            default: begin
-              word1 <= read_word;
-              case (op)
+            3'd4: begin
+              case (operation)
                 OP_UPDATE: begin
                   state <= S_INTEGRATE;
                 end
@@ -483,6 +482,8 @@ module loop_unit
                   state <= S_PREPARE;
                 end
               endcase
+            end
+            default: begin
             end
           endcase
         end
@@ -499,37 +500,33 @@ module loop_unit
         end
 
         S_SCALE: begin
-          word1[63:32] <= product[55:24];
-          if (kind) begin
-            ctx_chip_phase <= word0[63:32];
+          if (chip_loop) begin
+            ctx_chip_phase <= loop_phase;
             ctx_chip_rate <= sum;
           end else begin
-            ctx_car_phase <= word0[63:32];
+            ctx_car_phase <= loop_phase;
             ctx_car_rate <= sum;
           end
           state <= S_STORE_AID;
         end
 
         S_ADVANCE: begin
-          word0[63:32] <= sum;
-          if (kind) begin
+          if (chip_loop) begin
             ctx_chip_phase <= sum;
           end else begin
             ctx_car_phase <= sum;
-            lock_count <= word1[3:0];
+            lock_count <= loop_lock;
           end
           state <= S_STORE_PHASE;
         end
 
         // loop update, dump_word holds the error
         S_INTEGRATE: begin
-          word0[31:0] <= sum;
           magnitude_q <= magnitude(dump_word[23:0]);
           state <= S_STEP;
         end
 
         S_STEP: begin
-          word0[63:32] <= sum;
           dump_addr <= 4'd2;
           state <= S_STORE_PHASE;
         end
@@ -538,26 +535,25 @@ module loop_unit
           memory_enable <= 1'b1;
           memory_write <= 1'b1;
           memory_high <= 1'b0;
-          memory_address <= {channel, kind, 1'b0};
+          memory_address <= {channel, chip_loop, 1'b0};
           step <= '0;
           field <= '0;
-          case (op)
+          case (operation)
             OP_WRITE: begin
               state <= S_STORE_AID;
             end
             OP_UPDATE: begin
-              state <= kind ? S_FETCH : S_LOCK;
+              state <= chip_loop ? S_FETCH : S_LOCK;
             end
             default: begin
-              kind <= 1'b1;
-              state <= kind ? S_FETCH : S_READ;
+              chip_loop <= 1'b1;
+              state <= chip_loop ? S_FETCH : S_READ;
             end
           endcase
         end
 
         // dump_word holds C I
         S_LOCK: begin
-          word1[3:0] <= lock_next;
           lock_count <= lock_next;
           state <= S_STORE_AID;
         end
@@ -566,19 +562,19 @@ module loop_unit
           memory_enable <= 1'b1;
           memory_write <= 1'b1;
           memory_high <= 1'b1;
-          memory_address <= {channel, kind, 1'b1};
+          memory_address <= {channel, chip_loop, 1'b1};
           step <= '0;
-          case (op)
+          case (operation)
             OP_WRITE: begin
               reg_ack <= 1'b1;
               state <= S_IDLE;
             end
             OP_CONTEXT: begin
-              kind <= 1'b1;
-              state <= kind ? S_LOAD : S_READ;
+              chip_loop <= 1'b1;
+              state <= chip_loop ? S_LOAD : S_READ;
             end
             default: begin
-              kind <= 1'b1;
+              chip_loop <= 1'b1;
               state <= S_READ;
             end
           endcase
@@ -621,9 +617,9 @@ module loop_unit
 
         S_NEXT: begin
           if (last_channel) begin
-            ctx_ack <= op == OP_CONTEXT;
-            upd_ack <= op == OP_UPDATE;
-            skip_ack <= op == OP_SKIP;
+            ctx_ack <= operation == OP_CONTEXT;
+            upd_ack <= operation == OP_UPDATE;
+            skip_ack <= operation == OP_SKIP;
             state <= S_IDLE;
           end else begin
             channel <= channel + (skipping ? 4'd1 : 4'd4);
@@ -639,7 +635,69 @@ module loop_unit
     end
   end
 
-  assign reg_rdata = word0[31:0];
+  assign reg_rdata = loop_integrator;
+
+  // =========================================================================
+  // Loop registers
+  // =========================================================================
+
+  logic start_register;
+  logic load_first;
+  logic load_second;
+
+  assign start_register = state == S_IDLE && !acking && !upd_req && !skip_req && !ctx_req;
+  assign load_first = state == S_READ && step == 3'd3;
+  assign load_second = state == S_READ && step == 3'd4;
+
+  // An update replaces the stored phase by the end phase.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_phase <= '0;
+    end else if (start_register) begin
+      loop_phase <= '0;
+    end else if (load_first) begin
+      loop_phase <= operation == OP_UPDATE ? dump_word : read_word[63:32];
+    end else if (state == S_ADVANCE || state == S_STEP) begin
+      loop_phase <= sum;
+    end
+  end
+
+  // Reads of out-of-range registers return this zero.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_integrator <= '0;
+    end else if (start_register) begin
+      loop_integrator <= reg_wr ? reg_wdata : 32'd0;
+    end else if (load_first) begin
+      loop_integrator <= read_word[31:0];
+    end else if (state == S_INTEGRATE) begin
+      loop_integrator <= sum;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_aid <= '0;
+    end else if (start_register) begin
+      loop_aid <= '0;
+    end else if (load_second) begin
+      loop_aid <= read_word[63:32];
+    end else if (state == S_SCALE) begin
+      loop_aid <= product[55:24];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_lock <= '0;
+    end else if (start_register) begin
+      loop_lock <= '0;
+    end else if (load_second) begin
+      loop_lock <= read_word[3:0];
+    end else if (state == S_LOCK) begin
+      loop_lock <= lock_next;
+    end
+  end
 
   // =========================================================================
   // Clock gate enable

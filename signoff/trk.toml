@@ -1,53 +1,19 @@
-# ===========================================================================
-# trk.toml : sign-off configuration of revision A
-# ===========================================================================
+# ============================================================================
+# trk.toml : sign-off configuration of trk_chip
+# ============================================================================
 
 include = "signoff/trk.limits.toml"
-design  = "design.json"
+design = "design.json"
 patience = 4
 
 [files]
-synth = "build/trk/results/ihp-sg13g2/trk_chip/base/1_2_yosys.v"
-odb   = "build/trk/results/ihp-sg13g2/trk_chip/base/6_final.odb"
-gds   = "build/trk/results/ihp-sg13g2/trk_chip/base/6_final.gds"
+synth = "build/trk/results/ihp-sg13g2/trk/base/1_2_yosys.v"
+odb   = "build/trk/results/ihp-sg13g2/trk/base/6_final.odb"
+gds   = "build/trk/results/ihp-sg13g2/trk/base/6_final.gds"
 
-# ---------------------------------------------------------------------------
-# Modes
-# ---------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/trk.sdc"]
-vars = { TRK_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/trk.sdc"]
-vars = { TRK_MODE = "shift" }
-
-# ---------------------------------------------------------------------------
-# Macros
-# ---------------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-# ---------------------------------------------------------------------------
-# Scan
-# ---------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan chains are stitched after placement; scan_out is tied low in the RTL"
-
-# ---------------------------------------------------------------------------
-# Pad libraries by corner
-# ---------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
+# Corners with the pad libraries
+# ----------------------------------------------------------------------------
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -60,3 +26,83 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trk.sdc"]
+vars = { TRK_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trk.sdc"]
+vars = { TRK_MODE = "shift" }
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are added in layout; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Ports outside the specification's entries
+# ----------------------------------------------------------------------------
+
+# Clock and reset pins are driven like the data pins.
+[[timing.port]]
+name = ["clk_*", "rst_*"]
+driver = "sg13g2_buf_8"
+
+# Scan pins carry no data in functional mode, where the SDC cuts them, but
+# keep the shift budgets and the board's load.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [1.0, 10.0]
+output_ns = [0.0, 38.0]
+driver = "sg13g2_buf_8"
+load_ff = 10000
+
+# In shift mode the sample and link pins keep their functional budgets.
+[[timing.port]]
+name = ["samp_*"]
+modes = ["shift"]
+input_ns = [1.0, 10.0]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["lnk_*"]
+modes = ["shift"]
+input_ns = [2.0, 10.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_8"
+load_ff = 10000
+
+# ----------------------------------------------------------------------------
+# Macro and pad pins
+# ----------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name = ["*u_macro/A_DOUT*"]
+reason = "the SRAM Liberty states max_capacitance 6.4e-14 under a pF unit; its load tables end at 0.064 pF, which the flow holds"
+
+[[timing.macro_pin]]
+name = ["pad_lnk_*/pad", "pad_scan_out*/pad"]
+reason = "output pads drive the 10 pF board load, beyond their Liberty limit but inside their delay tables"

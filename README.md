@@ -9,7 +9,7 @@ with Doppler aiding from an L1 baseband, and a byte-wide host link carries
 configuration and aiding in and per-segment reports out. The design is one
 flat level, `trk` (top `trk_chip` with the pad ring, core `trk_core`).
 
-No layout picture exists yet: the design has not been placed.
+No layout picture exists yet: the design has been placed once, but its picture drew only the outline and the grid.
 
 ## Status
 
@@ -18,12 +18,12 @@ The design is **not signed off**. It is at the trial-netlist stage.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Replay of four passes | 40,920 cycles | 40,920 | f01-function, cec06bf |
-| Core clock | 7.5 ns, slow corner | not timed | - |
-| Starting utilization | 56% | not placed | - |
+| Core clock | 7.5 ns, slow corner | WNS -0.27 ns at placement, ideal clocks | p01-place |
+| Starting utilization | 56% | 66% (missed) | p01-place |
 | Max transition, core nets | 1.2 ns | not routed | - |
 | Hold buffers | under 10% of cell area | not built | - |
 | Static IR drop | under 3% per rail | not analysed | - |
-| Cell count | about 31,000 | not synthesized | - |
+| Cell count | about 31,000 | 64,117 at LAGS 3 | p01-place |
 
 Closed: the specification (`doc/spec.rst`), the interface and access order
 (`doc/interface.rst`), the review table (`doc/design_review.rst`), and the
