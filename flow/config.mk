@@ -53,10 +53,12 @@ export HOLD_SLACK_MARGIN = 0.03
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Two SRAM columns of 784.48 um and a 211.36 um spine, on the site grid. The pad ring needs
-# 320 um from the die edge, and a 50 um gap holds the core ring.
-export DIE_AREA  = 0 0 2520 2525
-export CORE_AREA = 370.08 370.44 2150.40 2154.60
+# Two SRAM columns of 784.48 um and a 211.36 um spine, on the site grid. The
+# height gives 56% utilization for 0.92 mm2 of cells after scan replacement
+# and 1.17 mm2 of SRAM (554 rows). The pad ring needs 320 um from the die
+# edge, and a 50 um gap holds the core ring.
+export DIE_AREA  = 0 0 2520 2835
+export CORE_AREA = 370.08 370.44 2150.40 2464.56
 
 export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl

@@ -36,13 +36,25 @@ sram-views: $(addprefix $(TRK_VIEWS)/,$(SRAM_LIBS))
 # Stages
 # ----------------------------------------------------------------------------
 
-synth: sram-views
-	$(ORFS) synth
+# The stock ABC area script ends with fanout buffering, which put about
+# 48,000 single buffers into the netlist that the floorplan then removed.
+# Synthesis runs with a scripts folder that swaps in the project's copy
+# without that step, so that the netlist counts only the mapped logic.
+TRK_SCRIPTS = $(TRK_BUILD)/scripts
 
-floorplan: sram-views
+$(TRK_SCRIPTS)/abc_area.script: flow/abc_area.script
+	mkdir -p $(TRK_SCRIPTS)
+	for script in $(FLOW_HOME)/scripts/*; do ln -sfn $$script $(TRK_SCRIPTS)/; done
+	rm -f $@
+	cp $< $@
+
+synth: sram-views $(TRK_SCRIPTS)/abc_area.script
+	$(ORFS) SCRIPTS_DIR=$(CURDIR)/$(TRK_SCRIPTS) synth
+
+floorplan: synth
 	$(ORFS) floorplan
 
-place: sram-views
+place: floorplan
 	$(ORFS) place
 
 # ----------------------------------------------------------------------------

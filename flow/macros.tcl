@@ -64,9 +64,10 @@ proc snap {offset} {
   return [expr {round($offset / $row_height) * $row_height}]
 }
 
-# Band B is the control band. Bands A and C share the rest of the height.
-set band_b 410.0
-set free [expr {$core_top - $core_bottom - 6 * $bank_height}]
+# Band B is the control band and keeps the plan's share of the free height
+# (410 of 1,070 um). Bands A and C share the rest.
+set free   [expr {$core_top - $core_bottom - 6 * $bank_height}]
+set band_b [snap [expr {0.383 * $free}]]
 set band_a [snap [expr {($free - $band_b) / 2.0}]]
 
 # Bottom edge of each bank row, south to north, and its orientation.

@@ -98,6 +98,12 @@ module trk_chip (
     (* keep *) sg13g2_IOPadIOVss pad_iovss ();
   end
 
+  // Core supply pairs on the south, west and north sides
+  for (genvar i = 0; i < 6; i++) begin : pad_core_supply
+    (* keep *) sg13g2_IOPadVdd pad_vdd ();
+    (* keep *) sg13g2_IOPadVss pad_vss ();
+  end
+
   (* keep *) sg13g2_IOPadVdd   pad_vdd_east   ();
   (* keep *) sg13g2_IOPadVss   pad_vss_east   ();
   (* keep *) sg13g2_IOPadIOVdd pad_iovdd_east ();

@@ -5,7 +5,7 @@
 package trk_pkg;
 
   // lag products per channel
-  localparam int LAGS = 3;
+  localparam int LAGS = 2;
 
   // segment and buffer geometry
   localparam int SEG_SAMPLES   = 20460;
