@@ -111,8 +111,10 @@ module loop_unit
   logic [31:0] loop_integrator;
   logic [31:0] loop_aid;
   logic [3:0]  loop_lock;
+  logic        skipping;
 
   assign engine = channel[3:2];
+  assign skipping = operation == OP_SKIP;
 
   // =========================================================================
   // Loop-state SRAM
@@ -214,7 +216,27 @@ module loop_unit
   logic [31:0] shifted_error;
   logic [31:0] augend;
   logic [31:0] addend;
+  logic [15:0] low_sum;
+  logic        low_carry;
   logic [31:0] sum;
+  logic        sum_ready;
+
+  // loop gain shifts
+  always_comb begin
+    if (state == S_INTEGRATE) begin
+      shift = chip_loop ? loop_gain[28:24] : loop_gain[12:8];
+    end else begin
+      shift = chip_loop ? loop_gain[20:16] : loop_gain[4:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shifted_error <= '0;
+    end else begin
+      shifted_error <= $signed(dump_word) >>> shift;
+    end
+  end
 
   // shared adder operands
   always_comb begin
@@ -240,22 +262,24 @@ module loop_unit
     endcase
   end
 
-  assign sum = augend + addend;
-
-  // loop gain shifts
-  always_comb begin
-    if (state == S_INTEGRATE) begin
-      shift = chip_loop ? loop_gain[28:24] : loop_gain[12:8];
+  // The low half is added one cycle ahead and registered with its carry.
+  // The shifted error follows its state one cycle late, so every adding
+  // state holds its operands for three cycles and takes the sum in the last.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_carry <= 1'b0;
+      low_sum <= '0;
     end else begin
-      shift = chip_loop ? loop_gain[20:16] : loop_gain[4:0];
+      {low_carry, low_sum} <= augend[15:0] + addend[15:0];
     end
   end
 
-  assign shifted_error = $signed(dump_word) >>> shift;
+  assign sum = {augend[31:16] + addend[31:16] + 16'(low_carry), low_sum};
+  assign sum_ready = step == 3'd2;
 
   // skip advance or aiding scale
   always_comb begin
-    if (operation == OP_SKIP) begin
+    if (skipping) begin
       multiplicand = sum;
       multiplier = SKIP_SAMPLES;
     end else begin
@@ -264,7 +288,7 @@ module loop_unit
     end
   end
 
-  assign multiply_start = state == S_PREPARE;
+  assign multiply_start = state == S_PREPARE && (!skipping || sum_ready);
 
   loop_mul scaler (
     .clk          (clk),
@@ -291,7 +315,15 @@ module loop_unit
   endfunction
 
   assign magnitude_i = magnitude(dump_word[23:0]);
-  assign lock_strong = magnitude_i >= lock_thresh && {1'b0, magnitude_i} > {magnitude_q, 1'b0};
+
+  // The comparison is registered, so the count moves in the second cycle of S_LOCK.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_strong <= 1'b0;
+    end else begin
+      lock_strong <= magnitude_i >= lock_thresh && {1'b0, magnitude_i} > {magnitude_q, 1'b0};
+    end
+  end
 
   always_comb begin
     lock_next = loop_lock;
@@ -312,9 +344,7 @@ module loop_unit
   logic [31:0] report_word;
   logic [15:0] report_tag;
   logic [7:0]  report_flags;
-  logic        skipping;
 
-  assign skipping = operation == OP_SKIP;
   assign report_tag = skipping ? skip_tag : upd_tag;
   assign report_flags = {lock_count, 2'b00, skipping, lock_count[3]};
 
@@ -470,6 +500,7 @@ module loop_unit
               dump_addr <= chip_loop ? 4'd5 : 4'd3;
             end
             3'd4: begin
+              step <= '0;
               case (operation)
                 OP_UPDATE: begin
                   state <= S_INTEGRATE;
@@ -490,7 +521,11 @@ module loop_unit
 
         // aiding scale and skip advance
         S_PREPARE: begin
-          state <= S_MULTIPLY;
+          step <= step + 3'd1;
+          if (multiply_start) begin
+            step <= '0;
+            state <= S_MULTIPLY;
+          end
         end
 
         S_MULTIPLY: begin
@@ -500,35 +535,48 @@ module loop_unit
         end
 
         S_SCALE: begin
-          if (chip_loop) begin
-            ctx_chip_phase <= loop_phase;
-            ctx_chip_rate <= sum;
-          end else begin
-            ctx_car_phase <= loop_phase;
-            ctx_car_rate <= sum;
+          step <= step + 3'd1;
+          if (sum_ready) begin
+            if (chip_loop) begin
+              ctx_chip_phase <= loop_phase;
+              ctx_chip_rate <= sum;
+            end else begin
+              ctx_car_phase <= loop_phase;
+              ctx_car_rate <= sum;
+            end
+            state <= S_STORE_AID;
           end
-          state <= S_STORE_AID;
         end
 
         S_ADVANCE: begin
-          if (chip_loop) begin
-            ctx_chip_phase <= sum;
-          end else begin
-            ctx_car_phase <= sum;
-            lock_count <= loop_lock;
+          step <= step + 3'd1;
+          if (sum_ready) begin
+            if (chip_loop) begin
+              ctx_chip_phase <= sum;
+            end else begin
+              ctx_car_phase <= sum;
+              lock_count <= loop_lock;
+            end
+            state <= S_STORE_PHASE;
           end
-          state <= S_STORE_PHASE;
         end
 
         // loop update, dump_word holds the error
         S_INTEGRATE: begin
-          magnitude_q <= magnitude(dump_word[23:0]);
-          state <= S_STEP;
+          step <= step + 3'd1;
+          if (sum_ready) begin
+            magnitude_q <= magnitude(dump_word[23:0]);
+            step <= '0;
+            state <= S_STEP;
+          end
         end
 
         S_STEP: begin
-          dump_addr <= 4'd2;
-          state <= S_STORE_PHASE;
+          step <= step + 3'd1;
+          if (sum_ready) begin
+            dump_addr <= 4'd2;
+            state <= S_STORE_PHASE;
+          end
         end
 
         S_STORE_PHASE: begin
@@ -554,8 +602,11 @@ module loop_unit
 
         // dump_word holds C I
         S_LOCK: begin
-          lock_count <= lock_next;
-          state <= S_STORE_AID;
+          step <= step + 3'd1;
+          if (step == 3'd1) begin
+            lock_count <= lock_next;
+            state <= S_STORE_AID;
+          end
         end
 
         S_STORE_AID: begin
@@ -657,7 +708,7 @@ module loop_unit
       loop_phase <= '0;
     end else if (load_first) begin
       loop_phase <= operation == OP_UPDATE ? dump_word : read_word[63:32];
-    end else if (state == S_ADVANCE || state == S_STEP) begin
+    end else if ((state == S_ADVANCE || state == S_STEP) && sum_ready) begin
       loop_phase <= sum;
     end
   end
@@ -670,7 +721,7 @@ module loop_unit
       loop_integrator <= reg_wr ? reg_wdata : 32'd0;
     end else if (load_first) begin
       loop_integrator <= read_word[31:0];
-    end else if (state == S_INTEGRATE) begin
+    end else if (state == S_INTEGRATE && sum_ready) begin
       loop_integrator <= sum;
     end
   end
@@ -694,7 +745,7 @@ module loop_unit
       loop_lock <= '0;
     end else if (load_second) begin
       loop_lock <= read_word[3:0];
-    end else if (state == S_LOCK) begin
+    end else if (state == S_LOCK && step == 3'd1) begin
       loop_lock <= lock_next;
     end
   end
