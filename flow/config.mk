@@ -86,3 +86,19 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export CTS_CLUSTER_SIZE  = 8
 export CTS_BUF_DISTANCE  = 100
 
+# The SRAM clock pins leave the tree and get a short branch of their own, so
+# that they lead the registers. Timing is repaired after the hook has read
+# the constraints again on the built tree.
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_pre.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TRK_SDC                = $(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------------
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export USE_FILL   = 1
+

@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(CURDIR)/$(TRK_BUILD) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: sram-views synth floorplan place floorplan-image flow-clean
+.PHONY: sram-views synth floorplan place place-gp cts route finish layout-image flow-clean
 
 # ----------------------------------------------------------------------------
 # SRAM views
@@ -57,17 +57,29 @@ floorplan: synth
 place: floorplan
 	$(ORFS) place
 
+# The flow through global placement, as CI runs it
+place-gp: floorplan
+	$(ORFS) $(CURDIR)/$(TRK_RESULT)/3_3_place_gp.odb
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+
 # ----------------------------------------------------------------------------
-# Floorplan picture
+# Layout picture
 # ----------------------------------------------------------------------------
 
-floorplan-image: floorplan
+# The newest database of the run, drawn with cells coloured by unit
+TRK_IMAGE_ODB ?= $(lastword $(wildcard $(addprefix $(TRK_RESULT)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+
+layout-image:
 	mkdir -p runs
-	echo 'read_db $(TRK_RESULT)/2_floorplan.odb; write_def $(TRK_BUILD)/floorplan.def' > $(TRK_BUILD)/write_def.tcl
-	openroad -no_init -exit $(TRK_BUILD)/write_def.tcl
-	TRK_DEF=$(TRK_BUILD)/floorplan.def TRK_IMAGE=runs/floorplan.png \
-	TRK_LEFS="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/sg13g2_io.lef $(KIT_LEF)/bondpad_70x70.lef $(foreach sram,$(SRAMS),$(KIT_LEF)/$(sram).lef)" \
-	klayout -zz -r flow/image.py
+	TRK_ODB=$(TRK_IMAGE_ODB) TRK_IMAGE=runs/layout.png openroad -python -no_init -exit flow/image.py
 
 flow-clean:
 	$(ORFS) clean_all
