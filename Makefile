@@ -5,7 +5,7 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: ci model-test model cases signoff-function
+.PHONY: ci model-test model cases signoff-function xcheck
 
 # continuous integration
 ci: model-test signoff-function
@@ -20,6 +20,10 @@ cases:
 # protocol models, outside CI
 model:
 	$(MAKE) -C model/murphi all
+
+# four-state simulation of the reset state, outside CI
+xcheck:
+	tb/xcheck/run.sh
 
 # sign-off of the sources
 signoff-function:

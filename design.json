@@ -72,7 +72,9 @@
       "+test=rst_samp",
       "+test=samp_stop",
       "+test=link_errors",
-      "+test=deadline"
+      "+test=deadline",
+      "+test=epoch_wrap",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

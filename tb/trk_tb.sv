@@ -1510,6 +1510,23 @@ module trk_tb;
     expect_reg(REG_SEG_COUNTS, 0, "SEG_COUNTS");
   endtask
 
+  // Each round holds aiding for segment 0000, then cuts a repeat of it with
+  // rst_n at a point 3 ns later than the round before, from the edge that
+  // takes its last byte to well after it has been counted as dropped. The
+  // next round's aiding must be taken as new, and no count may survive.
+  task automatic reset_across_aiding();
+    for (int round = 0; round < 50; round++) begin
+      send_aiding(tag_of(0, 0), round % 4, 1'b0);
+      expect_reg(REG_LINK_ERRORS, 0, $sformatf("LINK_ERRORS after aiding in reset round %0d", round));
+      send_aiding(tag_of(0, 0), 4, 1'b0);
+      #(3.0 * round);
+      reset_assert();
+      #100.0;
+      reset_release(21);
+    end
+    expect_reg(REG_LINK_ERRORS, 0, "LINK_ERRORS after the last reset round");
+  endtask
+
   // Chip reset in mid-traffic, then a clean start
   task automatic test_rst_core();
     int start_edge;
@@ -1517,9 +1534,10 @@ module trk_tb;
     int target;
 
     track_mode = 1'b1;
-    limit_us = 1000.0;
+    limit_us = 1300.0;
     chip_reset(21, -1);
     read_id();
+    reset_across_aiding();
     configure(16'hFFFF, 1'b1);
     send_aiding(tag_of(0, 0), 5, 1'b0);
     wait_samples(200 * WORD_SAMPLES);
@@ -1636,6 +1654,61 @@ module trk_tb;
     check_value("STATUS after the last restart", data, {tag_of(8, 0), tag_of(9, 0)});
     expect_reg(REG_SEG_COUNTS, 32'h00090000, "SEG_COUNTS after 9 restarts");
     expect_reg(REG_LINK_ERRORS, 0, "LINK_ERRORS at the end");
+  endtask
+
+  // Aiding discarded by a restart must stay discarded when the epoch comes
+  // round again after 16 restarts and its tag is pending once more.
+  task automatic test_epoch_wrap();
+    track_mode = 1'b1;
+    limit_us = 1400.0;
+    chip_reset(81, -1);
+    read_id();
+    configure(16'hFFFF, 1'b1);
+    send_aiding(tag_of(0, 0), 6, 1'b0);
+    for (int round = 0; round < 16; round++) begin
+      samp_restart(WORD_SAMPLES * (3 + round % 5) + round % 3, 1.3 * (round % 4) + 0.5, tag_of(epoch, 0),
+                   -1, 1'b0);
+      wait_events(round + 1, 50.0);
+    end
+    expect_reg(REG_SEG_COUNTS, 32'h00100000, "SEG_COUNTS after 16 restarts");
+    expect_reg(REG_LINK_ERRORS, 0, "LINK_ERRORS after 16 restarts");
+
+    // epoch 0 again
+    segment_plan[tag_of(0, 0)] = PLAN_REPLAY;
+    send_aiding(tag_of(0, 0), 7, 1'b1);
+    expect_reg(REG_LINK_ERRORS, 0, "LINK_ERRORS after aiding for a tag last sent 16 epochs ago");
+    wait_reports(tag_of(0, 0), CHANNELS, 1000.0);
+    check_replay_cycles(tag_of(0, 0));
+    check_segments();
+  endtask
+
+  // Test mode takes the reset pins straight to the flip-flops and holds the
+  // SRAM enables low. The sample-domain reset must still restart the epoch.
+  task automatic test_test_mode();
+    logic [31:0] data;
+
+    track_mode = 1'b1;
+    limit_us = 200.0;
+    test_mode = 1'b1;
+    chip_reset(71, -1);
+    read_id();
+    write_reg(REG_LOOP_GAIN, 32'h0C060A04);
+    expect_reg(REG_LOOP_GAIN, 32'h0C060A04, "LOOP_GAIN in test mode");
+
+    // rate held in the loop-state SRAM
+    write_reg(REG_CH_CAR_RATE + 3, 32'h5A3C961E);
+    read_reg(REG_CH_CAR_RATE + 3, data);
+    if (data === 32'h5A3C961E)
+      fail("CH_CAR_RATE 3 reads back a rate written while the SRAM enables are held low");
+
+    // sample-domain restart
+    samp_restart(WORD_SAMPLES * 20 + 5, 1.7, tag_of(0, 0), -1, 1'b0);
+    wait_events(1, 50.0);
+    wait_samples(8 * WORD_SAMPLES);
+    read_reg(REG_STATUS, data);
+    check_value("STATUS[15:0] after a restart in test mode", {16'h0, data[15:0]}, {16'h0, tag_of(1, 0)});
+    expect_reg(REG_SEG_COUNTS, 32'h00010000, "SEG_COUNTS after a restart in test mode");
+    expect_reg(REG_LINK_ERRORS, 0, "LINK_ERRORS in test mode");
   endtask
 
   // Stopped sample clock
@@ -1900,6 +1973,8 @@ module trk_tb;
       "lags":        test_lags();
       "link_errors": test_link_errors();
       "deadline":    test_deadline();
+      "epoch_wrap":  test_epoch_wrap();
+      "test_mode":   test_test_mode();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
