@@ -28,6 +28,10 @@ module dl_bank (
   logic [7:0]  row_pin;
   logic [63:0] wdata_pin;
 
+  // The write data loads every cycle. Gated by the bank select, its 64
+  // enables put the select decode and a 64-way fanout into one cycle. The
+  // band's write-data register changes only when a word is written, so the
+  // pin registers do not toggle more often.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_pin <= 1'b0;
@@ -42,9 +46,7 @@ module dl_bank (
       if (select) begin
         row_pin <= row;
       end
-      if (select && write) begin
-        wdata_pin <= wdata;
-      end
+      wdata_pin <= wdata;
     end
   end
 
