@@ -2,15 +2,35 @@
 # Makefile : Reedbuck-TRK build and sign-off targets
 # ===========================================================================
 
-PYTHON ?= python3
+PYTHON  ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: ci model-test model cases signoff-function xcheck
+TRK_ODB_GP    = build/trk/results/ihp-sg13g2/trk/base/3_3_place_gp.odb
+TRK_ODB_FINAL = build/trk/results/ihp-sg13g2/trk/base/6_final.odb
 
-# continuous integration
-ci: model-test signoff-function
+.PHONY: ci ci-function ci-layout model-test model cases signoff-function xcheck \
+	scan-sim early signoff signoff-run
 
-# reference model
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+# The sources' sign-off and the flow through global placement run side by
+# side.
+ci: model-test
+	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+
+ci-function:
+	$(SIGNOFF) run signoff/trk.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+ci-layout: place-gp
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGES=3_3_place_gp
+	$(MAKE) --no-print-directory early
+
+# ---------------------------------------------------------------------------
+# Model and cases
+# ---------------------------------------------------------------------------
+
 model-test:
 	$(PYTHON) model/trk_model.py --selftest
 
@@ -21,12 +41,40 @@ cases:
 model:
 	$(MAKE) -C model/murphi all
 
-# four-state simulation of the reset state, outside CI
+# four-state simulation of the reset state
 xcheck:
 	tb/xcheck/run.sh
 
-# sign-off of the sources
+# scan shift through every chain of the final netlist
+scan-sim:
+	$(PYTHON) tb/scan/scan_sim.py --odb $(TRK_ODB_FINAL) \
+	  --report build/trk/reports/ihp-sg13g2/trk/base/scan_chains.rpt --work build/trk/scan_sim
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
 signoff-function:
-	$(SIGNOFF) run signoff/trk.toml --only lock,design,bench --out build/signoff/ci-function
+	$(SIGNOFF) run signoff/trk.toml --only lock,design,bench --out build/signoff/lead-function
+
+early:
+	$(SIGNOFF) run signoff/trk.toml --early $(TRK_ODB_GP) --out build/signoff/early
+
+# The whole sign-off from a clean checkout: the flow to GDS, the command,
+# then the project's own checks. Every one runs, and the target fails if
+# any failed.
+signoff: finish
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-holdbuf || status=1; \
+	$(MAKE) --no-print-directory revb-candidates || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	exit $$status
+
+signoff-run:
+	$(SIGNOFF) run signoff/trk.toml --out build/signoff/trk
 
 -include flow/flow.mk
+-include flow/checks.mk

@@ -63,6 +63,14 @@ if {$trk_mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
+# The sign-off modes hold scan_en constant. In the flow it gets a budget
+# against clk_core, so that repair builds a tree to its 8,890 scan enables
+# rather than a chain of buffers.
+if {$trk_mode eq "flow"} {
+  set_input_delay -clock clk_core -max 2.0 [get_ports scan_en]
+  set_input_delay -clock clk_core -min 1.0 [get_ports scan_en]
+}
+
 # ----------------------------------------------------------------------------
 # Board drivers and loads
 # ----------------------------------------------------------------------------
@@ -101,14 +109,18 @@ set_output_delay -clock clk_lnk -min 0.0  $link_outputs
 # Chains 0 to 3 run on clk_core, chain 4 on clk_samp and chain 5 on clk_lnk.
 set scan_clocks {clk_core clk_core clk_core clk_core clk_samp clk_lnk}
 
-# The flow times shift paths at the functional periods. The port budgets are
-# scaled to the core period there, since 10 ns in and 12 ns out do not fit.
-if {$trk_mode eq "flow"} {
-  set scan_input_max  1.5
-  set scan_output_max 1.5
-} else {
+# The specification budgets the scan ports in shift mode only. At the
+# functional periods 10 ns in does not fit, so the flow and the functional
+# mode give the inputs 1.5 ns, which the chains' first flip-flops beside the
+# south pads meet. The outputs keep a delay for the port check, and their
+# setup is cut below, since the clock tree and a pad into 10 pF alone take
+# 8 ns.
+if {$trk_mode eq "shift"} {
   set scan_input_max  10.0
   set scan_output_max 38.0
+} else {
+  set scan_input_max  1.5
+  set scan_output_max 1.5
 }
 
 for {set chain 0} {$chain < 6} {incr chain} {
@@ -119,14 +131,11 @@ for {set chain 0} {$chain < 6} {incr chain} {
   set_output_delay -clock $clock -min 0.0              [get_ports "scan_out\[$chain\]"]
 }
 
-# Scan data is not selected in functional mode, but the scan flip-flop's
-# Liberty times its SCD pin whatever SCE holds, so cut the scan pins there.
-# Before scan insertion the pins reach no register, and the cuts are left
-# out since they would match nothing.
-set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_sdf*"]
-if {$trk_mode eq "func" && [llength $scan_flops]} {
-  set_false_path -from $scan_inputs
-  set_false_path -to $scan_outputs
+# Outside shift mode the scan outputs carry no data: the last flip-flop of
+# each chain serves its functional path, and its Q reaches the pad only as
+# scan data. Setup is cut there, and hold stays checked.
+if {$trk_mode ne "shift"} {
+  set_false_path -setup -to $scan_outputs
 }
 
 # ----------------------------------------------------------------------------

@@ -53,6 +53,17 @@ SRAMs, clock gates and synchronizers are reached only through the wrappers
 The register ``ID`` reports it. Everything in this document holds for any
 ``LAGS`` in that range.
 
+Synthesis gave the counts below (standard cells, without pads and SRAMs).
+Every setting lies above the estimate, so ``LAGS`` is 2.
+
+========  ===========  ===========
+``LAGS``  Cells        Flip-flops
+========  ===========  ===========
+2         47,529       8,837
+3         53,219       9,440
+4         58,935       10,043
+========  ===========  ===========
+
 2. Signal Processing
 ====================
 
@@ -431,3 +442,128 @@ The sign-off modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and
 is full in all domains, with six chains: four on clk_core, one on clk_samp
 and one on clk_lnk. In test mode the reset pins reach the flip-flops directly,
 the clock gates are open and the SRAM enables are held low.
+
+8. Timing Budget
+================
+
+A register-to-register path on clk_core at the slow corner (1.08 V, 125 C)
+has about 6.1 ns for logic and wire, as the table derives.
+
+=========================================  ========
+Item                                       ns
+=========================================  ========
+Period                                     7.50
+Setup uncertainty                          -0.20
+Scan flip-flop clock-to-output and setup   -0.75
+Skew allowance                             -0.15
+5% late derate on the remainder            -0.30
+Logic and wire                             6.10
+=========================================  ========
+
+The 256x64 SRAM gives read data 5.15 to 5.29 ns after its clock at the slow
+corner, so its capture register sits beside the output pins. Its data,
+mask and address inputs need 0.85 to 1.05 ns of hold at the slow corner
+and 0.34 to 0.41 ns at the fast one. The SRAM clock pins therefore hang on
+a branch of their own (one driver at the root and one buffer per bank row)
+that leads the register tree by about 1.0 ns at the slow corner. The lead
+removes the hold need at the SRAM inputs, gives the read path 1 ns more,
+and leaves the input paths over 4 ns of slack.
+
+Ports are timed at the pins. Sample inputs have 10 ns maximum and 1 ns
+minimum input delay against clk_samp. Link inputs have 10 ns and 2 ns
+against clk_lnk, and link outputs 12 ns clock-to-output into 10 pF, which
+is an output delay of 8 ns. In shift mode the scan inputs have 10 ns and
+1 ns, and the scan outputs 12 ns clock-to-output. Crossings between clocks
+are bounded by the shorter period of the pair, counted without clock
+latency, and have no hold check. Both resets are bounded by the core
+period.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The outline follows from the cell area after scan replacement, the SRAMs
+and the starting utilization of 56%, counted as cells and SRAMs over the
+core before the clock tree and repair.
+
+===================================  ====================
+Item                                 Value
+===================================  ====================
+Standard cells after scan            0.92 mm2
+SRAMs (12 x 256x64, 1 x 64x64)       1.17 mm2
+Core area at 56%                     3.73 mm2
+Core                                 1,780.32 x 2,094.12 um, aspect 1.18
+Core origin                          (370.08, 370.44) um
+Die                                  2,520 x 2,835 um (7.144 mm2)
+===================================  ====================
+
+The core width holds two columns of 784.48 um banks and a 211.36 um spine.
+The pad ring needs 320 um from the die edge (180 um pads, 70 um bond pads
+and a 70 um seal-ring offset), and a 50 um gap holds the core ring.
+
+9.2 Banks and bands
+-------------------
+
+The banks stand in two columns flush with the west and east core edges, in
+six rows from south to north. Bank b is in row b / 2, column b mod 2 (west,
+east). Every pin edge faces a logic band.
+
+=====  ======  ===========  ==============  =========
+Row    Banks   Orientation  Bottom, um      Pins face
+=====  ======  ===========  ==============  =========
+1      0, 1    MX           370.44          Band A
+2      2, 3    R0           916.36          Band A
+3      4, 5    MX           1,035.14        Band B
+4      6, 7    R0           1,681.08        Band B
+5      8, 9    MX           1,799.86        Band C
+6      10, 11  R0           2,345.78        Band C
+=====  ======  ===========  ==============  =========
+
+Band B keeps 38% of the free height (527 um) and bands A and C 427 um each.
+The loop-state SRAM is R0, flush east in the middle of band B, with its
+pins facing bank 5. The placer places the units within the bands by
+connectivity. The plan's assignment of engines 0 and 1 to band A and 2 and
+3 to band C is not enforced, since the flat netlist names only the
+registers of each unit.
+
+9.3 Pads
+--------
+
+Pads are assigned to sides as below. Every supply pad has I/O fillers on
+both sides.
+
+=====  ==============================================================  ======
+Side   Pads                                                            Count
+=====  ==============================================================  ======
+West   clk_samp, samp_i[1:0], samp_q[1:0], rst_samp_n at band B;
+       two VDD and two VSS                                             10
+East   lnk_rxd[7:0], lnk_rx_valid, lnk_rx_ready, lnk_txd[7:0],
+       lnk_tx_valid spanning the side; VDD, VSS, IOVDD, IOVSS          23
+South  clk_core, clk_lnk and rst_n at the centre; test_mode, scan_en,
+       scan_in[5:0], scan_out[5:0]; two VDD, two VSS, IOVDD, IOVSS     23
+North  five VDD, five VSS, two IOVDD, two IOVSS                        14
+=====  ==============================================================  ======
+
+9.4 Power grid
+--------------
+
+The grid is fed by the ten VDD and ten VSS pads through a core ring on
+TopMetal1 and TopMetal2 (10 um wide). Horizontal TopMetal2 straps (10 um,
+40 um pitch) carry power only. Vertical TopMetal1 straps (3.2 um, 75.6 um
+pitch) leave signal tracks between them and drop to the Metal1 rails.
+Metal5 straps (2 um, 12 um pitch) cross each SRAM and reach its Metal4
+supply pins. Signals route on Metal2 to Metal5 and TopMetal1.
+
+10. Scan
+========
+
+Every flip-flop is replaced by its scan twin after the floorplan, with
+``scan_en`` on its scan enable. After global placement the flip-flops are
+stitched by location into six chains, four on clk_core of near-equal
+length, one on clk_samp and one on clk_lnk, from ``scan_in[i]`` to
+``scan_out[i]``. No chain mixes clocks or ends on the first stage of a
+synchronizer. In test mode the reset pins reach the flip-flops directly,
+the clock gates are open and the SRAM enables are held low.
+

@@ -61,6 +61,7 @@ export DIE_AREA  = 0 0 2520 2835
 export CORE_AREA = 370.08 370.44 2150.40 2464.56
 
 export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export TAPCELL_TCL         = $(PROJECT_DIR)/flow/rows.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
@@ -75,6 +76,10 @@ export MAX_ROUTING_LAYER = TopMetal1
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY      = 0.55
+
+# Chains are stitched by location once the cells have places, ahead of the
+# design repair, so that the scan nets are buffered with the rest.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

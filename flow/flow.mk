@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(CURDIR)/$(TRK_BUILD) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: sram-views synth floorplan place place-gp cts route finish layout-image flow-clean
+.PHONY: inputs-stamp sram-views synth floorplan place place-gp cts route finish layout-image flow-clean
 
 # ----------------------------------------------------------------------------
 # SRAM views
@@ -48,7 +48,25 @@ $(TRK_SCRIPTS)/abc_area.script: flow/abc_area.script
 	rm -f $@
 	cp $< $@
 
-synth: sram-views $(TRK_SCRIPTS)/abc_area.script
+# A fresh checkout gives every source a new date, and the flow decides by
+# dates. When the content of every input equals that of the last run, the
+# results are touched in their old order, so that they count as current.
+TRK_HOOKS  = abc_area.script config.mk floorplan.tcl macros.tcl rows.tcl pdn.tcl tracks.tcl \
+	fastroute.tcl scan_replace.tcl scan_stitch.tcl cts_pre.tcl cts_post.tcl
+TRK_INPUTS = $(sort $(wildcard rtl/*.sv constraints/*.sdc design.json) $(addprefix flow/,$(TRK_HOOKS)))
+TRK_STAMP  = $(TRK_BUILD)/inputs.sha256
+
+inputs-stamp:
+	@mkdir -p $(TRK_BUILD)
+	@sha256sum $(TRK_INPUTS) > $(TRK_STAMP).new
+	@if [ -d $(TRK_RESULT) ] && cmp -s $(TRK_STAMP).new $(TRK_STAMP); then \
+	  echo "flow inputs unchanged: keeping the results in $(TRK_BUILD)"; \
+	  ls -tr -d $(TRK_BUILD)/results/*/*/*/* $(TRK_BUILD)/logs/*/*/*/* $(TRK_BUILD)/reports/*/*/*/* $(TRK_BUILD)/objects/*/*/*/* 2>/dev/null | \
+	    while read -r file; do touch -h "$$file"; done; \
+	fi
+	@mv $(TRK_STAMP).new $(TRK_STAMP)
+
+synth: sram-views $(TRK_SCRIPTS)/abc_area.script inputs-stamp
 	$(ORFS) SCRIPTS_DIR=$(CURDIR)/$(TRK_SCRIPTS) synth
 
 floorplan: synth

@@ -42,8 +42,10 @@ module clk_rst (
   logic samp_pointer_sync_n;
 
   // The hold is a core register, so it asserts the sample-domain reset
-  // asynchronously and releases it through the sample synchronizer.
-  assign samp_run_request_n = rst_n & rst_samp_n & ~core_hold;
+  // asynchronously and releases it through the sample synchronizer. In test
+  // mode the hold is masked, since it is a scan flip-flop whose shifted
+  // data would otherwise reset the synchronizer on the clk_samp chain.
+  assign samp_run_request_n = rst_n & rst_samp_n & (test_mode | ~core_hold);
 
   sync_2ff #(.WIDTH(1)) u_core_reset (
     .clk   (clk_core),

@@ -70,13 +70,14 @@ reason = "scan flip-flops and chains are added in layout; the RTL ties scan_out 
 name = ["clk_*", "rst_*"]
 driver = "sg13g2_buf_8"
 
-# Scan pins carry no data in functional mode, where the SDC cuts them, but
-# keep the shift budgets and the board's load.
+# Scan pins carry no data in functional mode. The specification budgets
+# them in shift mode only; at the functional periods the SDC gives them
+# 1.5 ns each way, and the board's load.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [1.0, 10.0]
-output_ns = [0.0, 38.0]
+input_ns = [1.0, 1.5]
+output_ns = [0.0, 1.5]
 driver = "sg13g2_buf_8"
 load_ff = 10000
 
