@@ -103,6 +103,7 @@ export TRK_SDC                = $(SDC_FILE)
 # Routing and finishing
 # ----------------------------------------------------------------------------
 
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export USE_FILL   = 1

@@ -12,9 +12,10 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 
 # Adds a clock buffer on a net at x, y (um) and returns its output net.
+# Instance and net names differ, since a netlist cannot give both one name.
 proc add_clock_buffer {name master input x y} {
   variable block
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input

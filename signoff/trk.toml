@@ -6,10 +6,16 @@ include = "signoff/trk.limits.toml"
 design = "design.json"
 patience = 4
 
+# The layout checks read the final database; -D stage=4_cts and the like
+# point them at an earlier one while working.
+[vars]
+build = "build/trk"
+stage = "6_final"
+
 [files]
-synth = "build/trk/results/ihp-sg13g2/trk/base/1_2_yosys.v"
-odb   = "build/trk/results/ihp-sg13g2/trk/base/6_final.odb"
-gds   = "build/trk/results/ihp-sg13g2/trk/base/6_final.gds"
+synth = "$build/results/ihp-sg13g2/trk/base/1_2_yosys.v"
+odb   = "$build/results/ihp-sg13g2/trk/base/$stage.odb"
+gds   = "$build/results/ihp-sg13g2/trk/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Corners with the pad libraries
@@ -107,3 +113,42 @@ reason = "the SRAM Liberty states max_capacitance 6.4e-14 under a pF unit; its l
 [[timing.macro_pin]]
 name = ["pad_lnk_*/pad", "pad_scan_out*/pad"]
 reason = "output pads drive the 10 pF board load, beyond their Liberty limit but inside their delay tables"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+# Synthesis merges each pointer's binary top bit with the Gray top bit, so
+# the binary names stand for Gray bits.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_lnk_if.u_rx_fifo.rd_binary[3]", "u_core.u_lnk_if.u_rx_fifo.rd_gray", "u_core.u_lnk_if.u_rx_fifo.wr_binary[3]", "u_core.u_lnk_if.u_rx_fifo.wr_gray", "u_core.u_lnk_if.u_tx_fifo.rd_binary[3]", "u_core.u_lnk_if.u_tx_fifo.rd_gray", "u_core.u_lnk_if.u_tx_fifo.wr_binary[3]", "u_core.u_lnk_if.u_tx_fifo.wr_gray", "u_core.u_samp_capture.u_fifo.wr_binary[2]", "u_core.u_samp_capture.u_fifo.wr_gray"]
+reason = "Gray-coded FIFO pointers of the sample FIFO and the two link byte FIFOs, each bit into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_samp_n"]
+to = ["u_core.u_clk_rst.u_samp_run_reset.q", "u_core.u_clk_rst.u_samp_run_reset.stage"]
+reason = "the sample-domain reset pin, asserted asynchronously and released by the sample-domain synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_clk_rst.u_samp_run_reset.q", "u_core.u_dl_ctrl.core_hold", "u_core.u_lnk_if.core_running"]
+reason = "the chip reset, the sample-domain run reset, the core's restart hold and the link's core-running flag assert resets asynchronously and are released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_samp_capture.u_fifo.memory"]
+to = ["u_core.u_rpl_path.band_wdata"]
+reason = "sample FIFO words, read by the core only when the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_lnk_if.u_tx_fifo.storage"]
+to = ["u_core.u_lnk_if.txd_o"]
+reason = "transmit FIFO bytes, read in the link domain only when the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_lnk_if.u_rx_fifo.storage"]
+reason = "receive FIFO bytes, read in the core only when the synchronized write pointer shows them written"

@@ -1,0 +1,7 @@
+# ============================================================================
+# grt_pre.tcl : routing layers and capacity for global routing
+# ============================================================================
+
+# The floorplan's settings travel in the database, but this stage takes the
+# current ones, so that a change of capacity needs no new placement.
+source $::env(FASTROUTE_TCL)
