@@ -121,6 +121,9 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# Buffers that the repair added need their supplies.
+global_connect
+
 report_worst_slack -max
 report_worst_slack -min
 report_tns
