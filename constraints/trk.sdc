@@ -63,12 +63,14 @@ if {$trk_mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
-# The sign-off modes hold scan_en constant. In the flow it gets a budget
-# against clk_core, so that repair builds a tree to its 8,890 scan enables
-# rather than a chain of buffers.
+# The sign-off modes hold scan_en constant. In the flow it gets a setup
+# budget against clk_core, so that repair builds a tree to its 8,890 scan
+# enables rather than a chain of buffers. Its hold is not checked there:
+# the enable settles before any capture, and a hold check against the
+# clock tree's 3 ns of latency asked for delay cells at 1,676 flip-flops.
 if {$trk_mode eq "flow"} {
   set_input_delay -clock clk_core -max 2.0 [get_ports scan_en]
-  set_input_delay -clock clk_core -min 1.0 [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

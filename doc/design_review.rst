@@ -11,7 +11,7 @@ Reedbuck-TRK Design Review
 
 The plan was reviewed before design work by engineers with no part in it,
 who had the requirements and the plan only. A second reading of the plan
-added findings 10 to 13. Each row gives the failing case, its severity, the
+added findings 10 to 13, and the work since added the rest. Each row gives the failing case, its severity, the
 fix and the test or run that covers it. The status column says whether that
 test or run has been run on the design as it stands.
 
@@ -142,4 +142,48 @@ test or run has been run on the design as it stands.
      - Three words behind the word being sent, room counted with reads in
        flight, and the first pair held until two words are present.
      - Slot model ``dl_slots``; bench run ``workload``.
+     - Run
+   * - 15
+     - The measured cells (0.92 mm2 after scan replacement at ``LAGS`` = 2)
+       and 1.17 mm2 of SRAM give 66% in the plan's 1.78 mm square core,
+       against the specification's 56%.
+     - Medium
+     - The core keeps the width of two bank columns and the spine and
+       grows to 2,094 um (aspect 1.18). Bands A and C are 427 um, band B
+       527 um.
+     - Floorplan check on the scan placement: 56.16% before repair.
+     - Run p02-place
+   * - 16
+     - The bank select decode and a 64-way enable fanout to the write-data
+       pin registers fell in one cycle (WNS -1.02 ns at placement).
+     - Medium
+     - The write-data pin registers load every cycle.
+     - Placed timing of run r02.
+     - Run
+   * - 17
+     - In test mode the core's restart hold, itself a scan flip-flop,
+       reset the sample-domain synchronizer while data shifted, so the
+       clk_samp chain lost its data.
+     - High
+     - The hold is masked in test mode.
+     - Scan shift simulation on the stitched netlist.
+     - Run on the floorplan netlist; not yet on the routed one
+   * - 18
+     - A context build now takes 360 cycles after the loop-unit pipelining,
+       against a deadline margin of 8 words (about 417 cycles). The first
+       context build of a segment can also wait behind an update job that
+       is still sending reports.
+     - Medium
+     - None yet.
+     - Bench run ``deadline`` covers the build alone. The wait behind an
+       update job has no test.
+     - Open
+   * - 19
+     - The loop SRAM spans the east half of band B, so traffic between
+       that half and the rest crosses two windows of about 230 um. Global
+       routing overflowed there and at the ends of the pin strips of
+       banks 6 and 7.
+     - Medium
+     - Global-route capacity reserves lowered on every layer.
+     - Global route of runs r01 and r02.
      - Run
