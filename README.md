@@ -7,49 +7,82 @@ half-millisecond segment through four correlator engines, so that 16 channels
 are served. A loop unit with a 64x64 state SRAM closes 32 second-order loops
 with Doppler aiding from an L1 baseband, and a byte-wide host link carries
 configuration and aiding in and per-segment reports out. The design is one
-flat level, `trk` (top `trk_chip` with the pad ring, core `trk_core`).
+flat level, `trk` (top `trk_chip` with the pad ring, core `trk_core`), at
+`LAGS` = 2.
 
-No layout picture exists yet: the design has been placed once, but its picture drew only the outline and the grid.
+![Placed chip, cells coloured by unit](runs/layout.png)
+
+The picture shows the placed chip of run p02-place after the clock tree:
+the pad ring, the twelve banks in two columns with bands A (south), B and C
+between them, and the loop SRAM at the east of band B. Engines are orange
+(0, 1) and blue (2, 3), the loop unit purple, the host link green, the
+replay path red, the delay line brown and the sample capture magenta.
 
 ## Status
 
-The design is **not signed off**. It is at the trial-netlist stage.
+The design is **not signed off**. The RTL is complete and its bench,
+coverage and mutants pass; the layout flow runs through the clock tree and
+global routing with scan chains; routing, GDS and the whole sign-off run are
+in progress (see Open). Figures below name the run and commit that made
+them.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Replay of four passes | 40,920 cycles | 40,920 | f01-function, cec06bf |
-| Core clock | 7.5 ns, slow corner | WNS -0.27 ns at placement, ideal clocks | p01-place |
-| Starting utilization | 56% | 66% (missed) | p01-place |
-| Max transition, core nets | 1.2 ns | not routed | - |
-| Hold buffers | under 10% of cell area | not built | - |
+| Replay of four passes | 40,920 cycles | 40,920 | f02-function, f8426fc |
+| Bench coverage | 90% lines and branches | 99.2% lines, 98.8% branches | f02-function |
+| Mutants caught | 85% overall, 70% control | 93% (28 of 30), 85% (17 of 20) | f02-function |
+| Cell count (estimate) | about 31,000 | 47,529 at `LAGS` 2 (nearest of 2, 3, 4) | s01-synth |
+| Starting utilization | 56% | 56.16% before repair | p02-place |
+| Core aspect | at most 1.2 | 1.18 (1,780.32 x 2,094.12 um) | p02-place |
+| Core clock, placed (5% target) | WNS at least -0.375 ns | -0.23 ns, ideal clocks | r02-route |
+| Core clock, after the tree | 7.5 ns, slow corner, 5% OCV | WNS -0.03 ns (estimated wires) | r02-route |
+| SRAM clock lead | about 1.0 ns, slow corner | 0.94 ns slow, 0.39 ns fast | r02-route |
+| SRAM input hold, no buffers | met | +0.41 ns slow, +0.18 ns fast | r02-route |
+| Hold buffers | under 10% of cell area | 508 after the tree | r02-route |
+| Global route overflow | none | 0 | r01-route |
+| Max transition, core nets | 1.2 ns | not measured on a routed design | - |
 | Static IR drop | under 3% per rail | not analysed | - |
-| Cell count | about 31,000 | 64,117 at LAGS 3 | p01-place |
+| Sign-off | SIGNOFF PASS | not run whole | - |
 
-Closed: the specification (`doc/spec.rst`), the interface and access order
-(`doc/interface.rst`), the review table (`doc/design_review.rst`), and the
-packet-level reference model, whose self-test passes at `LAGS` 2, 3 and 5.
+Closed:
 
-The full RTL elaborates, and all eight bench runs pass on it
-(`runs/f01-function.rst`). Both Murphi models pass (`runs/m01-murphi.rst`).
+- the specification (`doc/spec.rst`) with its floorplan, clocking and
+  timing budget, the interface and access order (`doc/interface.rst`) and
+  the review table (`doc/design_review.rst`);
+- the packet-level reference model (self-test at `LAGS` 2, 3 and 5) and
+  both Murphi models of the delay line (`runs/m01-murphi.rst`);
+- the RTL at `LAGS` = 2, with its ten-run bench, coverage and mutants
+  passing in `signoff` (lock, design, bench, coverage, mutants);
+- the four-state reset simulation (`make xcheck`), which passes;
+- scan replacement and stitching: six chains of 2,109 to 2,110 (clk_core),
+  334 (clk_samp) and 117 (clk_lnk) flip-flops;
+- the floorplan check, which passes every item on the scan placement;
+- the crossings check on the clock-tree database.
 
 Open:
 
-- mutants and coverage have not been run, so the bench's strength is unknown;
-- the deadlock check of the segment model has not been seen to fail;
-- no synthesis count yet, so `LAGS` stays at the planned 3;
-- the constraints and flow scripts are written but not yet run: no
-  floorplan, placement, clock tree, routing or GDS exists, and
-  `signoff run --early`, the floorplan check and the flow through global
-  placement are not yet in CI;
-- scan chains, the four-state simulation and the revision B candidate
-  script are not written.
+- detailed routing, fill, seal ring and GDS of the corrected RTL (run r02)
+  are running; the whole `signoff run` has not yet been run on a routed
+  database, so DRC, LVS, antenna, IR drop, power, gate simulation,
+  equivalence and extracted timing are open;
+- the scan shift simulation has passed on a stitched floorplan netlist
+  only, not yet on a routed one;
+- the engines are not held to the plan's bands: the flat netlist names only
+  registers, so the placer puts engines 2 and 3 in band A and engines 0
+  and 1 in bands B and C (`runs/p02-place.rst`);
+- a context build takes 360 cycles against a deadline margin of about 417,
+  and the wait of a first context build behind a running update has no
+  test (review row 18);
+- revision B (hold and transition ECO) has not started; RTL freeze and the
+  outline are not yet declared.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` from it signs the design off. It also needs
-OpenROAD-flow-scripts with the ihp-sg13g2 platform, Yosys with `read_slang`,
-Verilator, Python 3 with NumPy, and `rumur` for the protocol models.
+OpenROAD-flow-scripts with the ihp-sg13g2 platform (at `/opt/orfs/flow`),
+OpenROAD, Yosys with `read_slang`, KLayout, Icarus Verilog, Verilator,
+Python 3 with NumPy, and `rumur` for the protocol models.
 
 ## Test command
 
@@ -57,22 +90,32 @@ Verilator, Python 3 with NumPy, and `rumur` for the protocol models.
 make ci
 ```
 
-This runs the model's self-test and
-`signoff run signoff/trk.toml --only lock,design,bench`. `make model` runs
-the Murphi models of the delay line outside CI.
+This runs the model's self-test, then side by side
+`signoff run signoff/trk.toml --only lock,design,bench,coverage,mutants` and
+the flow through global placement, followed by the floorplan check
+(`flow/check_floorplan.tcl`) and `signoff run --early` on the placed
+database. The floorplan check fails on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply.
+
+`make signoff` runs the whole flow to GDS from a clean checkout, then
+`signoff run signoff/trk.toml` and the project's own checks: the floorplan
+check on every stage, the hold-buffer area, the revision B candidate list,
+the scan shift simulation (`make scan-sim`) and the four-state reset
+simulation (`make xcheck`). `make model` runs the Murphi models of the delay
+line outside CI.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification, interface, design review |
+| `doc/` | Specification (with floorplan and clocking), interface, design review |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | Self-checking bench `trk_tb` |
+| `tb/` | Self-checking bench `trk_tb`, scan shift and four-state simulations |
 | `model/` | Python reference model, case generator, Murphi models |
 | `tests/cases/` | Bench vectors written by `model/gen_cases.py` |
-| `constraints/` | SDC by mode |
-| `flow/` | ORFS configuration and hooks |
+| `constraints/` | SDC for the modes func and shift, and the flow |
+| `flow/` | ORFS configuration, hooks and the project's layout checks |
 | `signoff/` | Sign-off configuration, locked limits, open items |
-| `runs/` | Run table and run records |
+| `runs/` | Run table, run records and the layout picture |
 
 `build/` is not part of the repository.
