@@ -149,9 +149,12 @@ test or run has been run on the design as it stands.
        against the specification's 56%.
      - Medium
      - The core keeps the width of two bank columns and the spine and
-       grows to 2,094 um (aspect 1.18). Bands A and C are 427 um, band B
-       527 um.
-     - Floorplan check on the scan placement: 56.16% before repair.
+       grows in height. It was 2,094 um for runs p02 and r02 (56.16%
+       before repair with 8,890 flip-flops); synthesis then merged the
+       write-data pin registers of the four banks of each band (8,314
+       flip-flops, 54.85%), and the outline was fixed at 2,052.54 um
+       (aspect 1.15, 55.96%).
+     - Floorplan check at global placement.
      - Run p02-place
    * - 16
      - The bank select decode and a 64-way enable fanout to the write-data
@@ -187,3 +190,13 @@ test or run has been run on the design as it stands.
      - Global-route capacity reserves lowered on every layer.
      - Global route of runs r01 and r02.
      - Run
+   * - 20
+     - Loaded every cycle from the same band register, the write-data pin
+       registers of a band's four banks are equal, and flat synthesis keeps
+       one set per band. Each then drives four SRAMs up to 1 mm apart,
+       where the plan puts a register at each bank's pins.
+     - Low
+     - None yet. Timing holds in run r02 (SRAM input setup +4.05 ns, hold
+       +0.41 ns slow and +0.18 ns fast).
+     - Extracted timing of a routed run.
+     - Open

@@ -486,18 +486,19 @@ period.
 
 The outline follows from the cell area after scan replacement, the SRAMs
 and the starting utilization of 56%, counted as cells and SRAMs over the
-core before the clock tree and repair.
+core before the clock tree and repair. It is fixed at RTL freeze.
 
-===================================  ====================
+===================================  ================================
 Item                                 Value
-===================================  ====================
-Standard cells after scan            0.92 mm2
-SRAMs (12 x 256x64, 1 x 64x64)       1.17 mm2
-Core area at 56%                     3.73 mm2
-Core                                 1,780.32 x 2,094.12 um, aspect 1.18
+===================================  ================================
+Standard cells after scan            0.876 mm2, before repair
+SRAMs (12 x 256x64, 1 x 64x64)       1.169 mm2
+Core area at 56%                     3.654 mm2
+Core                                 1,780.32 x 2,052.54 um (543 rows)
+Core aspect                          1.15
 Core origin                          (370.08, 370.44) um
-Die                                  2,520 x 2,835 um (7.144 mm2)
-===================================  ====================
+Die                                  2,520 x 2,794 um (7,040,880 um2)
+===================================  ================================
 
 The core width holds two columns of 784.48 um banks and a 211.36 um spine.
 The pad ring needs 320 um from the die edge (180 um pads, 70 um bond pads
@@ -514,14 +515,14 @@ east). Every pin edge faces a logic band.
 Row    Banks   Orientation  Bottom, um      Pins face
 =====  ======  ===========  ==============  =========
 1      0, 1    MX           370.44          Band A
-2      2, 3    R0           916.36          Band A
-3      4, 5    MX           1,035.14        Band B
-4      6, 7    R0           1,681.08        Band B
-5      8, 9    MX           1,799.86        Band C
-6      10, 11  R0           2,345.78        Band C
+2      2, 3    R0           901.24          Band A
+3      4, 5    MX           1,020.02        Band B
+4      6, 7    R0           1,654.62        Band B
+5      8, 9    MX           1,773.40        Band C
+6      10, 11  R0           2,304.20        Band C
 =====  ======  ===========  ==============  =========
 
-Band B keeps 38% of the free height (527 um) and bands A and C 427 um each.
+Band B keeps 38% of the free height (516 um) and bands A and C 412 um each.
 The loop-state SRAM is R0, flush east in the middle of band B, with its
 pins facing bank 5. The placer places the units within the bands by
 connectivity. The plan's assignment of engines 0 and 1 to band A and 2 and

@@ -53,12 +53,13 @@ export HOLD_SLACK_MARGIN = 0.03
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Two SRAM columns of 784.48 um and a 211.36 um spine, on the site grid. The
-# height gives 56% utilization for 0.92 mm2 of cells after scan replacement
-# and 1.17 mm2 of SRAM (554 rows). The pad ring needs 320 um from the die
-# edge, and a 50 um gap holds the core ring.
-export DIE_AREA  = 0 0 2520 2835
-export CORE_AREA = 370.08 370.44 2150.40 2464.56
+# Two SRAM columns of 784.48 um and a 211.36 um spine, on the site grid.
+# The height gives 56% utilization for the measured 0.876 mm2 of cells
+# after scan replacement and before repair, and 1.169 mm2 of SRAM (543
+# rows). The pad ring needs 320 um from the die edge, and a 50 um gap holds
+# the core ring. The outline is fixed from here on.
+export DIE_AREA  = 0 0 2520 2794
+export CORE_AREA = 370.08 370.44 2150.40 2422.98
 
 export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_replace.tcl
