@@ -1,0 +1,77 @@
+.. ===========================================================================
+.. r02-route.rst : placement, clock tree and routing of the final RTL
+.. ===========================================================================
+
+r02-route
+=========
+
+The RTL of commit e1c528e (``LAGS`` = 2, bank write data loaded every
+cycle, test-mode mask of the restart hold) through the flow, 6 and then 7
+threads, in ``build/trk2``. Stages were restarted from the clock tree and
+from global routing as the constraints and the routing reserves of commits
+f8426fc and 75170f8 changed. The core is the 554-row core of p02-place;
+the outline fixed afterwards (commit 87a0d87) is 42 um lower.
+
+Figures
+-------
+
+=================================  ==================================
+Figure                             Value
+=================================  ==================================
+Scan flip-flops                    8,314 (chains 1,965 or 1,966, 334, 117)
+Utilization before repair          54.85% at global placement
+Global placement overflow          4.29% of tiles
+Placed setup, slow, ideal clocks   WNS -0.23 ns, TNS -5.81 ns
+After the tree, estimated wires    WNS -0.03 ns, TNS -0.14 ns, hold +0.03 ns
+Hold buffers from the tree repair  508
+Register clock latency, slow       up to 3.55 ns
+SRAM clock lead, worst input       0.94 ns slow, 0.39 ns fast
+SRAM input hold, no buffers        +0.41 ns slow, +0.18 ns fast
+SRAM input setup, read path        +4.05 ns, +1.49 ns
+Global route overflow              0 (reserves 0.2, 0.1, 0.05)
+After global route, slow           WNS -0.16 ns, TNS -2.22 ns
+Antenna repair                     691, 76, 16, 1, 0; 125 diodes
+=================================  ==================================
+
+The utilization fell from 56.16% to 54.85% because synthesis merged the
+write-data pin registers of each band's four banks (576 flip-flops fewer),
+which are equal once they load every cycle. The outline was then fixed at
+543 rows for 56% (review rows 15 and 20).
+
+The first clock-tree repair of this run saw 1,676 hold misses at scan
+enables, which the flow mode's new scan_en budget had created against 3 ns
+of tree latency. It was stopped, the hold check on scan_en was cut in the
+flow mode, and the tree was built again. Global routing with reserves of
+0.3, 0.2 and 0.1 left 9 overflows at band B's crossing beside the loop
+SRAM::
+
+    Metal4          932632         90926            9.75%             0 /  1 /  2
+    Metal5         1247423        101407            8.13%             1 /  0 /  7
+
+With 0.2, 0.1 and 0.05 it ended with none, at 14.5% of the resources.
+
+Sign-off on the routed netlist before detailed routing
+-------------------------------------------------------
+
+``signoff run signoff/trk.toml --only
+size,structure,crossings,equiv,rtl,gatesim,placement,macros,grid -D
+build=build/trk2 -D stage=5_1_grt``::
+
+    PASS  size         2 of 2 items passed, 14 s
+    PASS  placement    3 of 3 items passed, 19 s
+    PASS  structure    6 of 6 items passed, 42 s
+    FAIL  grid         10 of 11 items passed, 63 s
+    PASS  crossings    8 of 8 items passed, 80 s
+    PASS  macros       11 of 11 items passed, 82 s
+    PASS  equiv        6 of 6 items passed, 89 s
+    PASS  gatesim      20 of 20 items passed, 240 s
+    PASS  rtl          6 of 6 items passed, 344 s
+
+The grid item fails on 2,660 supply pins of buffers that global routing's
+repair added; the flow connects them in its final stage, after this
+database.
+
+Detailed routing
+----------------
+
+DRT_PLACEHOLDER

@@ -12,7 +12,7 @@ flat level, `trk` (top `trk_chip` with the pad ring, core `trk_core`), at
 
 ![Placed chip, cells coloured by unit](runs/layout.png)
 
-The picture shows the placed chip of run p02-place after the clock tree:
+The picture shows run r02-route after global routing (wires not drawn):
 the pad ring, the twelve banks in two columns with bands A (south), B and C
 between them, and the loop SRAM at the east of band B. Engines are orange
 (0, 1) and blue (2, 3), the loop unit purple, the host link green, the
@@ -29,17 +29,22 @@ them.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Replay of four passes | 40,920 cycles | 40,920 | f02-function, f8426fc |
-| Bench coverage | 90% lines and branches | 99.2% lines, 98.8% branches | f02-function |
-| Mutants caught | 85% overall, 70% control | 93% (28 of 30), 85% (17 of 20) | f02-function |
-| Cell count (estimate) | about 31,000 | 47,529 at `LAGS` 2 (nearest of 2, 3, 4) | s01-synth |
-| Starting utilization | 56% | 56.16% before repair | p02-place |
-| Core aspect | at most 1.2 | 1.18 (1,780.32 x 2,094.12 um) | p02-place |
+| Bench coverage | 90% lines and branches | 99.19% lines, 98.77% branches | f02-function, f8426fc |
+| Mutants caught | 85% overall, 70% control | 93% (28 of 30), 85% (17 of 20) | f02-function, f8426fc |
+| Cell count (estimate) | about 31,000 | 47,529 at `LAGS` 2, the nearest of 2, 3, 4 | s01-synth, 95d537e |
+| Synthesized cells (limit 1.5 x 62,000) | at most 93,000 | 45,240 | r02-route, e1c528e |
+| Starting utilization | 56% | 54.85% in r02's core; 55.96% expected in the fixed outline | r02-route |
+| Core aspect | at most 1.2 | 1.15 (fixed outline) | 87a0d87 |
 | Core clock, placed (5% target) | WNS at least -0.375 ns | -0.23 ns, ideal clocks | r02-route |
-| Core clock, after the tree | 7.5 ns, slow corner, 5% OCV | WNS -0.03 ns (estimated wires) | r02-route |
+| Core clock after the tree | 7.5 ns, slow corner, 5% OCV | WNS -0.03 ns, estimated wires | r02-route |
+| Core clock after global route | 7.5 ns, slow corner, 5% OCV | WNS -0.16 ns, TNS -2.22 ns | r02-route |
 | SRAM clock lead | about 1.0 ns, slow corner | 0.94 ns slow, 0.39 ns fast | r02-route |
 | SRAM input hold, no buffers | met | +0.41 ns slow, +0.18 ns fast | r02-route |
-| Hold buffers | under 10% of cell area | 508 after the tree | r02-route |
-| Global route overflow | none | 0 | r01-route |
+| Hold buffers | under 10% of cell area | 508 after the tree (0.47% of cell area in r01) | r02-route |
+| Global route overflow | none | 0 | r02-route |
+| Equivalence, RTL match, gate simulation | pass | pass on the globally routed netlist | r02-route |
+| Clock-domain crossings | listed schemes | pass | r02-route |
+| Detailed routing, DRC, LVS | clean | not finished | r02-route |
 | Max transition, core nets | 1.2 ns | not measured on a routed design | - |
 | Static IR drop | under 3% per rail | not analysed | - |
 | Sign-off | SIGNOFF PASS | not run whole | - |
@@ -73,8 +78,13 @@ Open:
 - a context build takes 360 cycles against a deadline margin of about 417,
   and the wait of a first context build behind a running update has no
   test (review row 18);
-- revision B (hold and transition ECO) has not started; RTL freeze and the
-  outline are not yet declared.
+- revision B (hold and transition ECO) has not started.
+
+RTL freeze is declared at commit e1c528e; later RTL changes need a reason
+from a report, a review or a failing test. The outline is fixed at commit
+87a0d87: die 2,520 x 2,794 um (7,040,880 um2), core 1,780.32 x 2,052.54 um
+at (370.08, 370.44). Runs r01 and r02 used the earlier 554-row core
+(die 2,520 x 2,835 um).
 
 ## Tools
 

@@ -1,12 +1,19 @@
 # Runs
 
-Each row is a run that decided something. Layout columns stay empty until the
-design is placed.
+Each row is a run that decided something. Figures are at the slow corner
+with 5% OCV unless a row says otherwise.
 
 | Run | Commit | Stage reached | WNS ns | TNS ns | Hold ns | Overflow | DRC | Area um2 | Result |
 |---|---|---|---|---|---|---|---|---|---|
 | f01-function | cec06bf | RTL bench | - | - | - | - | - | - | 8 of 8 bench runs pass; replay_cycles 40,920 |
-| p01-place | 17b3f18 + flow | global and detailed placement | -0.27 | -6.65 | -0.75 | 5.54% tiles | - | 938,000 cells | 66% utilization; 64,117 cells |
 | m01-murphi | cec06bf | protocol models | - | - | - | - | - | - | both models pass; 2-word serializer buffer shown short |
+| p01-place | 17b3f18 + flow | placement, LAGS 3 | -0.27 | -6.65 | -0.75 | 5.54% tiles | - | 938,000 cells | 66% utilization; 64,117 cells |
+| s01-synth | 95d537e | synthesis, LAGS 2 to 4 | - | - | - | - | - | 772,797 cells at LAGS 2 | LAGS 2 chosen; ABC without fanout buffers |
+| p02-place | 1ad62cf + hooks | placement with scan | -1.02 | -56.41 | - | 4.81% tiles | - | 993,206 cells | bank write-data enables fail; loop unit met |
+| f02-function | f8426fc | bench, coverage, mutants | - | - | - | - | - | - | coverage 99.19% / 98.77%; mutants 28 of 30, 17 of 20 |
+| r01-route | 1ad62cf + hooks | global route, detailed route | -2.86 (scan outputs) | -10.36 | +0.03 | 101, 43, 0 | 287 after 10 iterations | - | reserves lowered until global route was clean |
+| r02-route | e1c528e to 75170f8 | global route, detailed route running | -0.16 (global route) | -2.22 | +0.03 (tree) | 9, then 0 | running | 1,100,700 cells | logic checks pass on the routed netlist |
 
-Records: `f01-function.rst`, `m01-murphi.rst`, `p01-place.rst`.
+Records: `f01-function.rst`, `m01-murphi.rst`, `p01-place.rst`,
+`s01-synth.rst`, `p02-place.rst`, `f02-function.rst`, `r01-route.rst`,
+`r02-route.rst`.
