@@ -75,3 +75,24 @@ Detailed routing
 ----------------
 
 DRT_PLACEHOLDER
+
+Scan shift and four-state simulation
+------------------------------------
+
+``tb/scan/scan_sim.py`` on the netlist of r02's ``5_1_grt.odb`` with its
+chain report: every chain shifted 2,066 bits with no mismatch and no
+unknown value::
+
+    chain 4 length 334: 0 mismatches, 0 unknown, 2066 shifts
+    chain 5 length 117: 0 mismatches, 0 unknown, 2066 shifts
+    SCAN PASS: 6 chains
+
+``make xcheck`` on the frozen RTL: ``XCHECK PASS``.
+
+Fixed outline
+-------------
+
+The flow through global placement with the fixed outline (543 rows), from
+r02's synthesized netlist, gave 55.96% before repair, and every item of
+the floorplan check passed. ``signoff run --early`` on that placement
+passed lock, sdc (24 items), constrained (19) and exceptions (3).
