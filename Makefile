@@ -63,7 +63,7 @@ early:
 # The whole sign-off from a clean checkout: the flow to GDS, the command,
 # then the project's own checks. Every one runs, and the target fails if
 # any failed.
-signoff: finish
+signoff: finish gds-finish
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
@@ -78,3 +78,4 @@ signoff-run:
 
 -include flow/flow.mk
 -include flow/checks.mk
+-include flow/finish.mk

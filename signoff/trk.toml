@@ -15,7 +15,8 @@ stage = "6_final"
 [files]
 synth = "$build/results/ihp-sg13g2/trk/base/1_2_yosys.v"
 odb   = "$build/results/ihp-sg13g2/trk/base/$stage.odb"
-gds   = "$build/results/ihp-sg13g2/trk/base/6_final.gds"
+# The flow's GDS with the seal ring and density fill (flow/finish_gds.py)
+gds   = "$build/results/ihp-sg13g2/trk/base/6_finished.gds"
 
 # ----------------------------------------------------------------------------
 # Corners with the pad libraries
