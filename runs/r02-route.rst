@@ -74,7 +74,33 @@ database.
 Detailed routing
 ----------------
 
-DRT_PLACEHOLDER
+Detailed routing ran from 02:05 on 7 threads. The markers fell from
+41,272 after the first pass to 22,164, 20,734, 516, 438 and 410, and then
+stayed. The run is stopped with the session, before the final stage, so
+there is no GDS, no extracted timing and no DRC or LVS of it.
+
+=====================  ======
+Layer                  Markers after pass 5
+=====================  ======
+Metal4                 278 (220 shorts)
+TopMetal1              81
+Metal5                 30
+Via4                   13
+Metal2, Metal3         36
+=====================  ======
+
+Of the 438 markers in the report after pass 5, 403 lie over the loop SRAM
+(x 1,366 to 2,150 um, y 1,380 to 1,450 um), most of them signal wires on
+Metal4 shorted to VDD or VSS. The SRAM's abstract obstructs Metal4 only
+between its Metal4 supply pins, and band B's crossing sends many wires
+over it. ``flow/grt_pre.tcl`` now closes Metal4 over every SRAM to signals;
+this has not been run yet. The loop SRAM's place in the middle of band B is
+the deeper cause (review row 19).
+
+The hold-buffer check on the globally routed database failed its own
+cross-check: 1,358 ``hold<n>`` delay cells (2.02% of cell area, against
+10%) where the stage logs report 508 and 21 inserted. The difference has
+not been explained.
 
 Scan shift and four-state simulation
 ------------------------------------

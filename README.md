@@ -23,8 +23,8 @@ replay path red, the delay line brown and the sample capture magenta.
 The design is **not signed off**. The RTL is complete and its bench,
 coverage and mutants pass; the layout flow runs through the clock tree and
 global routing with scan chains; routing, GDS and the whole sign-off run are
-in progress (see Open). Figures below name the run and commit that made
-them.
+stopped at detailed routing with 408 markers (see Open). Figures below
+name the run and commit that made them.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -40,11 +40,12 @@ them.
 | Core clock after global route | 7.5 ns, slow corner, 5% OCV | WNS -0.16 ns, TNS -2.22 ns | r02-route |
 | SRAM clock lead | about 1.0 ns, slow corner | 0.94 ns slow, 0.39 ns fast | r02-route |
 | SRAM input hold, no buffers | met | +0.41 ns slow, +0.18 ns fast | r02-route |
-| Hold buffers | under 10% of cell area | 508 after the tree (0.47% of cell area in r01) | r02-route |
+| Hold buffers | under 10% of cell area | 2.02% after global route (1,358 cells; the check's log cross-check fails) | r02-route |
 | Global route overflow | none | 0 | r02-route |
 | Equivalence, RTL match, gate simulation | pass | pass on the globally routed netlist | r02-route |
 | Clock-domain crossings | listed schemes | pass | r02-route |
-| Detailed routing, DRC, LVS | clean | not finished | r02-route |
+| Detailed routing | no markers | 408 router markers, mostly Metal4 over the loop SRAM | r02-route |
+| DRC, LVS, antenna on GDS | clean | not run: no GDS | - |
 | Max transition, core nets | 1.2 ns | not measured on a routed design | - |
 | Static IR drop | under 3% per rail | not analysed | - |
 | Sign-off | SIGNOFF PASS | not run whole | - |
@@ -62,16 +63,26 @@ Closed:
 - scan replacement and stitching: six chains of 2,109 to 2,110 (clk_core),
   334 (clk_samp) and 117 (clk_lnk) flip-flops;
 - the floorplan check, which passes every item on the scan placement;
-- the crossings check on the clock-tree database.
+- on r02's globally routed netlist: size, structure, crossings,
+  equivalence, RTL match, gate simulation, placement and macros pass in
+  `signoff`, and the scan shift simulation passes on all six chains.
 
 Open:
 
-- detailed routing, fill, seal ring and GDS of the corrected RTL (run r02)
-  are running; the whole `signoff run` has not yet been run on a routed
-  database, so DRC, LVS, antenna, IR drop, power, gate simulation,
-  equivalence and extracted timing are open;
-- the scan shift simulation has passed on a stitched floorplan netlist
-  only, not yet on a routed one;
+- detailed routing does not converge: run r02 stopped at 408 markers, 403
+  of the last 438 over the loop SRAM, where its abstract leaves Metal4
+  open between supply pins. `flow/grt_pre.tcl` now closes Metal4 over the
+  SRAMs to signals, which has not been run. The loop SRAM's place in the
+  middle of band B makes it a thoroughfare (review row 19);
+- no GDS exists, so the seal ring and fill (`flow/finish_gds.py`, seen
+  only on a stand-in GDS, where it added 27 DRC markers in one window),
+  DRC, LVS, antenna, IR drop, power and extracted timing are open, and
+  the whole `signoff run` has not been run; `signoff/pending` is empty
+  because no whole run has listed misses yet;
+- the hold-buffer check fails its cross-check against the stage logs
+  (1,358 delay cells found, 529 logged);
+- the revision B candidate list has run only on a clock-tree database
+  with a stand-in SPEF;
 - the engines are not held to the plan's bands: the flat netlist names only
   registers, so the placer puts engines 2 and 3 in band A and engines 0
   and 1 in bands B and C (`runs/p02-place.rst`);

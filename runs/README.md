@@ -11,8 +11,8 @@ with 5% OCV unless a row says otherwise.
 | s01-synth | 95d537e | synthesis, LAGS 2 to 4 | - | - | - | - | - | 772,797 cells at LAGS 2 | LAGS 2 chosen; ABC without fanout buffers |
 | p02-place | 1ad62cf + hooks | placement with scan | -1.02 | -56.41 | - | 4.81% tiles | - | 993,206 cells | bank write-data enables fail; loop unit met |
 | f02-function | f8426fc | bench, coverage, mutants | - | - | - | - | - | - | coverage 99.19% / 98.77%; mutants 28 of 30, 17 of 20 |
-| r01-route | 1ad62cf + hooks | global route, detailed route | -2.86 (scan outputs) | -10.36 | +0.03 | 101, 43, 0 | 287 after 10 iterations | - | reserves lowered until global route was clean |
-| r02-route | e1c528e to 75170f8 | global route, detailed route running | -0.16 (global route) | -2.22 | +0.03 (tree) | 9, then 0 | running | 1,100,700 cells | logic checks pass on the routed netlist |
+| r01-route | 1ad62cf + hooks | detailed route, stopped | -2.86 (scan outputs) | -10.36 | +0.03 | 101, 43, 0 | 256 router markers after 11 passes | - | reserves lowered until global route was clean |
+| r02-route | e1c528e to 75170f8 | detailed route, stopped | -0.16 (global route) | -2.22 | +0.03 (tree) | 9, then 0 | 408 router markers, 403 of 438 over the loop SRAM | 1,100,012 cells | logic checks and scan shift pass on the globally routed netlist |
 
 Records: `f01-function.rst`, `m01-murphi.rst`, `p01-place.rst`,
 `s01-synth.rst`, `p02-place.rst`, `f02-function.rst`, `r01-route.rst`,
