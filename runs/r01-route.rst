@@ -55,5 +55,5 @@ Detailed routing
 With the third setting, detailed routing went from 33,040 markers after
 the first pass to 15,052, then down to 287 after ten passes and 256 after
 eleven, each late pass taking 12 to 25 minutes. Most of them were Metal4
-shorts over the loop SRAM, as in r02. The run is stopped with the
+shorts with the supplies, the largest group at the loop SRAM, as in r02. The run is stopped with the
 session.
