@@ -20,11 +20,11 @@ replay path red, the delay line brown and the sample capture magenta.
 
 ## Status
 
-The design is **not signed off**. The RTL is complete and its bench,
-coverage and mutants pass; the layout flow runs through the clock tree and
-global routing with scan chains; routing, GDS and the whole sign-off run are
-stopped at detailed routing with 408 markers (see Open). Figures below
-name the run and commit that made them.
+The design is **not signed off**. The RTL is complete and frozen, and its
+bench, coverage and mutants pass. The layout flow runs with scan chains
+through the clock tree and a clean global route, but detailed routing
+stalled at 408 markers, so no GDS exists and the whole sign-off has not
+been run (see Open). Figures below name the run and commit that made them.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -33,7 +33,7 @@ name the run and commit that made them.
 | Mutants caught | 85% overall, 70% control | 93% (28 of 30), 85% (17 of 20) | f02-function, f8426fc |
 | Cell count (estimate) | about 31,000 | 47,529 at `LAGS` 2, the nearest of 2, 3, 4 | s01-synth, 95d537e |
 | Synthesized cells (limit 1.5 x 62,000) | at most 93,000 | 45,240 | r02-route, e1c528e |
-| Starting utilization | 56% | 54.85% in r02's core; 55.96% expected in the fixed outline | r02-route |
+| Starting utilization | 56% | 55.96% in the fixed outline (54.85% in r02's earlier core) | r02-route, 87a0d87 |
 | Core aspect | at most 1.2 | 1.15 (fixed outline) | 87a0d87 |
 | Core clock, placed (5% target) | WNS at least -0.375 ns | -0.23 ns, ideal clocks | r02-route |
 | Core clock after the tree | 7.5 ns, slow corner, 5% OCV | WNS -0.03 ns, estimated wires | r02-route |
@@ -60,9 +60,10 @@ Closed:
 - the RTL at `LAGS` = 2, with its ten-run bench, coverage and mutants
   passing in `signoff` (lock, design, bench, coverage, mutants);
 - the four-state reset simulation (`make xcheck`), which passes;
-- scan replacement and stitching: six chains of 2,109 to 2,110 (clk_core),
+- scan replacement and stitching: six chains of 1,965 to 1,966 (clk_core),
   334 (clk_samp) and 117 (clk_lnk) flip-flops;
-- the floorplan check, which passes every item on the scan placement;
+- the floorplan check and `signoff --early`, which pass on the placement
+  in the fixed outline;
 - on r02's globally routed netlist: size, structure, crossings,
   equivalence, RTL match, gate simulation, placement and macros pass in
   `signoff`, and the scan shift simulation passes on all six chains.
