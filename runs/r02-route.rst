@@ -122,3 +122,31 @@ The flow through global placement with the fixed outline (543 rows), from
 r02's synthesized netlist, gave 55.96% before repair, and every item of
 the floorplan check passed. ``signoff run --early`` on that placement
 passed lock, sdc (24 items), constrained (19) and exceptions (3).
+
+Seal ring and fill on a stand-in
+--------------------------------
+
+With no routed GDS, ``flow/finish_gds.py`` ran on a stand-in: the
+placement of the first scan run with filler cells, streamed by the flow's
+own GDS writer, without wires. It took 51 s. The kit's density run
+(``run_drc.py --density_only``) failed AFil.g, GFil.g, M1.j to M5.j and
+M1Fil.h to M5Fil.h before and passed after.
+
+==========  ========  =======  ========
+Layer       Before    After    Limits
+==========  ========  =======  ========
+Activ       29.69%    39.23%   35-55%
+GatPoly     10.99%    17.23%   15%
+Metal1      27.48%    39.69%   35-60%
+Metal2      14.41%    39.47%   35-60%
+Metal3      29.71%    51.21%   35-60%
+Metal4      30.79%    52.34%   35-60%
+Metal5      28.63%    51.77%   35-60%
+TopMetal1   28.78%    54.29%   25-70%
+TopMetal2   45.52%    55.61%   25-70%
+==========  ========  =======  ========
+
+The kit's fill and seal-ring rule tables passed on the whole chip. The full
+deck ran only on two windows, where every new marker lay in a fill or
+seal-ring cell cut by the window edge. Routing and the router's own fill
+may push Metal2 to Metal5 towards the 60% ceiling; that is unchecked.

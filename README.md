@@ -75,9 +75,12 @@ Open:
   open between supply pins. `flow/grt_pre.tcl` now closes Metal4 over the
   SRAMs to signals, which has not been run. The loop SRAM's place in the
   middle of band B makes it a thoroughfare (review row 19);
-- no GDS exists, so the seal ring and fill (`flow/finish_gds.py`, seen
-  only on a stand-in GDS, where it added 27 DRC markers in one window),
-  DRC, LVS, antenna, IR drop, power and extracted timing are open, and
+- no GDS exists, so DRC, LVS, antenna, IR drop, power and extracted
+  timing are open. The seal ring and fill (`flow/finish_gds.py`,
+  `make gds-finish`) have run only on a stand-in GDS of the unrouted
+  placement, where the kit's density run went from 12 failing rules to
+  none (Activ 39.2%, GatPoly 17.2%, Metal1 to TopMetal2 39 to 56%) and
+  the fill and seal-ring rule tables passed on the whole chip; and
   the whole `signoff run` has not been run; `signoff/pending` is empty
   because no whole run has listed misses yet;
 - the hold-buffer check fails its cross-check against the stage logs
