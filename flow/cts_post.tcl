@@ -94,8 +94,6 @@ if {[llength $loop_entry]} {
   [$inst findITerm A_CLK] connect $loop_net
 }
 
-global_connect
-
 # ----------------------------------------------------------------------------
 # Constraints on the built tree
 # ----------------------------------------------------------------------------
@@ -109,9 +107,6 @@ set_propagated_clock [all_clocks]
 # Repair
 # ----------------------------------------------------------------------------
 
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 estimate_parasitics -placement
 
@@ -121,7 +116,7 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# Buffers that the repair added need their supplies.
+# The branch's buffers and those that the repair added need their supplies.
 global_connect
 
 report_worst_slack -max
