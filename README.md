@@ -81,8 +81,8 @@ Open:
   placement, where the kit's density run went from 12 failing rules to
   none (Activ 39.2%, GatPoly 17.2%, Metal1 to TopMetal2 39 to 56%) and
   the fill and seal-ring rule tables passed on the whole chip; and
-  the whole `signoff run` has not been run; `signoff/pending` is empty
-  because no whole run has listed misses yet;
+  the whole `signoff run` has not been run, so `signoff/pending` holds
+  only the miss of the project's own hold-buffer check;
 - the hold-buffer check fails its cross-check against the stage logs
   (1,358 delay cells found, 529 logged);
 - the revision B candidate list has run only on a clock-tree database
@@ -115,7 +115,8 @@ Python 3 with NumPy, and `rumur` for the protocol models.
 make ci
 ```
 
-This runs the model's self-test, then side by side
+This runs the model's self-test, then side by side (about 24 minutes on 8
+threads, with the flow the longer branch)
 `signoff run signoff/trk.toml --only lock,design,bench,coverage,mutants` and
 the flow through global placement, followed by the floorplan check
 (`flow/check_floorplan.tcl`) and `signoff run --early` on the placed
