@@ -14,12 +14,15 @@ KIT_LEF    = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAMS       = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 SRAM_LIBS   = $(foreach sram,$(SRAMS),$(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(sram)_$(corner).lib))
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own makefile names some results only as side effects of a
+# stage (2_1_floorplan.sdc beside its database), so it runs serially even
+# when the caller runs jobs side by side.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(TRK_BUILD) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: inputs-stamp sram-views synth floorplan place place-gp cts route finish layout-image flow-clean
+.PHONY: inputs-stamp sram-views synth floorplan place place-gp cts grt route finish layout-image flow-clean
 
 # ----------------------------------------------------------------------------
 # SRAM views
@@ -81,6 +84,10 @@ place-gp: floorplan
 
 cts: place
 	$(ORFS) cts
+
+# Global routing alone, to judge congestion before detailed routing
+grt: cts
+	$(ORFS) $(CURDIR)/$(TRK_RESULT)/5_1_grt.odb
 
 route: cts
 	$(ORFS) route
