@@ -73,6 +73,7 @@
       "+test=samp_stop",
       "+test=link_errors",
       "+test=deadline",
+      "+test=deadline_busy",
       "+test=epoch_wrap",
       "+test=test_mode"
     ]

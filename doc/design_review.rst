@@ -177,10 +177,19 @@ test or run has been run on the design as it stands.
        context build of a segment can also wait behind an update job that
        is still sending reports.
      - Medium
-     - None yet.
-     - Bench run ``deadline`` covers the build alone. The wait behind an
-       update job has no test.
-     - Open
+     - The deadline counts to the commitment, and the build follows inside
+       the margin. A build behind an update job is possible only well
+       before the deadline, unless the host stretches the job with a
+       continuous stream of register reads for about 190 us, which the
+       specification forbids. Committing only when no update job runs
+       would remove that case too. It is not made, since the RTL is frozen
+       and no test fails.
+     - Bench run ``deadline`` covers the build alone. Bench run
+       ``deadline_busy`` covers a build behind the last update job of the
+       previous segment (started 275 cycles later than alone) and a
+       commitment in the last allowed word. The register-read stream has
+       no test.
+     - Run; the register-read case open
    * - 19
      - The loop SRAM spans the east half of band B, so traffic between
        that half and the rest crosses two windows of about 230 um. Global

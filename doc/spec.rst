@@ -218,9 +218,20 @@ most 590 words are written. A replay may therefore start only while at most
     3,072 - 590 - 8 = 2,474
 
 words have been written since the segment's first word, a margin of 8 words.
-At 52 cycles a word this is about 470 us after the segment ends. A next
-segment that is still not started when the writer passes that count is
-skipped, and its channels report so (section 5.6).
+At 52 cycles a word this is about 470 us after the segment ends. The count
+applies to the commitment to replay, which is made once the segment is
+complete and aided and no replay streams. The build of pass 0's contexts
+follows the commitment and takes 360 cycles (7 words), inside the margin. A
+next segment that is still not committed when the writer passes that count
+is skipped, and its channels report so (section 5.6).
+
+A build can wait behind the loop unit's update job for the previous
+segment's last pass, which sends reports. Because the previous replay must
+itself have started by its own deadline, that job ends about 490 words
+before the next segment's last allowed commitment, so the wait normally
+costs nothing. Reports yield to register read answers at packet boundaries,
+so a host that keeps the link busy with register reads for that long can
+delay the update job into the margin. The host must not do so.
 
 3.6 Sample-domain restart
 -------------------------

@@ -27,6 +27,16 @@ THRESHOLD      = 1.0
 TAIL_WORDS     = 1150
 MARGIN_NS      = 20000.0
 
+# aiding placed at an instant, in ns and link cycles
+PRESEND_GAP_NS = 4000.0
+EDGE_CYCLES    = 12
+
+MARKER_TEXT = {
+    "word":    "sample word %d",
+    "cycles":  "%d link cycles",
+    "packets": "%d packets",
+}
+
 LAG_SETS = [
     (2, 1, 3, 4, 5),
     (1, 8, 2, 3, 4),
@@ -78,6 +88,8 @@ class Host:
     def __init__(self):
         self.items = []
         self.notes = {}
+        self.edge_tags = set()
+        self.busy_tags = set()
 
     def note(self, text):
         self.notes.setdefault(len(self.items), []).append(text)
@@ -95,6 +107,16 @@ class Host:
 
     def aiding(self, tag, dopplers, text):
         self.add(model.aiding_packet(tag, dopplers), "AIDING tag %04x, %s" % (tag, text))
+
+    # The checksum byte waits for the markers, so that the aiding lands
+    # within a word or a packet of a chosen instant.
+    def aiding_held(self, tag, dopplers, text, markers):
+        data = model.aiding_packet(tag, dopplers)
+        self.add(data[:-1], "AIDING tag %04x without its checksum, %s" % (tag, text))
+        for marker in markers:
+            self.note("checksum waits for " + MARKER_TEXT[marker[0]] % marker[1])
+            self.items.append(marker)
+        self.add(data[-1:], "AIDING tag %04x checksum" % tag)
 
     def wait_word(self, word, text):
         self.note("wait for sample word %d, %s" % (word, text))
@@ -214,9 +236,58 @@ def aiding_case(lags):
     return stream, host
 
 
+def deadline_busy_case(lags):
+    """Segment 1 aided while the last update of segment 0 sends reports,
+    segment 2 aided in the last word before its deadline."""
+    doppler_a = [SIGNAL_A] * 3
+    words = model.first_word(2) + model.DEADLINE_WORDS + 900
+    stream = synthesize(words, doppler_a, seed=37)
+    host = Host()
+    enabled = set(range(model.CHANNELS))
+    dopplers = segment_dopplers(SIGNAL_A)
+    report_bytes = model.report_length(lags)
+
+    configure(host, lags, enabled)
+
+    # segment 0 late, so that its replay ends after segment 1 is complete
+    host.wait_word(model.first_word(0) + model.DEADLINE_WORDS - 60, "60 words before the deadline of segment 0")
+    host.aiding(model.make_tag(0, 0), dopplers, "late")
+
+    # Segment 1 gets its checksum with the first report of pass 3 of segment
+    # 0, while the update job still sends the other three. The body goes
+    # ahead, ending PRESEND_GAP_NS before the checksum, well inside the link
+    # timeout.
+    pass_reports = len(enabled) // model.PASSES
+    tail_ns = pass_reports * report_bytes * model.LINK_NS + model.UPDATE_NS
+    head_ns = model.UPDATE_NS + report_bytes * model.LINK_NS
+    body_ns = (model.HOST_LENGTHS[model.AIDING] - 1) * model.LINK_NS
+    idle_ns = model.PASS_NS + head_ns - tail_ns - body_ns - PRESEND_GAP_NS
+    host.wait_packets(3 * pass_reports)
+    host.wait_cycles(int(idle_ns // model.LINK_NS))
+    host.aiding_held(model.make_tag(0, 1), dopplers, "while segment 0 sends its last reports",
+                     [("packets", 3 * pass_reports + 1)])
+    host.busy_tags.add(model.make_tag(0, 1))
+
+    # segment 2, checksum in the last allowed word
+    allowed = model.first_word(2) + model.DEADLINE_WORDS - 1
+    host.wait_word(allowed - 10, "ten words before the last allowed word of segment 2")
+    host.aiding_held(model.make_tag(0, 2), dopplers, "in its last allowed word",
+                     [("word", allowed), ("cycles", EDGE_CYCLES)])
+    host.edge_tags.add(model.make_tag(0, 2))
+
+    # final readback
+    host.wait_packets(3 * len(enabled))
+    for address in (model.REG_REPLAY_CYCLES, model.REG_REPLAY_BUBBLES, model.REG_LINK_ERRORS,
+                    model.REG_SEG_COUNTS, model.REG_STATUS, model.REG_CH_CAR_RATE + 3,
+                    model.REG_CH_CHIP_RATE + 15):
+        host.read(address)
+    return stream, host
+
+
 CASES = {
     "workload": workload_case,
     "aiding": aiding_case,
+    "deadline_busy": deadline_busy_case,
 }
 
 
@@ -224,19 +295,41 @@ CASES = {
 # Margins
 # ===========================================================================
 
-def check_margins(name, trk, packets):
+def check_margins(name, trk, packets, host):
     """Every host decision and every read answer must lie well clear of the
-    sample-domain instants, so that cycle-level timing cannot reorder them."""
+    sample-domain instants, so that cycle-level timing cannot reorder them.
+    Aiding that a case places at an instant on purpose is checked to lie
+    where it was meant to."""
     problems = []
     instants = []
     for segment in range(8):
         instants.append(trk_time(model.last_word(segment)))
         instants.append(trk_time(model.first_word(segment) + model.DEADLINE_WORDS))
+    replays = {}
     for when, text in trk.log:
-        if text.startswith("aiding"):
-            for instant in instants:
-                if abs(when - instant) < MARGIN_NS:
-                    problems.append("%s at %.1f us is near %.1f us" % (text, when / 1e3, instant / 1e3))
+        if text.startswith("replay"):
+            replays[int(text.split()[1], 16)] = when
+    for when, text in trk.log:
+        if not text.startswith("aiding"):
+            continue
+        tag = int(text.split()[1], 16)
+        segment = tag & 0xFFF
+        if tag in host.edge_tags:
+            last_start = trk_time(model.first_word(segment) + model.DEADLINE_WORDS - 1)
+            if not (text.endswith("held") and last_start <= when < last_start + model.WORD_NS):
+                problems.append("%s at %.3f us is not in the last allowed word" % (text, when / 1e3))
+            continue
+        if tag in host.busy_tags:
+            previous = tag - 1
+            reports = [item["received"] for item in packets if report_tag(item) == previous]
+            if (not text.endswith("held") or previous not in replays or not reports
+                    or when < replays[previous] + model.REPLAY_NS or when >= max(reports)):
+                problems.append("%s at %.3f us is not between the end of replay %04x and its last report"
+                                % (text, when / 1e3, previous))
+            continue
+        for instant in instants:
+            if abs(when - instant) < MARGIN_NS:
+                problems.append("%s at %.1f us is near %.1f us" % (text, when / 1e3, instant / 1e3))
 
     for position, answer in enumerate(packets):
         if answer["bytes"][0] != model.READ_DATA:
@@ -250,6 +343,11 @@ def check_margins(name, trk, packets):
     for problem in problems:
         print("%s: margin: %s" % (name, problem))
     return not problems
+
+
+def report_tag(item):
+    data = item["bytes"]
+    return data[1] | (data[2] << 8) if data[0] == model.REPORT else None
 
 
 def trk_time(word):
@@ -293,7 +391,7 @@ def generate(name, lags, directory):
     stream, host = CASES[name](lags)
     trk = model.TrackingModel(lags, stream)
     packets = trk.run(host.items)
-    clear = check_margins(name, trk, packets)
+    clear = check_margins(name, trk, packets, host)
 
     os.makedirs(directory, exist_ok=True)
     title = "case %s, LAGS %d" % (name, lags)

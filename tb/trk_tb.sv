@@ -391,8 +391,18 @@ module trk_tb;
   int received_reports = 0;
   int received_events  = 0;
   int report_tags [int];
+  int report_faults [int];
   real report_times [int];
   real aiding_time = 0.0;
+
+  // aiding taken from a model case, by tag
+  real aiding_taken [int];
+  int  aiding_samples [int];
+  int  aiding_reports [int];
+
+  // The checksum of every AIDING packet of a model case is held back by
+  // +aiding_late_ns, which moves aiding across a deadline.
+  real aiding_late_ns = 0.0;
 
   // outstanding reads
   int         read_owners [$];
@@ -614,6 +624,8 @@ module trk_tb;
       if (rx_packet[index] != case_expect[expect_start[found] + index]) begin
         fail($sformatf("%s differs from expected packet %0d:%s", describe_received(), found,
                        packet_difference(expect_start[found])));
+        if (rx_packet[0] == REPORT)
+          report_faults[field(1, 2)] = report_faults.exists(field(1, 2)) ? report_faults[field(1, 2)] + 1 : 1;
         break;
       end
   endfunction
@@ -626,6 +638,7 @@ module trk_tb;
     logic [7:0] kind;
     logic [7:0] sum;
     logic [7:0] address;
+    logic [15:0] tag;
     real last_byte;
     real timeout;
 
@@ -635,6 +648,7 @@ module trk_tb;
     kind = 0;
     sum = 0;
     address = 0;
+    tag = 0;
     last_byte = -1.0e9;
     timeout = TIMEOUT_CYCLES * core_period;
 
@@ -644,6 +658,9 @@ module trk_tb;
       int value;
       entry = case_host[index];
       value = entry[27:0];
+
+      // A marker inside a packet keeps the link, so that no bench read can
+      // fall between the packet's bytes.
       if (entry > 32'hFF) begin
         case (entry[31:28])
           4'h1: begin
@@ -651,7 +668,8 @@ module trk_tb;
               link_release();
             while (stream_taken < WORD_SAMPLES * (value + 1))
               @(link_edge);
-            link_acquire();
+            if (state == 0)
+              link_acquire();
           end
           4'h2: begin
             link_send_queue();
@@ -661,7 +679,8 @@ module trk_tb;
             if (state == 0)
               link_release();
             wait_model_packets(value, 3000.0);
-            link_acquire();
+            if (state == 0)
+              link_acquire();
           end
           default: fail($sformatf("host entry %0d: unknown marker %08h", index, entry));
         endcase
@@ -671,6 +690,8 @@ module trk_tb;
       // parser as the chip sees it
       if (state != 0 && $realtime - last_byte > timeout)
         state = 0;
+      if (state == 1 && kind == AIDING && count + 1 == need && aiding_late_ns > 0.0)
+        #(aiding_late_ns);
       host_queue.push_back(entry[7:0]);
       link_send_queue();
       last_byte = $realtime;
@@ -691,10 +712,17 @@ module trk_tb;
           sum += entry[7:0];
           if (count == 2)
             address = entry[7:0];
+          if (count == 2 || count == 3)
+            tag[8 * (count - 2) +: 8] = entry[7:0];
           if (count == need) begin
             if (kind == READ_REG && sum == 0) begin
               read_owners.push_back(OWNER_MODEL);
               read_addresses.push_back(address);
+            end
+            if (kind == AIDING && sum == 0) begin
+              aiding_taken[tag] = $realtime;
+              aiding_samples[tag] = stream_taken;
+              aiding_reports[tag] = received_reports;
             end
             state = 0;
           end
@@ -1953,6 +1981,83 @@ module trk_tb;
     expect_reg(REG_LINK_ERRORS, 32'h01000000, "LINK_ERRORS at the end");
   endtask
 
+  // Per-segment verdict of a model case
+  function automatic void segment_verdicts(input int segments);
+    for (int segment = 0; segment < segments; segment++) begin
+      logic [15:0] tag;
+      int count;
+      int faults;
+      tag = tag_of(0, segment);
+      count = report_tags.exists(tag) ? report_tags[tag] : 0;
+      faults = report_faults.exists(tag) ? report_faults[tag] : 0;
+      $display("%t  segment %04h: %0d reports, %0d differ from the model: %s", $realtime, tag, count, faults,
+               (count == CHANNELS && faults == 0) ? "PASS" : "FAIL");
+      if (count != CHANNELS)
+        fail($sformatf("segment %04h gave %0d reports", tag, count));
+    end
+  endfunction
+
+  // Segment 1 gets its aiding while the update job of segment 0's last pass
+  // still sends reports, so its first context build waits behind that job.
+  // Segment 2 gets its aiding in the last word before its deadline. Start
+  // delays are measured against segment 0, whose build had the loop unit to
+  // itself, and every packet is compared with the model.
+  task automatic test_deadline_busy();
+    logic [15:0] alone;
+    logic [15:0] busy;
+    logic [15:0] last;
+    real reference;
+    real delay;
+    int  pass_reports;
+    int  late_word;
+    bit  missing;
+
+    if (!case_exists("deadline_busy")) begin
+      fail("tests/cases/deadline_busy is missing");
+      return;
+    end
+    void'($value$plusargs("aiding_late_ns=%f", aiding_late_ns));
+    limit_us = 2700.0;
+    run_case("deadline_busy", 1'b0);
+    segment_verdicts(3);
+    alone = tag_of(0, 0);
+    busy = tag_of(0, 1);
+    last = tag_of(0, 2);
+
+    // aiding and first reports
+    missing = 1'b0;
+    for (int segment = 0; segment < 3; segment++)
+      if (!aiding_taken.exists(tag_of(0, segment)) || !report_times.exists(tag_of(0, segment) * CHANNELS)) begin
+        fail($sformatf("segment %04h has no aiding or no report of channel 0", tag_of(0, segment)));
+        missing = 1'b1;
+      end
+    if (missing)
+      return;
+    reference = report_times[alone * CHANNELS] - aiding_taken[alone];
+
+    // segment 1 behind the update job
+    pass_reports = aiding_reports[busy] - 3 * CHANNELS / 4;
+    note($sformatf("aiding %04h taken with %0d of 4 pass 3 reports of %04h received", busy, pass_reports, alone));
+    if (pass_reports < 0 || pass_reports >= 4)
+      fail($sformatf("aiding %04h was not taken while %04h sent its pass 3 reports", busy, alone));
+    delay = report_times[busy * CHANNELS] - aiding_taken[busy] - reference;
+    note($sformatf("segment %04h starts %0.1f ns (%0.0f cycles) later than a build alone", busy, delay,
+                   delay / core_period));
+    if (delay < 32.0 * core_period)
+      fail($sformatf("segment %04h did not wait behind the update job of %04h", busy, alone));
+
+    // segment 2 in its last allowed word
+    late_word = first_word(2) + DEADLINE_WORDS;
+    note($sformatf("aiding %04h taken at sample %0d of the epoch (word %0.2f), late once word %0d is written",
+                   last, aiding_samples[last], real'(aiding_samples[last]) / WORD_SAMPLES, late_word));
+    if (aiding_late_ns == 0.0 && aiding_samples[last] / WORD_SAMPLES != late_word)
+      fail($sformatf("aiding %04h was not taken in the last allowed word", last));
+    delay = report_times[last * CHANNELS] - aiding_taken[last] - reference;
+    note($sformatf("segment %04h starts %0.1f ns (%0.0f cycles) later than a build alone", last, delay,
+                   delay / core_period));
+  endtask
+
+
   // =========================================================================
   // Main
   // =========================================================================
@@ -1973,6 +2078,7 @@ module trk_tb;
       "lags":        test_lags();
       "link_errors": test_link_errors();
       "deadline":    test_deadline();
+      "deadline_busy": test_deadline_busy();
       "epoch_wrap":  test_epoch_wrap();
       "test_mode":   test_test_mode();
       default:       fail($sformatf("unknown test %s", test_name));
