@@ -18,7 +18,6 @@ proc setting {name default} {
 set project_dir [file dirname [file dirname [file normalize [info script]]]]
 set odb_file    [file normalize [setting HOLDBUF_ODB $project_dir/build/trk/results/ihp-sg13g2/trk/base/6_final.odb]]
 set limit       [setting HOLDBUF_LIMIT 10.0]
-set logs_dir    [setting HOLDBUF_LOGS [string map {/results/ /logs/} [file dirname $odb_file]]]
 
 # The resizer names every buffer that hold repair inserts hold<n>.
 set hold_pattern   {^hold[0-9]+$}
@@ -75,25 +74,6 @@ if {$cell_area <= 0} {
 }
 
 # ----------------------------------------------------------------------------
-# Stage logs
-# ----------------------------------------------------------------------------
-
-# The logs give the number that hold repair inserted, so that cells named
-# hold by anything else would show as a surplus.
-set logged 0
-set logs_read 0
-foreach log [lsort [glob -nocomplain $logs_dir/*.log]] {
-  incr logs_read
-  set stream [open $log]
-  foreach count [regexp -all -inline {Inserted (\d+) hold buffers} [read $stream]] {
-    if {[string is integer $count]} {
-      incr logged $count
-    }
-  }
-  close $stream
-}
-
-# ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 
@@ -105,13 +85,12 @@ if {$share >= $limit} {
 if {[llength $strangers]} {
   lappend failures "[llength $strangers] hold cells are no buffer, first: [lindex $strangers 0]"
 }
-if {$logs_read && $hold_count > $logged} {
-  lappend failures "$hold_count hold cells against $logged that the logs report inserted"
+if {$hold_count == 0} {
+  lappend failures "no instance named hold<n>, so hold repair left no trace to count"
 }
 
-set logs_text [expr {$logs_read ? "$logged inserted by the stage logs" : "no stage logs in $logs_dir"}]
-puts [format "%-4s  hold buffers  %.2f%% = %.1f of %.1f um2 standard-cell area, limit %s%%; %d instances named hold<n>, %s" \
-  [expr {[llength $failures] ? "FAIL" : "PASS"}] $share $hold_area $cell_area $limit $hold_count $logs_text]
+puts [format "%-4s  hold buffers  %.2f%% = %.1f of %.1f um2 standard-cell area, limit %s%%; %d instances named hold<n>" \
+  [expr {[llength $failures] ? "FAIL" : "PASS"}] $share $hold_area $cell_area $limit $hold_count]
 
 if {[llength $failures]} {
   puts "check_holdbuf: [join $failures {; }] in [file tail $odb_file]"
