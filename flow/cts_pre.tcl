@@ -26,3 +26,8 @@ foreach inst [$block getInsts] {
 utl::info FLW 922 "[llength $sram_clocks] SRAM clock pins taken off the tree."
 
 }
+
+# Clock wires are estimated on the layers that global routing gives them
+# (fastroute.tcl), so that the tree is balanced and hold is repaired
+# against the delays that routing will show.
+set_wire_rc -clock -layers {Metal4 Metal5}

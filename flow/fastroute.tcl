@@ -2,7 +2,12 @@
 # fastroute.tcl : global routing layers and capacity
 # ============================================================================
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Clock nets stay on Metal4 and Metal5, whose resistance the tree's wire
+# estimate assumes (cts_pre.tcl). Routed on the lower layers in run r02, the
+# register tree came out 0.5 ns faster than the estimate against which the
+# tree was balanced and hold was repaired, and global routing then repaired
+# 850 new hold misses.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 
 # Metal2 and Metal3 keep some capacity free for the detailed router's pin
 # access. With 0.65 and 0.5 the first routed run ended with 101 overflows

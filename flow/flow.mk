@@ -55,7 +55,7 @@ $(TRK_SCRIPTS)/abc_area.script: flow/abc_area.script
 # dates. When the content of every input equals that of the last run, the
 # results are touched in their old order, so that they count as current.
 TRK_HOOKS  = abc_area.script config.mk floorplan.tcl macros.tcl rows.tcl pdn.tcl tracks.tcl \
-	fastroute.tcl grt_pre.tcl scan_replace.tcl scan_stitch.tcl cts_pre.tcl cts_post.tcl
+	fastroute.tcl grt_pre.tcl sram_keepout.tcl scan_replace.tcl scan_stitch.tcl cts_pre.tcl cts_post.tcl
 TRK_INPUTS = $(sort $(wildcard rtl/*.sv constraints/*.sdc design.json) $(addprefix flow/,$(TRK_HOOKS)))
 TRK_STAMP  = $(TRK_BUILD)/inputs.sha256
 
