@@ -79,3 +79,4 @@ signoff-run:
 -include flow/flow.mk
 -include flow/checks.mk
 -include flow/finish.mk
+-include flow/handoff.mk

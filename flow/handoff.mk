@@ -1,0 +1,91 @@
+# ============================================================================
+# handoff.mk : hand-off views of trk_chip for chip integration
+# ============================================================================
+
+HANDOFF_RESULT     ?= build/trk/results/ihp-sg13g2/trk/base
+HANDOFF_OUT        ?= build/trk/handoff
+HANDOFF_VIEWS      ?= build/trk/views
+HANDOFF_ODB        ?= $(HANDOFF_RESULT)/6_final.odb
+HANDOFF_GDS        ?= $(HANDOFF_RESULT)/6_finished.gds
+HANDOFF_SDC        ?= constraints/trk.sdc
+HANDOFF_LOGS       ?= $(HANDOFF_OUT)/logs
+HANDOFF_PARASITICS ?= extract
+HANDOFF_JOBS       ?= 4
+HANDOFF_THREADS    ?= 1
+
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES   = func shift
+
+HANDOFF_FILES = $(addprefix $(HANDOFF_OUT)/,trk_chip.gds trk_chip.lef trk_chip.v \
+	$(foreach corner,$(HANDOFF_CORNERS),trk_chip_$(corner).spef trk_chip_$(corner).lib) \
+	$(foreach mode,$(HANDOFF_MODES),trk_chip_$(mode).sdc))
+
+HANDOFF_OPENROAD = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_SDC=$(HANDOFF_SDC) \
+	HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) FLOW_HOME=$(FLOW_HOME) \
+	openroad -threads $(HANDOFF_THREADS) -no_init -exit
+
+.PHONY: handoff handoff-files
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# The final database has no rule here, so that the hand-off never starts
+# the flow. Run `make finish gds-finish` first.
+$(HANDOFF_ODB):
+	@echo "FAIL  handoff: no $@"
+	@exit 1
+
+$(HANDOFF_OUT)/trk_chip.gds: $(HANDOFF_GDS)
+	mkdir -p $(@D)
+	cp $< $@.partial
+	mv $@.partial $@
+
+$(HANDOFF_OUT)/trk_chip.lef $(HANDOFF_OUT)/trk_chip.v &: $(HANDOFF_ODB) flow/handoff.tcl
+	mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_STEP=views $(HANDOFF_OPENROAD) flow/handoff.tcl > $(HANDOFF_LOGS)/views.log 2>&1 || \
+	  { tail -20 $(HANDOFF_LOGS)/views.log; exit 1; }
+
+# Each corner runs in a session of its own.
+$(HANDOFF_OUT)/trk_chip_%.spef $(HANDOFF_OUT)/trk_chip_%.lib: $(HANDOFF_ODB) $(HANDOFF_SDC) flow/handoff.tcl
+	mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_STEP=corner HANDOFF_CORNER=$* $(HANDOFF_OPENROAD) flow/handoff.tcl > $(HANDOFF_LOGS)/corner_$*.log 2>&1 || \
+	  { tail -20 $(HANDOFF_LOGS)/corner_$*.log; exit 1; }
+
+$(HANDOFF_OUT)/trk_chip_%.sdc: $(HANDOFF_OUT)/trk_chip_typ.spef $(HANDOFF_ODB) $(HANDOFF_SDC) flow/handoff.tcl
+	mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_STEP=mode HANDOFF_MODE=$* $(HANDOFF_OPENROAD) flow/handoff.tcl > $(HANDOFF_LOGS)/mode_$*.log 2>&1 || \
+	  { tail -20 $(HANDOFF_LOGS)/mode_$*.log; exit 1; }
+
+handoff-files: $(HANDOFF_FILES)
+
+# ----------------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------------
+
+# Every file must be there, not empty, and hold its format's top-level
+# entry for trk_chip.
+handoff:
+	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-files
+	@status=0; \
+	for file in $(HANDOFF_FILES); do \
+	  reference=''; \
+	  case $$file in \
+	    *.gds)  pattern=''; reference=$(HANDOFF_GDS) ;; \
+	    *.lef)  pattern='^MACRO trk_chip$$' ;; \
+	    *.v)    pattern='^module trk_chip ' ;; \
+	    *.spef) pattern='^\*DESIGN "trk_chip"' ;; \
+	    *.lib)  pattern='^ *cell *\( *"?trk_chip"? *\)' ;; \
+	    *.sdc)  pattern='^set_propagated_clock ' ;; \
+	  esac; \
+	  if [ ! -s $$file ]; then \
+	    echo "FAIL  $$file is missing or empty"; status=1; \
+	  elif [ -n "$$pattern" ] && ! grep -Eq "$$pattern" $$file; then \
+	    echo "FAIL  $$file has no line matching $$pattern"; status=1; \
+	  elif [ -n "$$reference" ] && ! cmp -s $$file $$reference; then \
+	    echo "FAIL  $$file differs from $$reference"; status=1; \
+	  else \
+	    printf 'PASS  %-40s %12d bytes\n' $$file $$(stat -c %s $$file); \
+	  fi; \
+	done; \
+	exit $$status
