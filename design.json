@@ -69,6 +69,7 @@
       "+test=aiding",
       "+test=lags",
       "+test=rst_core",
+      "+test=rst_judge",
       "+test=rst_samp",
       "+test=samp_stop",
       "+test=link_errors",

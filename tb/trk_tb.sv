@@ -1645,6 +1645,64 @@ module trk_tb;
     expect_reg(REG_STATUS, 32'h00000001, "STATUS after the first replay");
   endtask
 
+  // Each round cuts an accepted aiding packet with rst_n in one of the 16
+  // core cycles after the edge that takes its checksum byte, which span its
+  // passage to the loop unit. Every cycle is cut at each of the three phases
+  // of clk_lnk against clk_core. The cut packet is lost and must leave no
+  // count, and the next round's aiding must be taken as new.
+  localparam int AIDING_CYCLES = 16;
+  localparam int LINK_PHASES  = 3;
+
+  task automatic reset_across_aiding_cycles(input bit short_pulse, input string mode);
+    for (int round = 0; round < AIDING_CYCLES * LINK_PHASES; round++) begin
+      int cycle;
+      cycle = round / LINK_PHASES;
+      while (link_edges % LINK_PHASES != round % LINK_PHASES)
+        @(link_edge);
+      send_aiding(tag_of(0, 0), round % 4, 1'b0);
+      @(posedge clk_core);
+      repeat (cycle) @(posedge clk_core);
+      #(0.2 * core_period);
+
+      // In test mode rst_n reaches the flip-flops directly, so a pulse that
+      // ends before the next clk_core edge resets the chip with no clock
+      // edge inside the reset.
+      if (short_pulse) begin
+        rst_n = 1'b0;
+        #(0.6 * core_period);
+        rst_n = 1'b1;
+      end else begin
+        reset_assert();
+        #100.0;
+        reset_release(61);
+      end
+
+      expect_reg(REG_LINK_ERRORS, 0, $sformatf("LINK_ERRORS after rst_n in cycle %0d, phase %0d, %s",
+                                               cycle, round % LINK_PHASES, mode));
+    end
+
+    // counts still seen
+    send_aiding(tag_of(0, 0), 5, 1'b0);
+    expect_reg(REG_LINK_ERRORS, 0, $sformatf("LINK_ERRORS after the last reset round, %s", mode));
+    send_aiding(tag_of(0, 0), 6, 1'b0);
+    expect_reg(REG_LINK_ERRORS, 32'h01000000, $sformatf("LINK_ERRORS after a repeated tag, %s", mode));
+  endtask
+
+  // Chip reset in each cycle of an aiding packet's acceptance
+  task automatic test_rst_judge();
+    track_mode = 1'b1;
+    limit_us = 400.0;
+    chip_reset(61, -1);
+    read_id();
+    reset_across_aiding_cycles(1'b0, "functional");
+
+    rst_n = 1'b0;
+    test_mode = 1'b1;
+    chip_reset(62, -1);
+    read_id();
+    reset_across_aiding_cycles(1'b1, "test mode");
+  endtask
+
   // Sample-domain restarts at several FIFO pointer phases
   task automatic test_rst_samp();
     logic [31:0] data;
@@ -2072,6 +2130,7 @@ module trk_tb;
     case (test_name)
       "workload":    test_workload();
       "rst_core":    test_rst_core();
+      "rst_judge":   test_rst_judge();
       "rst_samp":    test_rst_samp();
       "samp_stop":   test_samp_stop();
       "aiding":      test_aiding();
