@@ -196,8 +196,13 @@ test or run has been run on the design as it stands.
        routing overflowed there and at the ends of the pin strips of
        banks 6 and 7.
      - Medium
-     - Global-route capacity reserves lowered on every layer.
-     - Global route of runs r01 and r02.
+     - Global-route capacity reserves lowered on every layer. Detailed
+       routing then left most of its markers over the loop SRAM itself
+       (834 of 890 in run r03), where signals crossed on Metal4 between
+       its supply pins and on TopMetal1 tracks closer than the layer's
+       spacing. Metal4 over the loop SRAM is closed for both routers and
+       the TopMetal1 tracks are set to 3.28 um.
+     - Global route of runs r01 to r03, detailed route of r03.
      - Run
    * - 20
      - Loaded every cycle from the same band register, the write-data pin
@@ -209,3 +214,14 @@ test or run has been run on the design as it stands.
        +0.41 ns slow and +0.18 ns fast).
      - Extracted timing of a routed run.
      - Open
+   * - 21
+     - The flow estimated clock wires at about Metal2's resistance, while
+       the global router put the chip-wide register tree on upper layers.
+       After global routing that tree came out 0.5 ns earlier than the
+       estimate against which the tree had been balanced and hold
+       repaired, and 850 new hold misses were repaired in congested band B.
+     - Medium
+     - Clock nets are routed on Metal4 and Metal5 and estimated there
+       before the tree is built.
+     - Clock arrivals of runs r02 and r03, estimated and routed.
+     - Run

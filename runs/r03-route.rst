@@ -1,0 +1,86 @@
+.. ===========================================================================
+.. r03-route.rst : clock wires on Metal4 and Metal5, first routed GDS
+.. ===========================================================================
+
+r03-route
+=========
+
+The frozen RTL (commit e1c528e) in the fixed outline, from the placement of
+the CI layout run, through the clock tree and global routing in
+``build/trk`` and ``build/trk3`` (6 threads) and detailed routing in
+``build/trk3`` (8 threads). Two causes found in r02 were fixed before the
+run: Metal4 over the SRAMs is closed to signals, and clock nets are routed
+and estimated on Metal4 and Metal5.
+
+Clock estimate against routing
+------------------------------
+
+In r02 global routing repaired 850 new hold misses (its RSZ-0032 line
+reports only the last of five passes, 21). The register clock arrivals of
+r02's final database, with wires estimated from the placement and from the
+global routes, showed why. The stock estimate gives clock wires 2.49 ohm/um,
+about Metal2, while the global router put the chip-wide register tree on
+upper layers. That tree then came out 0.5 ns faster than the estimate
+against which the tree builder had balanced it and the tree's repair had
+fixed hold, while the engine and loop-unit trees, which are local, changed
+by 0.2 ns.
+
+The table gives the mean arrival of each tree's registers at the fast
+corner, in ns.
+
+==============  ==========  ===========  ==========  ===========
+Tree            r02, estim  r02, routed  r03, estim  r03, routed
+==============  ==========  ===========  ==========  ===========
+Register tree   1.485       0.991        1.456       1.282
+Engine 0        1.380       1.197        1.392       1.224
+Engine 3        1.324       1.140        1.332       1.179
+Loop unit       1.514       1.323        1.505       1.328
+==============  ==========  ===========  ==========  ===========
+
+With ``set_routing_layers -clock Metal4-Metal5`` and ``set_wire_rc -clock
+-layers {Metal4 Metal5}`` before the tree, every tree moves by 0.15 to
+0.18 ns from estimate to route, and the spread of the tree means after
+global routing fell from 0.33 to 0.15 ns.
+
+Global routing
+--------------
+
+With the Metal4 keep-out and the old clock estimate (``build/trk``), global
+routing stopped with two overflows of one track on Metal5 at x = 1,375 um,
+where band B's north window meets the spine::
+
+    Metal5         1306096         91672            7.02%             1 /  0 /  2
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+With the clock fix as well (``build/trk3``) it ended clean::
+
+    Metal2          837569        205011           24.48%             0 /  0 /  0
+    Metal3         1131548        258588           22.85%             0 /  0 /  0
+    Metal4          985522         81292            8.25%             0 /  0 /  0
+    Metal5         1306096         96976            7.42%             0 /  0 /  0
+    TopMetal1       185614          5592            3.01%             0 /  0 /  0
+
+A third run (``build/trk4``) made the keep-out before global placement, as
+``flow/sram_keepout.tcl`` now does, so that the placer sees it. Its
+placement, tree and global route gave the same figures to the last digit
+as ``build/trk3``, so the committed flow reproduces this run, and it was
+stopped.
+
+=================================  ===========================  ==========
+Figure                             Value                        r02
+=================================  ===========================  ==========
+Hold buffers from the tree         305                          508
+Setup after the tree, estimated    WNS +0.17 ns                 -0.03 ns
+Setup at global route, unrepaired  WNS -2.85 ns, 294 endpoints  -
+Hold at global route, unrepaired   -0.57 ns, 476 endpoints      -0.77 ns, 803
+Hold buffers at global route       323 (hold then met)          850 (missed)
+After repair and antennas          WNS -0.19 ns, TNS -0.80 ns   -0.16, -2.22
+Antenna repair                     677, 77, 16, 1, 0            691 to 0
+SRAM clock pins, slow              1.41 to 1.51 ns              0.84 to 0.96
+Register tree mean, slow           2.80 ns                      2.52 ns
+=================================  ===========================  ==========
+
+The unrepaired setup misses at global routing were the link receive FIFO's
+read paths into ``lnk_proto`` (a crossing held to 7.5 ns by
+``set_max_delay``), slowed by long wires from the east pads. Repair left
+-0.19 ns on the same paths.

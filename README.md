@@ -12,40 +12,42 @@ flat level, `trk` (top `trk_chip` with the pad ring, core `trk_core`), at
 
 ![Placed chip, cells coloured by unit](runs/layout.png)
 
-The picture shows run r02-route after global routing (wires not drawn):
-the pad ring, the twelve banks in two columns with bands A (south), B and C
-between them, and the loop SRAM at the east of band B. Engines are orange
-(0, 1) and blue (2, 3), the loop unit purple, the host link green, the
-replay path red, the delay line brown and the sample capture magenta.
+The picture shows run r03-route after global routing with the committed
+flow (wires not drawn): the pad ring, the twelve banks in two columns with
+bands A (south), B and C between them, and the loop SRAM at the east of
+band B. Engines are orange (0, 1) and blue (2, 3), the loop unit purple,
+the host link green, the replay path red, the delay line brown and the
+sample capture magenta.
 
 ## Status
 
 The design is **not signed off**. The RTL is complete and frozen, and its
-bench, coverage and mutants pass. The layout flow runs with scan chains
-through the clock tree and a clean global route, but detailed routing
-stalled at 408 markers, so no GDS exists and the whole sign-off has not
-been run (see Open). Figures below name the run and commit that made them.
+twelve-run bench, coverage and mutants pass. The layout flow runs with scan
+chains through the clock tree and a clean global route. Detailed routing has
+not yet converged, so no GDS has been signed off and the whole sign-off has
+not been run on a routed layout (see Open). Figures below name the run and
+commit that made them.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Replay of four passes | 40,920 cycles | 40,920 | f02-function, f8426fc |
-| Bench coverage | 90% lines and branches | 99.19% lines, 98.77% branches | f02-function, f8426fc |
-| Mutants caught | 85% overall, 70% control | 93% (28 of 30), 85% (17 of 20) | f02-function, f8426fc |
+| Replay of four passes | 40,920 cycles | 40,920 | f03-function, dc21e99 |
+| Bench coverage | 90% lines and branches | 99.19% lines, 98.77% branches | f03-function, dc21e99 |
+| Mutants caught | 85% overall, 70% control | 93% (28 of 30), 90% (18 of 20) | f03-function, dc21e99 |
 | Cell count (estimate) | about 31,000 | 47,529 at `LAGS` 2, the nearest of 2, 3, 4 | s01-synth, 95d537e |
 | Synthesized cells (limit 1.5 x 62,000) | at most 93,000 | 45,240 | r02-route, e1c528e |
-| Starting utilization | 56% | 55.96% in the fixed outline (54.85% in r02's earlier core) | r02-route, 87a0d87 |
+| Starting utilization | 56% | 55.96% in the fixed outline | r03-route, 87a0d87 |
 | Core aspect | at most 1.2 | 1.15 (fixed outline) | 87a0d87 |
 | Core clock, placed (5% target) | WNS at least -0.375 ns | -0.23 ns, ideal clocks | r02-route |
-| Core clock after the tree | 7.5 ns, slow corner, 5% OCV | WNS -0.03 ns, estimated wires | r02-route |
-| Core clock after global route | 7.5 ns, slow corner, 5% OCV | WNS -0.16 ns, TNS -2.22 ns | r02-route |
-| SRAM clock lead | about 1.0 ns, slow corner | 0.94 ns slow, 0.39 ns fast | r02-route |
+| Core clock after the tree | 7.5 ns, slow corner, 5% OCV | WNS +0.17 ns, estimated wires | r03-route |
+| Core clock after global route | 7.5 ns, slow corner, 5% OCV | WNS -0.19 ns, TNS -0.80 ns | r03-route |
+| SRAM clock lead | about 1.0 ns, slow corner | 1.3 to 1.4 ns against the register tree mean | r03-route |
 | SRAM input hold, no buffers | met | +0.41 ns slow, +0.18 ns fast | r02-route |
-| Hold buffers | under 10% of cell area | 2.02% after global route (1,358 cells; the check's log cross-check fails) | r02-route |
-| Global route overflow | none | 0 | r02-route |
+| Hold buffers | under 10% of cell area | 305 from the tree and 323 at global route; 2.02% in r02 with 1,358 | r03-route, r02-route |
+| Global route overflow | none | 0 | r03-route |
 | Equivalence, RTL match, gate simulation | pass | pass on the globally routed netlist | r02-route |
 | Clock-domain crossings | listed schemes | pass | r02-route |
-| Detailed routing | no markers | 408 router markers, mostly Metal4 over the loop SRAM | r02-route |
-| DRC, LVS, antenna on GDS | clean | not run: no GDS | - |
+| Detailed routing | no markers | 839 router markers after 9 passes, 834 of 890 over the loop SRAM at pass 5 | r03-route |
+| DRC, LVS, antenna on GDS | clean | not run on a routed GDS | - |
 | Max transition, core nets | 1.2 ns | not measured on a routed design | - |
 | Static IR drop | under 3% per rail | not analysed | - |
 | Sign-off | SIGNOFF PASS | not run whole | - |
@@ -57,41 +59,48 @@ Closed:
   the review table (`doc/design_review.rst`);
 - the packet-level reference model (self-test at `LAGS` 2, 3 and 5) and
   both Murphi models of the delay line (`runs/m01-murphi.rst`);
-- the RTL at `LAGS` = 2, with its ten-run bench, coverage and mutants
-  passing in `signoff` (lock, design, bench, coverage, mutants);
+- the RTL at `LAGS` = 2, with its twelve-run bench, coverage and mutants
+  passing in `signoff` (lock, design, bench, coverage, mutants); the runs
+  `deadline_busy` (a first context build behind the previous segment's
+  last update, review row 18) and `rst_judge` (mutant #106) were added;
 - the four-state reset simulation (`make xcheck`), which passes;
 - scan replacement and stitching: six chains of 1,965 to 1,966 (clk_core),
   334 (clk_samp) and 117 (clk_lnk) flip-flops;
 - the floorplan check and `signoff --early`, which pass on the placement
   in the fixed outline;
+- clock trees whose estimate agrees with the routed result: with clock nets
+  on Metal4 and Metal5, every tree moved by 0.15 to 0.18 ns from the tree's
+  estimate to global routing, where r02's register tree moved by 0.5 ns
+  (review row 21);
 - on r02's globally routed netlist: size, structure, crossings,
   equivalence, RTL match, gate simulation, placement and macros pass in
-  `signoff`, and the scan shift simulation passes on all six chains.
+  `signoff`, and the scan shift simulation passes on all six chains;
+- the hand-off views (`make handoff`: GDS, LEF, netlist, SPEF and Liberty
+  per corner, SDC per mode), run so far only on a stand-in of the globally
+  routed database.
 
 Open:
 
-- detailed routing does not converge: run r02 stopped at 408 markers, 403
-  of the last 438 over the loop SRAM, where its abstract leaves Metal4
-  open between supply pins. `flow/grt_pre.tcl` now closes Metal4 over the
-  SRAMs to signals, which has not been run. The loop SRAM's place in the
-  middle of band B makes it a thoroughfare (review row 19);
-- no GDS exists, so DRC, LVS, antenna, IR drop, power and extracted
-  timing are open. The seal ring and fill (`flow/finish_gds.py`,
+- detailed routing does not converge. In run r03, without the Metal4
+  keep-out, the markers stood at 839 after 9 passes, and 834 of 890 at pass
+  5 lay over the loop SRAM: Metal4 wires shorted to its supply pins at its
+  north and south edges, and TopMetal1 wires broke spacing on tracks that
+  the technology LEF sets at 2.28 um for a width and spacing of 1.64 um.
+  The committed flow closes Metal4 over the loop SRAM for both routers and
+  sets the TopMetal1 tracks to 3.28 um; its detailed route is running;
+- no signed GDS exists, so DRC, LVS, antenna, IR drop, power and
+  extracted timing are open. The seal ring and fill (`flow/finish_gds.py`,
   `make gds-finish`) have run only on a stand-in GDS of the unrouted
   placement, where the kit's density run went from 12 failing rules to
-  none (Activ 39.2%, GatPoly 17.2%, Metal1 to TopMetal2 39 to 56%) and
-  the fill and seal-ring rule tables passed on the whole chip; and
-  the whole `signoff run` has not been run, so `signoff/pending` holds
-  only the miss of the project's own hold-buffer check;
-- the hold-buffer check fails its cross-check against the stage logs
-  (1,358 delay cells found, 529 logged);
+  none; and the whole `signoff run` has not been run;
 - the revision B candidate list has run only on a clock-tree database
   with a stand-in SPEF;
 - the engines are not held to the plan's bands: the flat netlist names only
-  registers, so the placer puts engines 2 and 3 in band A and engines 0
-  and 1 in bands B and C (`runs/p02-place.rst`);
-- a context build takes 360 cycles against a deadline margin of about 417,
-  and the wait of a first context build behind a running update has no
+  registers, so the placer spreads engines and the loop unit across bands
+  (`runs/p02-place.rst`);
+- a host that keeps the link busy with register reads for about 190 us can
+  delay the loop unit's last update job of a segment into the next
+  segment's deadline margin; the specification forbids it, and there is no
   test (review row 18);
 - revision B (hold and transition ECO) has not started.
 
@@ -123,7 +132,8 @@ the flow through global placement, followed by the floorplan check
 database. The floorplan check fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply.
 
-`make signoff` runs the whole flow to GDS from a clean checkout, then
+`make handoff` writes the hand-off views into `build/trk/handoff/` from the
+final database. `make signoff` runs the whole flow to GDS from a clean checkout, then
 `signoff run signoff/trk.toml` and the project's own checks: the floorplan
 check on every stage, the hold-buffer area, the revision B candidate list,
 the scan shift simulation (`make scan-sim`) and the four-state reset
