@@ -84,3 +84,77 @@ The unrepaired setup misses at global routing were the link receive FIFO's
 read paths into ``lnk_proto`` (a crossing held to 7.5 ns by
 ``set_max_delay``), slowed by long wires from the east pads. Repair left
 -0.19 ns on the same paths.
+
+Detailed routing without the keep-out
+-------------------------------------
+
+The first detailed route ran on ``build/trk3``'s global route, which had
+neither the keep-out (the obstruction had been moved to a stage that this
+database had passed) nor the new tracks. The markers after each pass, on 8
+threads::
+
+    38751  22315  19388  2074  1005  890  849  839
+
+Of the 890 markers at pass 5, 834 lay over the loop SRAM: 448 on Metal4
+(215 shorts with VSS and 129 with VDD, at its north and south edges), 246
+on TopMetal1 (spacing between signal wires), 111 on Metal5. The global
+router had 985,522 tracks of Metal4 both with and without an obstruction
+over every SRAM, so it does not derate its capacity for an obstruction over
+a macro. The technology LEF puts TopMetal1 tracks 2.28 um apart, while the
+layer's width and spacing are 1.64 um each, so neighbouring tracks cannot
+both be used.
+
+The run was stopped and run again with the routing ended after pass 8, to
+reach a database for sign-off. After pass 8 (839 markers) the flow's
+antenna repair inserted diodes for 161 violations and routed again, which
+ended at 1,928 markers, and a third round after 10 more violations started
+at 3,339. That run was stopped too.
+
+Detailed routing with the keep-out and TopMetal1 tracks
+-------------------------------------------------------
+
+Commit ad18761 closes Metal4 over the loop SRAM for the detailed router (an
+obstruction) and for the global router (a region adjustment of 1.0), and
+sets the TopMetal1 tracks to 3.28 um. The global-route hook re-makes the
+tracks and keep-outs, so ``build/trk5`` restarted from ``build/trk3``'s
+clock tree. Global routing ended with no overflow, WNS -0.14 ns and TNS
+-0.95 ns after repair, one hold endpoint left at -0.044 ns (a scan input
+of ``lnk_proto``), and antennas 646, 64, 17, 0. TopMetal1 demand fell from
+5,592 to 3,627 tracks.
+
+Detailed routing on 6 threads gave::
+
+    40076  23122  21013  1734  873
+
+and after pass 4 no marker was left on TopMetal1 and 121 on Metal4, against
+about 1,000 there in the first run. Metal2 (535) and Metal3 (143) now hold
+most of them::
+
+    Viol/Layer      Metal2 Metal3 Metal4   Via4 Metal5
+    Metal Spacing      201      8     25      0      5
+    Short              334    135     96      1     68
+
+That run was stopped for time and run again on 14 threads, ended after pass
+5 and without the flow's antenna rounds after detailed routing, so that a
+routed database reaches sign-off (``DETAILED_ROUTE_END_ITERATION=5
+SKIP_ANTENNA_REPAIR_POST_DRT=1`` on the command line, not committed). The
+passes gave the same counts as on 6 threads and ended at 444 markers::
+
+    Viol/Layer      Metal2 Metal3 Metal4 Metal5
+    Metal Spacing       85      3     14      4
+    Short              131     74     43     90
+
+Of the 444, 433 lie at x = 1,300 to 1,400 um and y = 1,300 to 1,500 um,
+where the closed loop SRAM meets the spine: traffic of band B's east half
+that crossed the SRAM before now turns round its west end in one window.
+The remedy is in the floorplan (a channel at the SRAM's west end, or the
+SRAM out of the middle of band B), not in the router's settings.
+
+CI from a clean clone
+---------------------
+
+``make ci`` in a fresh clone of commit ac99305, with an empty home folder,
+while detailed routing ran beside it on 14 threads: model self-test, then
+lock (not applicable outside the project's checkout), design, bench (17
+items), coverage and mutants, and the flow through global placement, the
+floorplan check and ``signoff --early`` all passed, in 19 min 30 s.

@@ -46,7 +46,7 @@ commit that made them.
 | Global route overflow | none | 0 | r03-route |
 | Equivalence, RTL match, gate simulation | pass | pass on the globally routed netlist | r02-route |
 | Clock-domain crossings | listed schemes | pass | r02-route |
-| Detailed routing | no markers | 839 router markers after 9 passes, 834 of 890 over the loop SRAM at pass 5 | r03-route |
+| Detailed routing | no markers | 444 router markers after 6 passes (committed flow), 433 where the loop SRAM meets the spine | r03-route, ad18761 |
 | DRC, LVS, antenna on GDS | clean | not run on a routed GDS | - |
 | Max transition, core nets | 1.2 ns | not measured on a routed design | - |
 | Static IR drop | under 3% per rail | not analysed | - |
@@ -87,7 +87,10 @@ Open:
   north and south edges, and TopMetal1 wires broke spacing on tracks that
   the technology LEF sets at 2.28 um for a width and spacing of 1.64 um.
   The committed flow closes Metal4 over the loop SRAM for both routers and
-  sets the TopMetal1 tracks to 3.28 um; its detailed route is running;
+  sets the TopMetal1 tracks to 3.28 um. Its route, stopped after 6 passes,
+  has no TopMetal1 marker and 444 in all, 433 of them in the one window
+  where band B's east traffic now turns round the SRAM's west end; the next
+  fix is a floorplan channel there (review row 19);
 - no signed GDS exists, so DRC, LVS, antenna, IR drop, power and
   extracted timing are open. The seal ring and fill (`flow/finish_gds.py`,
   `make gds-finish`) have run only on a stand-in GDS of the unrouted
@@ -124,8 +127,8 @@ Python 3 with NumPy, and `rumur` for the protocol models.
 make ci
 ```
 
-This runs the model's self-test, then side by side (about 24 minutes on 8
-threads, with the flow the longer branch)
+This runs the model's self-test, then side by side (19.5 minutes on 8
+threads from a clean clone, with the flow the longer branch)
 `signoff run signoff/trk.toml --only lock,design,bench,coverage,mutants` and
 the flow through global placement, followed by the floorplan check
 (`flow/check_floorplan.tcl`) and `signoff run --early` on the placed
