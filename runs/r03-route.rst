@@ -158,3 +158,20 @@ while detailed routing ran beside it on 14 threads: model self-test, then
 lock (not applicable outside the project's checkout), design, bench (17
 items), coverage and mutants, and the flow through global placement, the
 floorplan check and ``signoff --early`` all passed, in 19 min 30 s.
+
+Whole sign-off on the routed database
+-------------------------------------
+
+``signoff run signoff/trk.toml -D build=build/trk5 -j 14`` on the GDS with
+seal ring and fill. Checks that passed: lock, design, size, structure,
+bench, crossings, coverage, equiv, placement, parasitics, corners, grid,
+gatesim, macros, exceptions, constrained, sdc, mutants, power, ir, rtl.
+Checks that failed: antenna (0 of 1), electrical (7 of 19), slack (32 of
+39), clocks (20 of 22), routing (3 of 13: 157 shorts, Metal2 119, Metal3
+69, Metal4 40, Metal5 88 rule markers, 42 nets on TopMetal2 at the pads),
+lvs (24 of 25). DRC had not finished when the session ended, so the run
+has no verdict line. Own checks on the same database: hold buffers 0.91%
+(607 cells) PASS, revision B candidates 1.09% PASS (774 pins beyond 1.2 ns
+at the slow corner), scan shift on all six chains PASS, four-state
+simulation PASS; the floorplan check crashed inside openroad on
+6_final.odb after five items passed.
