@@ -47,10 +47,10 @@ commit that made them.
 | Equivalence, RTL match, gate simulation | pass | pass on the globally routed netlist | r02-route |
 | Clock-domain crossings | listed schemes | pass | r02-route |
 | Detailed routing | no markers | 444 router markers after 6 passes (committed flow), 433 where the loop SRAM meets the spine | r03-route, ad18761 |
-| DRC, LVS, antenna on GDS | clean | not run on a routed GDS | - |
+| DRC, LVS, antenna on GDS | clean | LVS 24 of 25, antenna fails, DRC unfinished | r03-route, 6c13498 |
 | Max transition, core nets | 1.2 ns | not measured on a routed design | - |
-| Static IR drop | under 3% per rail | not analysed | - |
-| Sign-off | SIGNOFF PASS | not run whole | - |
+| Static IR drop | under 3% per rail | ir check passes | r03-route |
+| Sign-off | SIGNOFF PASS | run whole except DRC; 21 checks pass, 6 fail (signoff/pending) | r03-route |
 
 Closed:
 
