@@ -399,11 +399,14 @@ run_item macro-rows {
   if {[$loop_box yMin] < $row_top(2) || [$loop_box yMax] > $row_bottom(3)} {
     lappend problems "loop SRAM outside band B"
   }
-  set band_centre [expr {($row_top(2) + $row_bottom(3)) / 2.0}]
-  set loop_offset [microns $block [expr {([$loop_box yMin] + [$loop_box yMax]) / 2.0 - $band_centre}]]
+  # Bank 7's register strip above the loop SRAM
+  set register_strip [microns $block [expr {$row_bottom(3) - [$loop_box yMax]}]]
+  if {$register_strip < 40.0 || $register_strip > 80.0} {
+    lappend problems [format "strip between the loop SRAM and bank 7 is %.2f um, not 40 to 80 um" $register_strip]
+  }
 
-  set text [format "12 banks MX R0 MX R0 MX R0 flush west and east, bands %s um, loop SRAM R0 flush east at band B centre %+.2f um" \
-    [join $bands {, }] $loop_offset]
+  set text [format "12 banks MX R0 MX R0 MX R0 flush west and east, bands %s um, loop SRAM R0 flush east %.2f um below bank 7" \
+    [join $bands {, }] $register_strip]
   if {[llength $problems]} {
     set text [join $problems {; }]
   }
@@ -491,9 +494,13 @@ run_item pad-sides {
 # Routing layers
 # ----------------------------------------------------------------------------
 
-# Highest routing level that a wire reaches, through its paths and vias
+# Highest routing level that a wire reaches, through its paths and vias.
+# One decoder serves every wire. Deleting one after each wire crashed
+# openroad with a double free on a routed database.
+set wire_decoder [odb::dbWireDecoder]
+
 proc wire_top_level {wire} {
-  set decoder [odb::dbWireDecoder]
+  set decoder $::wire_decoder
   $decoder begin $wire
   set top 0
   while {1} {
@@ -515,7 +522,6 @@ proc wire_top_level {wire} {
       set top $level
     }
   }
-  odb::delete_dbWireDecoder $decoder
   return $top
 }
 
@@ -546,7 +552,42 @@ run_item routing-layers {
   if {[llength $above]} {
     lappend problems "[llength $above] signal nets above $max_layer, first: [join [lrange $above 0 2] {, }]"
   }
-  set text "settings $min_setting to $max_setting, database levels $block_min to $block_max"
+
+  # Ports above the top signal layer must be bond pads
+  set bond_ports 0
+  set stray_ports {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getRoutingLevel] <= $max_level} {
+          continue
+        }
+        set on_bond_pad 0
+        foreach iterm [[$bterm getNet] getITerms] {
+          set inst [$iterm getInst]
+          set inst_box [$inst getBBox]
+          if {[string match bondpad_* [[$inst getMaster] getName]]
+              && [$box xMin] >= [$inst_box xMin] && [$box yMin] >= [$inst_box yMin]
+              && [$box xMax] <= [$inst_box xMax] && [$box yMax] <= [$inst_box yMax]} {
+            set on_bond_pad 1
+          }
+        }
+        if {$on_bond_pad} {
+          incr bond_ports
+        } else {
+          lappend stray_ports "[$bterm getName] on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+  }
+  if {[llength $stray_ports]} {
+    lappend problems "[llength $stray_ports] ports above $max_layer outside their bond pads, first: [join [lrange $stray_ports 0 2] {, }]"
+  }
+
+  set text "settings $min_setting to $max_setting, database levels $block_min to $block_max, $bond_ports signal ports on $power_layer bond pads only"
   if {$routed} {
     append text ", $routed routed nets all on $max_layer or below, none on $power_layer"
   } else {
