@@ -73,8 +73,11 @@ signoff: finish gds-finish
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
 
+# Checks run side by side; DRC and LVS take most of the time.
+SIGNOFF_JOBS ?= 8
+
 signoff-run:
-	$(SIGNOFF) run signoff/trk.toml --out build/signoff/trk
+	$(SIGNOFF) run signoff/trk.toml -j $(SIGNOFF_JOBS) --out build/signoff/trk
 
 -include flow/flow.mk
 -include flow/checks.mk

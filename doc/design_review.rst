@@ -201,8 +201,15 @@ test or run has been run on the design as it stands.
        (834 of 890 in run r03), where signals crossed on Metal4 between
        its supply pins and on TopMetal1 tracks closer than the layer's
        spacing. Metal4 over the loop SRAM is closed for both routers and
-       the TopMetal1 tracks are set to 3.28 um.
-     - Global route of runs r01 to r03, detailed route of r03.
+       the TopMetal1 tracks are set to 3.28 um. The traffic then met at
+       the SRAM's west end (433 of 444 markers in run r03), so the SRAM
+       moves north to 78.26 um below bank 7's pin edge. That strip holds
+       bank 7's registers, whose wires run west to the spine, and band B's
+       east half keeps one region below the SRAM. A partial placement
+       blockage holds the strip to 30% cell density, since the placer
+       otherwise filled it with loop-unit and link cells (global routing
+       then overflowed at both of its ends).
+     - Global route of runs r01 to r03, detailed route of r03 and r04.
      - Run
    * - 20
      - Loaded every cycle from the same band register, the write-data pin

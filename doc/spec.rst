@@ -534,8 +534,11 @@ Row    Banks   Orientation  Bottom, um      Pins face
 =====  ======  ===========  ==============  =========
 
 Band B keeps 38% of the free height (516 um) and bands A and C 412 um each.
-The loop-state SRAM is R0, flush east in the middle of band B, with its
-pins facing bank 5. The placer places the units within the bands by
+The loop-state SRAM is R0 and flush east in band B, with its pins facing
+bank 5. Its back lies 78.26 um below bank 7's pin edge, a strip that holds
+bank 7's registers and is held to 30% cell density by a partial
+placement blockage, so that the rest of band B's east half is one region
+373 um high. The placer places the units within the bands by
 connectivity. The plan's assignment of engines 0 and 1 to band A and 2 and
 3 to band C is not enforced, since the flat netlist names only the
 registers of each unit.

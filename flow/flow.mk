@@ -54,6 +54,9 @@ $(TRK_SCRIPTS)/abc_area.script: flow/abc_area.script
 # A fresh checkout gives every source a new date, and the flow decides by
 # dates. When the content of every input equals that of the last run, the
 # results are touched in their old order, so that they count as current.
+# Each gets a date of its own, 0.1 ms apart: touched in one burst they
+# shared dates, and the next round put them in reverse name order, which
+# rebuilt the flow from the tap cells on.
 TRK_HOOKS  = abc_area.script config.mk floorplan.tcl macros.tcl rows.tcl pdn.tcl tracks.tcl \
 	fastroute.tcl grt_pre.tcl sram_keepout.tcl scan_replace.tcl scan_stitch.tcl cts_pre.tcl cts_post.tcl
 TRK_INPUTS = $(sort $(wildcard rtl/*.sv constraints/*.sdc design.json) $(addprefix flow/,$(TRK_HOOKS)))
@@ -64,8 +67,10 @@ inputs-stamp:
 	@sha256sum $(TRK_INPUTS) > $(TRK_STAMP).new
 	@if [ -d $(TRK_RESULT) ] && cmp -s $(TRK_STAMP).new $(TRK_STAMP); then \
 	  echo "flow inputs unchanged: keeping the results in $(TRK_BUILD)"; \
-	  ls -tr -d $(TRK_BUILD)/results/*/*/*/* $(TRK_BUILD)/logs/*/*/*/* $(TRK_BUILD)/reports/*/*/*/* $(TRK_BUILD)/objects/*/*/*/* 2>/dev/null | \
-	    while read -r file; do touch -h "$$file"; done; \
+	  find $(TRK_BUILD)/results $(TRK_BUILD)/logs $(TRK_BUILD)/reports $(TRK_BUILD)/objects -mindepth 4 -maxdepth 4 \
+	    -printf '%T@ %p\n' 2>/dev/null | sort -k1,1n -k2,2 | cut -d' ' -f2- | \
+	    awk -v start=$$(date +%s) '{ printf "%d.%09d %s\n", start, NR * 100000, $$0 }' | \
+	    while read -r date file; do touch -h -d @$$date "$$file"; done; \
 	fi
 	@mv $(TRK_STAMP).new $(TRK_STAMP)
 

@@ -105,12 +105,32 @@ foreach entry $banks {
   place_flush $inst [lindex $column_left $column] [lindex $row_bottom $row] [lindex $row_orient $row]
 }
 
-# The loop SRAM sits flush east in the middle of band B, pins facing bank 5.
-set band_b_bottom [expr {[lindex $row_bottom 2] + $bank_height}]
-set band_b_top    [lindex $row_bottom 3]
-set loop_bottom   [expr {$core_bottom + [snap [expr {($band_b_bottom + $band_b_top - $loop_height) / 2.0 - $core_bottom}]]}]
+# The loop SRAM sits flush east with its pins facing bank 5 and its back
+# 80 um below bank 7's pin edge. Placed mid-band it split band B's east half
+# in two, and their traffic met at its west end (433 of 444 router markers
+# in run r03). The narrow strip holds only bank 7's registers, whose wires
+# run west to the spine.
+set band_b_top     [lindex $row_bottom 3]
+set register_strip 80.0
+set loop_bottom    [expr {$core_bottom + [snap [expr {$band_b_top - $register_strip - $loop_height - $core_bottom}]]}]
 set loop_inst     [lindex $loops 0]
 place_flush $loop_inst [expr {$core_right - $loop_width}] $loop_bottom R0
+
+# ----------------------------------------------------------------------------
+# Bank 7's register strip
+# ----------------------------------------------------------------------------
+
+# The placer may fill 30% of the strip, room for bank 7's 283 cells
+# (11% of it) and their repair buffers. Left open, the placer filled half
+# of it with loop-unit and link cells whose wires then had to leave round
+# the SRAM's ends, and global routing overflowed at both of them. A fence
+# for bank 7's cells instead stopped the placer's timing repair (RSZ-2008)
+# on the chip reset net, which reaches them.
+set bank7     [lindex $banks 7 1]
+set bank7_box [$bank7 getBBox]
+set loop_box  [$loop_inst getBBox]
+set strip     [odb::dbBlockage_create $block [$loop_box xMin] [$loop_box yMax] [$loop_box xMax] [$bank7_box yMin]]
+$strip setMaxDensity 30.0
 
 foreach entry [concat $banks [list [list loop $loop_inst]]] {
   set inst [lindex $entry 1]
