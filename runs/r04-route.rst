@@ -61,10 +61,26 @@ Setup after global route, repair   WNS -0.03, TNS -0.18    WNS -0.14, TNS -0.95
 Antenna repair at global route     683, 75, 22, 4 ... 1    646, 64, 17, 0
 Router markers by pass             44060, 24756, 22887,    40076, 23122, 21013,
                                    2335, 732, 500, 267,    1734, 873, 444
-                                   214, 116, 74, 34        (stopped)
+                                   214, 116, 74, 34, 16,   (stopped)
+                                   16, 0
+Antenna rounds after routing       202, 13, 5, 0           skipped
+Markers at the end of each round   0, 0, 0, 0              444
+Detailed routing, 14 threads       2 h 02 min              -
 =================================  ======================  ====================
 
 At pass 5, 255 of the 500 markers lay at x = 1,300 to 1,400 um just south
 of the SRAM's south-west corner, where the spine is densest, and 65 and 41
 at the corners of banks 5 and 9 beside the spine. The later passes cleared
 them.
+
+After the first route the flow's antenna repair found 202 violations,
+placed diodes and routed again. Three more rounds found 13, 5 and none,
+and every round ended with no router marker::
+
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+
+The floorplan check passed every item on the routed database
+(``5_route.odb``), where it had crashed on r03's final one: 60,615 routed
+nets all on TopMetal1 or below, and the 42 signal ports on their bond
+pads.

@@ -25,7 +25,7 @@ The design is **not signed off**. The RTL is complete and frozen, and its
 twelve-run bench, coverage and mutants pass. With the loop SRAM moved out
 of the middle of band B (commit 6830e9c), the committed flow routes the
 full design: global routing ends with no overflow and detailed routing with
-no router marker (run r04-route). The whole sign-off has been run once, on
+no router marker or antenna violation (run r04-route). The whole sign-off has been run once, on
 run r03's partly routed layout, where 21 checks passed, six failed and DRC
 did not finish; it has not yet been run on r04's route. Figures below name
 the run and commit that made them.
@@ -45,7 +45,7 @@ the run and commit that made them.
 | SRAM input hold, no buffers | met | +0.41 ns slow, +0.18 ns fast | r02-route |
 | Hold buffers | under 10% of cell area | 607 from the tree and 182 at global route; 0.91% on r03's final database | r04-route, r03-route |
 | Global route overflow | none | 0 | r04-route, 6830e9c |
-| Detailed routing | no markers | 0 after 13 passes, before the antenna rounds | r04-route, 6830e9c |
+| Detailed routing | no markers | 0, and 0 antenna violations after 4 repair rounds | r04-route, 6830e9c |
 | DRC, LVS, antenna on GDS | clean | r03: LVS 24 of 25, antenna fails, DRC unfinished | r03-route, 6c13498 |
 | Max transition, core nets | 1.2 ns | not measured on a routed design | - |
 | Static IR drop | under 3% per rail | ir check passes | r03-route |
@@ -74,15 +74,14 @@ Closed:
 
 Open:
 
-- run r04's route has not yet been through the antenna rounds, finishing,
-  the GDS and sign-off, so the pending rows still give run r03's figures;
+- run r04's route (no router marker, no antenna violation) has not yet
+  been through finishing, the GDS and sign-off, so the pending rows still
+  give run r03's figures;
 - the sign-off's routing item counts the 42 signal ports, which lie on the
   bond pads' TopMetal2, as nets above TopMetal1. This is listed as a fault
   of the command (`signoff/pending`), and the floorplan check's
   routing-layers item stands in for it;
 - DRC has never finished on a routed GDS;
-- the floorplan check crashed inside openroad on r03's final database;
-  its wire decoding was changed, and it has not yet run on a routed one;
 - the engines are not held to the plan's bands: the flat netlist names only
   registers, so the placer spreads engines and the loop unit across bands
   (`runs/p02-place.rst`);
