@@ -84,3 +84,43 @@ The floorplan check passed every item on the routed database
 (``5_route.odb``), where it had crashed on r03's final one: 60,615 routed
 nets all on TopMetal1 or below, and the 42 signal ports on their bond
 pads.
+
+Sign-off on the routed database
+-------------------------------
+
+``make signoff NUM_CORES=14 SIGNOFF_JOBS=14`` ran finishing, the GDS and
+its seal ring and fill in 13 minutes, then ``signoff run`` on 14 cores.
+The checks below had reported when the session ended. LVS and DRC were
+still running, and the project's own checks, which run after the command,
+had not started.
+
+============  ==============  ================================================
+Check         Items passed    Result
+============  ==============  ================================================
+antenna       1 of 2          no violation; only the r03 pending row failed
+routing       5 of 6          no marker, open or short; top_layer counts the
+                              42 bond pad ports (a fault of the command)
+ir            2 of 2          pass
+slack         34 of 39        setup -1.13 ns, hold -0.152 ns (fast)
+electrical    7 of 19         slew, capacitance
+clocks        20 of 22        clock-pin slew at typical 729 ps (84 pins)
+others        all             lock, design, size, structure, bench,
+                              placement, crossings, equiv, coverage,
+                              parasitics, corners, grid, macros, gatesim,
+                              constrained, exceptions, sdc, power, mutants,
+                              rtl
+============  ==============  ================================================
+
+The setup misses are bank 7's read data (worst ``A_DOUT[43]`` into
+``rdata[43]``, 28 endpoints): 24 of bank 7's capture registers were placed
+south of the loop SRAM, away from their pins, and the same nets break the
+SRAM's 64 fF output limit (up to 329.9 fF). The hold misses are scan inputs
+in the loop unit (11 endpoints at the fast corner). Of the 593 slew misses
+at the slow corner, 544 are on core nets (worst 2.20 ns), mostly long nets
+left on small drivers, such as ``place26310`` (sg13g2_buf_1, fanout 9),
+and the write-data register of each band, which drives four banks (review
+row 20). The rest are the link and scan output pads into the 10 pF board
+load, whose bond pads have no Liberty and cannot be listed with the pads.
+The next step is a scripted repair on the routed database (repair of
+design and timing on the extracted parasitics, then an incremental route)
+and a placement of each bank's capture registers at its pins.

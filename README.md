@@ -25,9 +25,10 @@ The design is **not signed off**. The RTL is complete and frozen, and its
 twelve-run bench, coverage and mutants pass. With the loop SRAM moved out
 of the middle of band B (commit 6830e9c), the committed flow routes the
 full design: global routing ends with no overflow and detailed routing with
-no router marker or antenna violation (run r04-route). The whole sign-off has been run once, on
-run r03's partly routed layout, where 21 checks passed, six failed and DRC
-did not finish; it has not yet been run on r04's route. Figures below name
+no router marker or antenna violation (run r04-route). On r04's GDS the
+sign-off's antenna, routing (apart from a fault of the command), IR and
+logic checks pass, while slack, electrical and clocks fail, and LVS and DRC
+had not finished when the session ended. Figures below name
 the run and commit that made them.
 
 | Target | Specification | Measured | Run, commit |
@@ -46,10 +47,11 @@ the run and commit that made them.
 | Hold buffers | under 10% of cell area | 607 from the tree and 182 at global route; 0.91% on r03's final database | r04-route, r03-route |
 | Global route overflow | none | 0 | r04-route, 6830e9c |
 | Detailed routing | no markers | 0, and 0 antenna violations after 4 repair rounds | r04-route, 6830e9c |
-| DRC, LVS, antenna on GDS | clean | r03: LVS 24 of 25, antenna fails, DRC unfinished | r03-route, 6c13498 |
-| Max transition, core nets | 1.2 ns | not measured on a routed design | - |
-| Static IR drop | under 3% per rail | ir check passes | r03-route |
-| Sign-off | SIGNOFF PASS | r03: 21 checks pass, 6 fail (signoff/pending), DRC unfinished | r03-route |
+| DRC, LVS, antenna on GDS | clean | antenna and routing clean; LVS and DRC unfinished at the end of the session | r04-route, 5620f05 |
+| Max transition, core nets | 1.2 ns | 544 core pins over, worst 2.20 ns (slow corner) | r04-route, 5620f05 |
+| Static IR drop | under 3% per rail | ir check passes | r04-route, 5620f05 |
+| Extracted setup and hold | met at slow and fast | setup -1.13 ns (bank 7 read data), hold -0.152 ns (fast) | r04-route, 5620f05 |
+| Sign-off | SIGNOFF PASS | r04: slack, electrical, clocks fail, LVS and DRC unfinished; the other checks pass (signoff/pending) | r04-route, 5620f05 |
 
 Closed:
 
@@ -69,19 +71,21 @@ Closed:
 - global and detailed routing of the committed flow (run r04-route): the
   loop SRAM sits 78.26 um below bank 7's pin edge with a strip held to 30%
   cell density, where mid-band it split band B's east half (review row 19);
-- a routed GDS with seal ring and fill, from run r03, and one whole
-  sign-off run on it (`runs/r03-route.rst`).
+- a routed GDS with seal ring and fill from the committed flow (run r04),
+  with no router marker and no antenna violation.
 
 Open:
 
-- run r04's route (no router marker, no antenna violation) has not yet
-  been through finishing, the GDS and sign-off, so the pending rows still
-  give run r03's figures;
+- sign-off of run r04's routed GDS: setup misses by 1.13 ns on bank 7's
+  read data, whose capture registers were partly placed south of the loop
+  SRAM, hold by 0.152 ns on loop-unit scan inputs, 544 core pins over the
+  1.2 ns slew limit and 84 clock pins over 150 ps at typical
+  (`runs/r04-route.rst`). LVS and DRC had not finished when the session
+  ended, and DRC has never finished on a routed GDS;
 - the sign-off's routing item counts the 42 signal ports, which lie on the
   bond pads' TopMetal2, as nets above TopMetal1. This is listed as a fault
   of the command (`signoff/pending`), and the floorplan check's
   routing-layers item stands in for it;
-- DRC has never finished on a routed GDS;
 - the engines are not held to the plan's bands: the flat netlist names only
   registers, so the placer spreads engines and the loop unit across bands
   (`runs/p02-place.rst`);

@@ -15,7 +15,7 @@ with 5% OCV unless a row says otherwise.
 | r02-route | e1c528e to 75170f8 | detailed route, stopped | -0.16 (global route) | -2.22 | +0.03 (tree) | 9, then 0 | 408 router markers, 403 of 438 over the loop SRAM | 1,100,012 cells | logic checks and scan shift pass on the globally routed netlist |
 | f03-function | dc21e99 | bench, coverage, mutants | - | - | - | - | - | - | 12 bench runs; coverage 99.19% / 98.77%; mutants 28 of 30, 18 of 20 |
 | r03-route | 4d6db7d, ad18761 | detailed route | -0.19 (global route) | -0.80 | +0.03 (global route) | 2, then 0 | 444 router markers after 6 passes (ad18761) | - | clock wires on Metal4 and Metal5; first routed GDS; sign-off: 21 checks pass, 6 fail, DRC unfinished |
-| r04-route | 6830e9c | detailed route with antenna repair | -0.03 (global route) | -0.18 | hold repaired (607 tree, 182 global route buffers) | 108, 13, then 0 | 0 router markers, 0 antenna violations after 4 rounds | - | loop SRAM 78 um below bank 7 with a 30% strip; routed clean in 2 h on 14 threads |
+| r04-route | 6830e9c | GDS, sign-off without LVS and DRC | -1.13 (extracted; -0.03 at global route) | -8.66 | -0.152 (fast, extracted) | 108, 13, then 0 | 0 router markers, 0 antenna violations after 4 rounds | - | loop SRAM 78 um below bank 7 with a 30% strip; routed clean in 2 h on 14 threads |
 
 Records: `f01-function.rst`, `m01-murphi.rst`, `p01-place.rst`,
 `s01-synth.rst`, `p02-place.rst`, `f02-function.rst`, `r01-route.rst`,
