@@ -47,11 +47,11 @@ the run and commit that made them.
 | Hold buffers | under 10% of cell area | 607 from the tree and 182 at global route; 0.91% on r03's final database | r04-route, r03-route |
 | Global route overflow | none | 0 | r04-route, 6830e9c |
 | Detailed routing | no markers | 0, and 0 antenna violations after 4 repair rounds | r04-route, 6830e9c |
-| DRC, LVS, antenna on GDS | clean | antenna and routing clean; LVS and DRC unfinished at the end of the session | r04-route, 5620f05 |
-| Max transition, core nets | 1.2 ns | 544 core pins over, worst 2.20 ns (slow corner) | r04-route, 5620f05 |
-| Static IR drop | under 3% per rail | ir check passes | r04-route, 5620f05 |
-| Extracted setup and hold | met at slow and fast | setup -1.13 ns (bank 7 read data), hold -0.152 ns (fast) | r04-route, 5620f05 |
-| Sign-off | SIGNOFF PASS | r04: slack, electrical, clocks fail, LVS and DRC unfinished; the other checks pass (signoff/pending) | r04-route, 5620f05 |
+| DRC, LVS, antenna on GDS | clean | antenna and routing clean; LVS and DRC unfinished at the end of the session | r04-route, 6830e9c |
+| Max transition, core nets | 1.2 ns | 544 core pins over, worst 2.20 ns (slow corner) | r04-route, 6830e9c |
+| Static IR drop | under 3% per rail | ir check passes | r04-route, 6830e9c |
+| Extracted setup and hold | met at slow and fast | setup -1.13 ns (bank 7 read data), hold -0.152 ns (fast) | r04-route, 6830e9c |
+| Sign-off | SIGNOFF PASS | r04: slack, electrical, clocks fail, LVS and DRC unfinished; the other checks pass (signoff/pending) | r04-route, 6830e9c |
 
 Closed:
 
