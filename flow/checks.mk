@@ -16,9 +16,10 @@ CHECK_UNSTITCHED ?=
 # Floorplan and scan
 # ----------------------------------------------------------------------------
 
-# Global placement must exist, and every later stage present is checked too.
+# The first stage named must exist, and every later one present is checked
+# too.
 check-floorplan:
-	@test -f $(CHECK_RESULTS)/3_3_place_gp.odb || { echo "FAIL  no $(CHECK_RESULTS)/3_3_place_gp.odb"; exit 1; }
+	@test -f $(CHECK_RESULTS)/$(firstword $(CHECK_STAGES)).odb || { echo "FAIL  no $(CHECK_RESULTS)/$(firstword $(CHECK_STAGES)).odb"; exit 1; }
 	@status=0; \
 	for stage in $(CHECK_STAGES); do \
 	  test -f $(CHECK_RESULTS)/$$stage.odb || continue; \

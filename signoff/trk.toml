@@ -6,17 +6,19 @@ include = "signoff/trk.limits.toml"
 design = "design.json"
 patience = 4
 
-# The layout checks read the final database; -D stage=4_cts and the like
-# point them at an earlier one while working.
+# The layout checks read the final database of the repair stage's variant
+# (flow/eco.mk); -D variant=base reads the flow's own, and -D stage=4_cts
+# and the like point them at an earlier one while working.
 [vars]
-build = "build/trk"
-stage = "6_final"
+build   = "build/trk"
+variant = "eco"
+stage   = "6_final"
 
 [files]
 synth = "$build/results/ihp-sg13g2/trk/base/1_2_yosys.v"
-odb   = "$build/results/ihp-sg13g2/trk/base/$stage.odb"
+odb   = "$build/results/ihp-sg13g2/trk/$variant/$stage.odb"
 # The flow's GDS with the seal ring and density fill (flow/finish_gds.py)
-gds   = "$build/results/ihp-sg13g2/trk/base/6_finished.gds"
+gds   = "$build/results/ihp-sg13g2/trk/$variant/6_finished.gds"
 
 # ----------------------------------------------------------------------------
 # Corners with the pad libraries

@@ -1,0 +1,388 @@
+# ============================================================================
+# eco.tcl : repair stage on the routed database (flow variant "eco")
+# ============================================================================
+#
+# Reads the base flow's routed database with the parasitics that sign-off
+# extracted from its final layout, and repairs what the flow's own wire
+# estimate hid. In run r04 the extracted wire capacitance of long nets was
+# 1.3 to 3 times the flow's estimate, and sign-off found:
+#
+#  - setup misses on an SRAM's read data, whose capture logic the placer
+#    had put far from the read pins (bank 7, south of the loop SRAM);
+#  - clock-pin slew on registers that the tree builder hung 400 to 800 um
+#    from their buffer;
+#  - slew and capacitance misses on long nets with small drivers, and hold
+#    misses on scan inputs at the fast corner.
+#
+# The stage pulls each failing read path's logic to its SRAM pin, gives far
+# clock sinks a buffer of their own, repairs design rules and timing on the
+# extracted parasitics, legalizes only new, moved and resized cells, and
+# routes the touched nets again (global route, detailed route of the nets
+# without wires, antenna repair). The result is written as this variant's 5_route.odb, on
+# which the stock finishing steps run.
+#
+# Inputs (flow.mk): 5_4_eco_in.odb and .sdc in this variant's results, and
+# TRK_ECO_SPEF_SLOW, TRK_ECO_SPEF_FAST (sign-off's SPEF of the base layout).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_in.odb 5_4_eco_in.sdc
+set_propagated_clock [all_clocks]
+
+namespace eval ::trk_eco {
+
+variable block [ord::get_db_block]
+variable tech  [ord::get_db_tech]
+
+# Margins, from run r04's gap between the flow's estimate and extraction
+variable read_slack_ns   0.10  ;# read paths below this are pulled in
+variable read_reach_um   50.0  ;# and those whose first gate is further
+variable far_sink_um     150.0 ;# clock sinks beyond this get a buffer
+variable group_um        120.0 ;# far sinks within this share one
+variable clock_buffer    sg13g2_buf_8
+variable slew_margin     20    ;# percent
+variable cap_margin      20    ;# percent
+variable setup_margin_ns 0.05
+variable hold_margin_ns  0.05
+
+proc um {dbu} { format %.2f [ord::dbu_to_microns $dbu] }
+proc log {args} { puts "\[ECO\] [join $args]" }
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+proc read_extracted {corner spef} {
+  if {![file readable $spef]} { error "ECO: no SPEF for corner $corner: $spef" }
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+  read_spef -corner $corner $spef
+  sta::set_path_divider /
+}
+
+# ----------------------------------------------------------------------------
+# Snapshots: which cells are new, moved or resized, and which nets changed
+# ----------------------------------------------------------------------------
+
+variable places
+variable terms
+
+proc snapshot {} {
+  variable block
+  variable places
+  variable terms
+  array unset places
+  array unset terms
+  foreach inst [$block getInsts] {
+    set places([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set terms([$net getName]) [net_terms $net]
+  }
+}
+
+proc net_terms {net} {
+  lsort [lmap it [$net getITerms] { string cat [[$it getInst] getName] / [[$it getMTerm] getName] }]
+}
+
+proc inst_changed {inst} {
+  variable places
+  set name [$inst getName]
+  if {![info exists places($name)]} { return 1 }
+  expr {$places($name) ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]}
+}
+
+# Nets whose routing no longer fits: a pin was added, removed, moved or
+# resized since the snapshot.
+proc changed_nets {} {
+  variable block
+  variable terms
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![info exists terms($name)] || $terms($name) ne [net_terms $net]} {
+      lappend nets $net
+      continue
+    }
+    foreach it [$net getITerms] {
+      if {[inst_changed [$it getInst]]} { lappend nets $net; break }
+    }
+  }
+  return $nets
+}
+
+# Legalizes new, moved and resized cells; every other placed cell is locked
+# meanwhile, so that it keeps its place and its routing.
+proc legalize {} {
+  variable block
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![inst_changed $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+# ----------------------------------------------------------------------------
+# Read paths: capture logic to the SRAM pin
+# ----------------------------------------------------------------------------
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# A point 6 um off the macro edge that the pin lies on, in the band it faces.
+proc beside_pin {iterm} {
+  set box [[$iterm getInst] getBBox]
+  lassign [pin_centre $iterm] x y
+  set off [ord::microns_to_dbu 6.0]
+  if {abs($y - [$box yMin]) < abs($y - [$box yMax])} {
+    set y [expr {[$box yMin] - $off}]
+  } else {
+    set y [expr {[$box yMax] + $off}]
+  }
+  list $x $y
+}
+
+variable pulled_cells {}
+
+# Distance in um from a point to the first cell after the pin that is not
+# a buffer
+proc first_gate_distance {end pin x y} {
+  set after 0
+  foreach point [get_property $end points] {
+    set p [get_property $point pin]
+    if {$p eq $pin} { set after 1; continue }
+    if {!$after || [get_property $p direction] ne "input"} continue
+    set inst [sta::sta_to_db_inst [$p instance]]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] ix iy
+    return [expr {(abs($ix - $x) + abs($iy - $y)) / 1000.0}]
+  }
+  return 0.0
+}
+
+# The strip between bank 7 and the loop SRAM carries a partial placement
+# blockage (flow/macros.tcl) that the global placer reads as a density cap.
+# The detailed placer reads it as a hard blockage: in run r04 the strip
+# held no cell, not even a filler, and bank 7's capture logic went south
+# of the loop SRAM. The stage removes the blockages before it legalizes.
+proc remove_placement_blockages {} {
+  variable block
+  set count 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    log "placement blockage removed: [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]], max density [$blockage getMaxDensity]%"
+    odb::dbBlockage_destroy $blockage
+    incr count
+  }
+  return $count
+}
+
+proc pull_read_paths {} {
+  variable block
+  variable read_slack_ns
+  variable read_reach_um
+  variable pulled_cells
+  set buffers {}
+  set pulled 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [get_pins -quiet [$macro getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} continue
+      set ends [find_timing_paths -through $pin -path_delay max -group_path_count 1]
+      if {![llength $ends]} continue
+      set end [lindex $ends 0]
+      lassign [beside_pin $iterm] x y
+      if {[get_property $end slack] >= $read_slack_ns && [first_gate_distance $end $pin $x $y] <= $read_reach_um} continue
+      set after 0
+      foreach point [get_property $end points] {
+        set p [get_property $point pin]
+        if {$p eq $pin} { set after 1; continue }
+        if {!$after} continue
+        set inst [sta::sta_to_db_inst [$p instance]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        if {[$inst getPlacementStatus] ni {PLACED}} continue
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] && [get_property $p direction] eq "input"} {
+          if {[$inst getName] ni $buffers} { lappend buffers [$inst getName] }
+        } elseif {[get_property $p direction] eq "input"} {
+          $inst setLocation $x $y
+          lappend pulled_cells [list $inst $x $y]
+        }
+      }
+      incr pulled
+    }
+  }
+  log "read paths pulled to their SRAM pins: $pulled; buffers removed from them: [llength $buffers]"
+  if {[llength $buffers]} {
+    remove_buffers {*}$buffers
+  }
+  return $pulled
+}
+
+# ----------------------------------------------------------------------------
+# Far clock sinks
+# ----------------------------------------------------------------------------
+
+proc far_clock_sinks {} {
+  variable block
+  variable far_sink_um
+  variable group_um
+  variable clock_buffer
+  set limit [ord::microns_to_dbu $far_sink_um]
+  set reach [ord::microns_to_dbu $group_um]
+  set added 0
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set far {}
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} { set driver $it }
+    }
+    if {$driver eq ""} continue
+    lassign [pin_centre $driver] dx dy
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} continue
+      set inst [$it getInst]
+      # Registers and clock gates: not the tree's buffers, antenna diodes
+      # or the SRAMs, whose clock branch is drawn on purpose (cts_post.tcl)
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^sg13g2_(buf|inv|antenna)} [$master getName]]} continue
+      lassign [pin_centre $it] x y
+      if {abs($x - $dx) + abs($y - $dy) > $limit} { lappend far [list $it $x $y] }
+    }
+    # Greedy groups: each group takes the far sinks near its first one.
+    while {[llength $far]} {
+      lassign [lindex $far 0] first fx fy
+      set group {}
+      set rest {}
+      foreach entry $far {
+        lassign $entry it x y
+        if {abs($x - $fx) + abs($y - $fy) <= $reach} { lappend group $entry } else { lappend rest $entry }
+      }
+      set far $rest
+      set sx 0; set sy 0; set loads {}
+      foreach entry $group {
+        lassign $entry it x y
+        incr sx $x; incr sy $y
+        lappend loads [get_pins [[$it getInst] getName]/[[$it getMTerm] getName]]
+      }
+      set n [llength $group]
+      set cx [ord::dbu_to_microns [expr {$sx / $n}]]
+      set cy [ord::dbu_to_microns [expr {$sy / $n}]]
+      incr added
+      incr count $n
+      insert_buffer -buffer_cell $clock_buffer -net [get_nets [$net getName]] -load_pins $loads \
+        -location [list $cx $cy] -buffer_name eco_clkbuf_$added -net_name eco_clknet_$added
+      # The buffer's output net is the one its loads are on now.
+      [[lindex $group 0 0] getNet] setSigType CLOCK
+    }
+  }
+  log "clock buffers for far sinks: $added, sinks moved onto them: $count"
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+proc route_args {} {
+  set args ""
+  append_env_var args dbProcessNode -db_process_node 1
+  append_env_var args OR_SEED -or_seed 1
+  append_env_var args OR_K -or_k 1
+  append_env_var args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 -drc_report_iter_step 5] $args
+}
+
+proc report_state {title} {
+  log "---- $title"
+  report_worst_slack -max -digits 4
+  report_tns -max -digits 4
+  report_worst_slack -min -digits 4
+  report_tns -min -digits 4
+  log "max slew violations: [sta::max_slew_violation_count], max capacitance violations: [sta::max_capacitance_violation_count]"
+}
+
+}
+
+# ============================================================================
+# The stage
+# ============================================================================
+
+set_dont_use $::env(DONT_USE_CELLS)
+::trk_eco::read_extracted slow $::env(TRK_ECO_SPEF_SLOW)
+::trk_eco::read_extracted fast $::env(TRK_ECO_SPEF_FAST)
+::trk_eco::report_state "base layout, extracted"
+
+::trk_eco::snapshot
+remove_fillers
+::trk_eco::remove_placement_blockages
+
+# Read paths and far clock sinks first, on legal places
+::trk_eco::pull_read_paths
+::trk_eco::legalize
+foreach entry $::trk_eco::pulled_cells {
+  lassign $entry inst x y
+  lassign [$inst getLocation] lx ly
+  ::trk_eco::log "pulled [$inst getName] to [::trk_eco::um $x] [::trk_eco::um $y], legal at [::trk_eco::um $lx] [::trk_eco::um $ly]"
+}
+::trk_eco::far_clock_sinks
+::trk_eco::legalize
+::trk_eco::report_state "after moves (stale parasitics on moved nets)"
+
+# Design rules and timing on the extracted parasitics
+repair_design -slew_margin $::trk_eco::slew_margin -cap_margin $::trk_eco::cap_margin -verbose
+::trk_eco::legalize
+repair_timing -setup -setup_margin $::trk_eco::setup_margin_ns -verbose
+repair_timing -hold -hold_margin $::trk_eco::hold_margin_ns -verbose
+::trk_eco::legalize
+::trk_eco::report_state "after repair"
+
+if {[info exists ::env(TRK_ECO_STOP)] && $::env(TRK_ECO_STOP) eq "repair"} {
+  write_db $::env(RESULTS_DIR)/5_4_eco_repair.odb
+  exit
+}
+
+# Routing of the touched nets
+set touched [::trk_eco::changed_nets]
+::trk_eco::log "nets rerouted: [llength $touched]"
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+# A fresh global route of every net: the incremental mode of the router
+# stops on a database read from disk (GRT-0703 at the first removed
+# buffer). Nets that keep their wires keep them in detailed routing.
+source $::env(FASTROUTE_TCL)
+# Run r05's first attempt ended with three gcells over by one track each
+# (two at bank 6's south-west corner, one in the core ring), which the
+# router stops on; the detailed router takes them.
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)
+
+set route_args [::trk_eco::route_args]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 4} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
