@@ -378,6 +378,19 @@ run_item macro-rows {
     }
   }
 
+  # Rows 2 and 3, and rows 4 and 5, stand back to back. Their SRAMs keep
+  # the kit's NWell spacing between different nets (NW.b1, 1.8 um); flush,
+  # the deck also found Metal2 spacing errors along the join (run r04).
+  set gaps {}
+  foreach {lower upper} {1 2 3 4} {
+    set gap [microns $block [expr {$row_bottom($upper) - $row_top($lower)}]]
+    if {$gap < 1.8} {
+      lappend problems [format "rows %d and %d stand %.2f um apart, under the 1.8 um NWell spacing" \
+        [expr {$lower + 1}] [expr {$upper + 1}] $gap]
+    }
+    lappend gaps [format %.2f $gap]
+  }
+
   # Rows 1 and 2, 3 and 4, 5 and 6 face each other across bands A, B and C.
   set bands {}
   foreach {lower upper} {0 1 2 3 4 5} band {A B C} {
@@ -405,8 +418,8 @@ run_item macro-rows {
     lappend problems [format "strip between the loop SRAM and bank 7 is %.2f um, not 40 to 80 um" $register_strip]
   }
 
-  set text [format "12 banks MX R0 MX R0 MX R0 flush west and east, bands %s um, loop SRAM R0 flush east %.2f um below bank 7" \
-    [join $bands {, }] $register_strip]
+  set text [format "12 banks MX R0 MX R0 MX R0 flush west and east, bands %s um, back-to-back rows %s um apart, loop SRAM R0 flush east %.2f um below bank 7" \
+    [join $bands {, }] [join $gaps { and }] $register_strip]
   if {[llength $problems]} {
     set text [join $problems {; }]
   }

@@ -78,6 +78,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 
 export PLACE_DENSITY      = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/sram_keepout.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/strip_release.tcl
 
 # Chains are stitched by location once the cells have places, ahead of the
 # design repair, so that the scan nets are buffered with the rest.

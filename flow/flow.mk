@@ -58,7 +58,7 @@ $(TRK_SCRIPTS)/abc_area.script: flow/abc_area.script
 # shared dates, and the next round put them in reverse name order, which
 # rebuilt the flow from the tap cells on.
 TRK_HOOKS  = abc_area.script config.mk floorplan.tcl macros.tcl rows.tcl pdn.tcl tracks.tcl \
-	fastroute.tcl grt_pre.tcl sram_keepout.tcl scan_replace.tcl scan_stitch.tcl cts_pre.tcl cts_post.tcl
+	fastroute.tcl grt_pre.tcl sram_keepout.tcl strip_release.tcl scan_replace.tcl scan_stitch.tcl cts_pre.tcl cts_post.tcl
 TRK_INPUTS = $(sort $(wildcard rtl/*.sv constraints/*.sdc design.json) $(addprefix flow/,$(TRK_HOOKS)))
 TRK_STAMP  = $(TRK_BUILD)/inputs.sha256
 

@@ -64,9 +64,15 @@ proc snap {offset} {
   return [expr {round($offset / $row_height) * $row_height}]
 }
 
+# Rows 2 and 3, and rows 4 and 5, stand back to back with one cell row
+# between them. Flush, as in run r04, the kit's DRC deck found 5,156 Metal2
+# spacing errors (M2.b) and 1,032 NWell spacing errors (NW.b1, 1.8 um)
+# where the two SRAMs' edges met.
+set pair_gap $row_height
+
 # Band B is the control band and keeps the plan's share of the free height
 # (410 of 1,070 um). Bands A and C share the rest.
-set free   [expr {$core_top - $core_bottom - 6 * $bank_height}]
+set free   [expr {$core_top - $core_bottom - 6 * $bank_height - 2 * $pair_gap}]
 set band_b [snap [expr {0.383 * $free}]]
 set band_a [snap [expr {($free - $band_b) / 2.0}]]
 
@@ -76,8 +82,8 @@ set band_a [snap [expr {($free - $band_b) / 2.0}]]
 set row_bottom [list \
   $core_bottom \
   [expr {$core_bottom + $bank_height + $band_a}] \
-  [expr {$core_bottom + 2 * $bank_height + $band_a}] \
-  [expr {$core_top - 3 * $bank_height - $band_a}] \
+  [expr {$core_bottom + 2 * $bank_height + $band_a + $pair_gap}] \
+  [expr {$core_top - 3 * $bank_height - $band_a - $pair_gap}] \
   [expr {$core_top - 2 * $bank_height - $band_a}] \
   [expr {$core_top - $bank_height}]]
 set row_orient {MX R0 MX R0 MX R0}
@@ -106,10 +112,10 @@ foreach entry $banks {
 }
 
 # The loop SRAM sits flush east with its pins facing bank 5 and its back
-# 80 um below bank 7's pin edge. Placed mid-band it split band B's east half
-# in two, and their traffic met at its west end (433 of 444 router markers
-# in run r03). The narrow strip holds only bank 7's registers, whose wires
-# run west to the spine.
+# about 80 um below bank 7's pin edge (78.26 um once snapped to the rows).
+# Placed mid-band it split band B's east half in two, and their traffic met
+# at its west end (433 of 444 router markers in run r03). The narrow strip
+# is meant mainly for bank 7's registers, whose wires run west to the spine.
 set band_b_top     [lindex $row_bottom 3]
 set register_strip 80.0
 set loop_bottom    [expr {$core_bottom + [snap [expr {$band_b_top - $register_strip - $loop_height - $core_bottom}]]}]
@@ -120,8 +126,12 @@ place_flush $loop_inst [expr {$core_right - $loop_width}] $loop_bottom R0
 # Bank 7's register strip
 # ----------------------------------------------------------------------------
 
-# The placer may fill 30% of the strip, room for bank 7's 283 cells
-# (11% of it) and their repair buffers. Left open, the placer filled half
+# The global placer may fill 30% of the strip, room for bank 7's 283 cells
+# (11% of it) and their repair buffers; other cells may take the rest of
+# that share. The detailed placer reads such a blockage as a hard one (in
+# run r04 the strip held no cell at all, and bank 7's capture registers
+# went south of the loop SRAM), so flow/strip_release.tcl removes it before
+# detailed placement. Left open, the placer filled half
 # of it with loop-unit and link cells whose wires then had to leave round
 # the SRAM's ends, and global routing overflowed at both of them. A fence
 # for bank 7's cells instead stopped the placer's timing repair (RSZ-2008)
