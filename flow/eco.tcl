@@ -135,11 +135,14 @@ proc pin_centre {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# A point 6 um off the macro edge that the pin lies on, in the band it faces.
+# A point 12 um off the macro edge that the pin lies on, in the band it
+# faces. At 6 um the cells sat in the global router's gcells that straddle
+# the macro edge, whose capacity is partly taken, and run r05's first
+# attempt overflowed there.
 proc beside_pin {iterm} {
   set box [[$iterm getInst] getBBox]
   lassign [pin_centre $iterm] x y
-  set off [ord::microns_to_dbu 6.0]
+  set off [ord::microns_to_dbu 12.0]
   if {abs($y - [$box yMin]) < abs($y - [$box yMax])} {
     set y [expr {[$box yMin] - $off}]
   } else {
@@ -367,15 +370,21 @@ foreach net $touched {
 # buffer). Nets that keep their wires keep them in detailed routing.
 source $::env(FASTROUTE_TCL)
 # Run r05's first attempt ended with three gcells over by one track each
-# (two at bank 6's south-west corner, one in the core ring), which the
-# router stops on; the detailed router takes them.
+# (two at bank 6's south-west corner, one west of the core), which the
+# router stops on; the detailed router takes such overflow (its routing of
+# that attempt ended at 0 violations).
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)
 
 set route_args [::trk_eco::route_args]
 detailed_route {*}$route_args
+write_db $::env(RESULTS_DIR)/5_4_eco_drt.odb
+
+# Antenna repair reroutes globally; with the congestion allowed above, it
+# must allow it too, or the detailed router refuses the guides (DRT-0352,
+# run r05's second attempt).
 set rounds 0
 while {[check_antennas] && $rounds < 4} {
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route {*}$route_args
   incr rounds
 }
