@@ -23,7 +23,7 @@ ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	FLOW_VARIANT=$(ECO_VARIANT) \
 	NUM_CORES=$(ECO_THREADS)
 
-.PHONY: eco eco-rc eco-route eco-finish
+.PHONY: eco eco-rc eco-route eco-final eco-finish
 
 # Sign-off's extraction of the base layout, at each corner
 eco-rc: finish
@@ -47,15 +47,17 @@ eco-route: finish
 	  mv $(ECO_STAMP).new $(ECO_STAMP); \
 	fi
 
-# The stock finishing steps and GDS on the variant
-$(ECO_RESULT)/6_final.gds: eco-route
-	@if [ -f $@ ] && [ $@ -nt $(ECO_STAMP) ]; then \
-	  echo "eco finish current: keeping $@"; \
+# The stock finishing steps and GDS on the variant. A phony target, not a
+# rule for the GDS file: finish.mk's rule for the seal ring and fill names
+# that file, and a rule here would send its make back through the base flow.
+eco-final: eco-route
+	@if [ -f $(ECO_RESULT)/6_final.gds ] && [ $(ECO_RESULT)/6_final.gds -nt $(ECO_STAMP) ]; then \
+	  echo "eco finish current: keeping $(ECO_RESULT)/6_final.gds"; \
 	else \
 	  $(ECO_ORFS) do-finish && $(ECO_ORFS) do-gds; \
 	fi
 
-eco-finish: $(ECO_RESULT)/6_final.gds
+eco-finish: eco-final
 	$(MAKE) --no-print-directory TRK_RESULT=$(ECO_RESULT) gds-finish
 
 eco: eco-finish

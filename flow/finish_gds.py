@@ -111,11 +111,14 @@ if inner.is_empty():
 # margin. Boxes keep within MFil.a2 (5 um) and TMxFil.a1 (10 um), and the
 # small ones keep the 2 um width of the kit's own fill shapes. Metal1 gets a
 # denser pattern, since routing starts on Metal2 and only the free area
-# outside the cells can make up its 35%.
+# outside the cells can make up its 35%. Metal2 gets the largest box that
+# MFil.a2 allows and 0.6 um to drawn metal (MFil.c, 0.42 um): with the
+# common pattern its global density was 31.6% against 35% (M2.j) and nine
+# 800 um windows read 23 to 25% (M2Fil.h) in run r04.
 METALS = [
     # name       layer  space  trans  fill_space  large  pitch   small  pitch
     ("Metal1",      8,  1.00,  1.00,  1.20,       4.00,   5.20,  2.00,  3.20),
-    ("Metal2",     10,  1.00,  1.00,  1.20,       3.00,   4.40,  2.00,  3.20),
+    ("Metal2",     10,  0.60,  1.00,  1.20,       4.80,   6.00,  2.00,  3.20),
     ("Metal3",     30,  1.00,  1.00,  1.20,       3.00,   4.40,  2.00,  3.20),
     ("Metal4",     50,  1.00,  1.00,  1.20,       3.00,   4.40,  2.00,  3.20),
     ("Metal5",     67,  1.00,  1.00,  1.20,       3.00,   4.40,  2.00,  3.20),
