@@ -112,13 +112,14 @@ if inner.is_empty():
 # small ones keep the 2 um width of the kit's own fill shapes. Metal1 gets a
 # denser pattern, since routing starts on Metal2 and only the free area
 # outside the cells can make up its 35%. Metal2 gets the largest box that
-# MFil.a2 allows and 0.6 um to drawn metal (MFil.c, 0.42 um): with the
-# common pattern its global density was 31.6% against 35% (M2.j) and nine
-# 800 um windows read 23 to 25% (M2Fil.h) in run r04.
+# MFil.a2 allows, 0.45 um to drawn metal (MFil.c, 0.42 um) and 0.8 um
+# between fill shapes: with the common pattern its global density was
+# 31.6% against 35% (M2.j) and nine 800 um windows read 23 to 25% (M2Fil.h)
+# in run r04, and with 1.2 um between fill shapes 34.8% in run r05.
 METALS = [
     # name       layer  space  trans  fill_space  large  pitch   small  pitch
     ("Metal1",      8,  1.00,  1.00,  1.20,       4.00,   5.20,  2.00,  3.20),
-    ("Metal2",     10,  0.60,  1.00,  1.20,       4.80,   6.00,  2.00,  3.20),
+    ("Metal2",     10,  0.45,  1.00,  0.80,       4.80,   5.60,  2.00,  2.80),
     ("Metal3",     30,  1.00,  1.00,  1.20,       3.00,   4.40,  2.00,  3.20),
     ("Metal4",     50,  1.00,  1.00,  1.20,       3.00,   4.40,  2.00,  3.20),
     ("Metal5",     67,  1.00,  1.00,  1.20,       3.00,   4.40,  2.00,  3.20),
