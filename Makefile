@@ -6,8 +6,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 
 TRK_ODB_GP    = build/trk/results/ihp-sg13g2/trk/base/3_3_place_gp.odb
-# The final database is the repair stage's (flow/eco.mk)
-TRK_ODB_FINAL = build/trk/results/ihp-sg13g2/trk/eco/6_final.odb
+TRK_ODB_FINAL = build/trk/results/ihp-sg13g2/trk/base/6_final.odb
 
 .PHONY: ci ci-function ci-layout model-test model cases signoff-function xcheck \
 	scan-sim early signoff signoff-run
@@ -49,7 +48,7 @@ xcheck:
 # scan shift through every chain of the final netlist
 scan-sim:
 	$(PYTHON) tb/scan/scan_sim.py --odb $(TRK_ODB_FINAL) \
-	  --report build/trk/reports/ihp-sg13g2/trk/eco/scan_chains.rpt --work build/trk/scan_sim
+	  --report build/trk/reports/ihp-sg13g2/trk/base/scan_chains.rpt --work build/trk/scan_sim
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -61,16 +60,17 @@ signoff-function:
 early:
 	$(SIGNOFF) run signoff/trk.toml --early $(TRK_ODB_GP) --out build/signoff/early
 
-# The whole sign-off from a clean checkout: the flow to GDS, the repair
-# stage, the command, then the project's own checks. Every one runs, and
-# the target fails if any failed.
-signoff: eco
+# The whole sign-off from a clean checkout: the flow to GDS, the command,
+# then the project's own checks. Every one runs, and the target fails if
+# any failed. The repair stage (make eco, flow/eco.mk) is not part of it:
+# in run r05 it fixed the clock-pin slew but left setup, slew and hold
+# worse than the flow's own result.
+signoff: finish gds-finish
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_RESULTS=$(ECO_RESULT) CHECK_STAGES="5_route 6_final" || status=1; \
-	$(MAKE) --no-print-directory check-holdbuf CHECK_RESULTS=$(ECO_RESULT) || status=1; \
-	$(MAKE) --no-print-directory revb-candidates CHECK_RESULTS=$(ECO_RESULT) || status=1; \
+	$(MAKE) --no-print-directory check-holdbuf || status=1; \
+	$(MAKE) --no-print-directory revb-candidates || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status

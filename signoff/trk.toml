@@ -6,12 +6,13 @@ include = "signoff/trk.limits.toml"
 design = "design.json"
 patience = 4
 
-# The layout checks read the final database of the repair stage's variant
-# (flow/eco.mk); -D variant=base reads the flow's own, and -D stage=4_cts
-# and the like point them at an earlier one while working.
+# The layout checks read the flow's final database; -D variant=eco reads
+# that of the repair stage (flow/eco.mk), which is not yet part of the
+# sign-off, and -D stage=4_cts and the like point them at an earlier one
+# while working.
 [vars]
 build   = "build/trk"
-variant = "eco"
+variant = "base"
 stage   = "6_final"
 
 [files]
