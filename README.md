@@ -12,24 +12,25 @@ flat level, `trk` (top `trk_chip` with the pad ring, core `trk_core`), at
 
 ![Placed chip, cells coloured by unit](runs/layout.png)
 
-The picture shows run r04-route after global routing (wires not drawn):
-the pad ring, the twelve banks in two columns with bands A (south), B and C
-between them, and the loop SRAM near the top of band B's east half, below
-bank 7's register strip. Engines are orange (0, 1) and blue (2, 3), the
+The picture shows run r06-route's final database (wires and fillers not
+drawn): the pad ring, the twelve banks in two columns with bands A (south),
+B and C between them, the back-to-back bank rows one cell row apart, and
+the loop SRAM near the top of band B's east half, below bank 7's register
+strip. Engines are orange (0, 1) and blue (2, 3), the
 loop unit purple, the host link green, the replay path red, the delay line
 brown and the sample capture magenta.
 
 ## Status
 
 The design is **not signed off**. The RTL is complete and frozen, and its
-twelve-run bench, coverage and mutants pass. With the loop SRAM moved out
-of the middle of band B (commit 6830e9c), the committed flow routes the
-full design: global routing ends with no overflow and detailed routing with
-no router marker or antenna violation (run r04-route). On r04's GDS the
-sign-off's antenna, routing (apart from a fault of the command), IR and
-logic checks pass, while slack, electrical and clocks fail, and LVS and DRC
-had not finished when the session ended. Figures below name
-the run and commit that made them.
+twelve-run bench, coverage and mutants pass. The committed flow routes the
+full design with no overflow, no router marker and no antenna violation
+(run r06-route, commits 7f76a59 and b55c911). On r06's GDS the sign-off's
+antenna, IR, routing (apart from a fault of the command) and logic checks
+pass; slack, electrical and clocks fail, and DRC had not finished when the
+records were written. LVS passed on r04 and r05, DRC on r04 failed only on
+Metal2 density and two NWell spacings, which r06 addresses. Figures below
+name the run and commit that made them.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -38,20 +39,23 @@ the run and commit that made them.
 | Mutants caught | 85% overall, 70% control | 93% (28 of 30), 90% (18 of 20) | f03-function, dc21e99 |
 | Cell count (estimate) | about 31,000 | 47,529 at `LAGS` 2, the nearest of 2, 3, 4 | s01-synth, 95d537e |
 | Synthesized cells (limit 1.5 x 62,000) | at most 93,000 | 45,240 | r02-route, e1c528e |
-| Starting utilization | 56% | 55.96% in the fixed outline | r04-route, 6830e9c |
+| Starting utilization | 56% | 55.96% in the fixed outline | r06-route, 7f76a59 |
 | Core aspect | at most 1.2 | 1.15 (fixed outline) | 87a0d87 |
 | Core clock, placed (5% target) | WNS at least -0.375 ns | -0.23 ns, ideal clocks | r02-route |
-| Core clock after global route | 7.5 ns, slow corner, 5% OCV | WNS -0.03 ns, TNS -0.18 ns | r04-route, 6830e9c |
+| Core clock after global route | 7.5 ns, slow corner, 5% OCV | WNS 0.00 ns, TNS 0.00 ns (flow estimate) | r06-route, 7f76a59 |
 | SRAM clock lead | about 1.0 ns, slow corner | 1.3 to 1.4 ns against the register tree mean | r03-route |
 | SRAM input hold, no buffers | met | +0.41 ns slow, +0.18 ns fast | r02-route |
-| Hold buffers | under 10% of cell area | 607 from the tree and 182 at global route; 0.91% on r03's final database | r04-route, r03-route |
-| Global route overflow | none | 0 | r04-route, 6830e9c |
-| Detailed routing | no markers | 0, and 0 antenna violations after 4 repair rounds | r04-route, 6830e9c |
-| DRC, LVS, antenna on GDS | clean | antenna and routing clean; LVS and DRC unfinished at the end of the session | r04-route, 6830e9c |
-| Max transition, core nets | 1.2 ns | 544 core pins over, worst 2.20 ns (slow corner) | r04-route, 6830e9c |
-| Static IR drop | under 3% per rail | ir check passes | r04-route, 6830e9c |
-| Extracted setup and hold | met at slow and fast | setup -1.13 ns (bank 7 read data), hold -0.152 ns (fast) | r04-route, 6830e9c |
-| Sign-off | SIGNOFF PASS | r04: slack, electrical, clocks fail, LVS and DRC unfinished; the other checks pass (signoff/pending) | r04-route, 6830e9c |
+| Hold buffers | under 10% of cell area | 1.12% (740 cells) on the final database | r06-route, 7f76a59 |
+| Revision B candidates | at most 2% of instances | 0.76% (128 hold endpoints, 335 nets) | r06-route, 7f76a59 |
+| Global route overflow | none | 0 | r06-route, 7f76a59 |
+| Detailed routing | no markers | 0, and 0 antenna violations after 2 repair rounds | r06-route, 7f76a59 |
+| Antenna, LVS on GDS | clean | antenna clean (r06); LVS 26 of 26 (r04), 25 of 25 (r05) | r06, r04, r05 |
+| DRC on GDS | clean | r04: Metal2 density 31.59% (35%), nine 800 um windows 23.1 to 25.0% (25%), two NW.b1; r06 unfinished | r05-eco (r04's DRC), r06-route |
+| Max transition, core nets | 1.2 ns | 560 core pins over, worst 2.06 ns (slow corner) | r06-route, 7f76a59 |
+| Clock-pin slew | 150 ps at typical | 17 of 8,314 pins over, worst 318 ps | r06-route, 7f76a59 |
+| Static IR drop | under 3% per rail | ir check passes | r06-route, 7f76a59 |
+| Extracted setup and hold | met at slow and fast | setup -1.227 ns (loop unit), hold -0.056 ns (fast) | r06-route, 7f76a59 |
+| Sign-off | SIGNOFF PASS | r06: slack, electrical, clocks fail, DRC unfinished; the other checks pass (signoff/pending) | r06-route, 7f76a59 |
 
 Closed:
 
@@ -68,20 +72,34 @@ Closed:
 - the floorplan check and `signoff --early`, which pass on the placement
   in the fixed outline;
 - clock trees whose estimate agrees with the routed result (review row 21);
-- global and detailed routing of the committed flow (run r04-route): the
+- global and detailed routing of the committed flow (run r06-route): the
   loop SRAM sits 78.26 um below bank 7's pin edge with a strip held to 30%
-  cell density, where mid-band it split band B's east half (review row 19);
-- a routed GDS with seal ring and fill from the committed flow (run r04),
-  with no router marker and no antenna violation.
+  cell density during global placement and released before legalization
+  (review row 19); the back-to-back bank rows stand one cell row apart;
+- a routed GDS with seal ring and fill from the committed flow (run r06),
+  with no router marker and no antenna violation; LVS passes (r04, r05);
+- the project's checks on r06's final database: floorplan check on every
+  stage, hold buffers 1.12%, revision B candidates 0.76%, scan shift
+  through six chains, four-state reset simulation.
 
 Open:
 
-- sign-off of run r04's routed GDS: setup misses by 1.13 ns on bank 7's
-  read data, whose capture registers were partly placed south of the loop
-  SRAM, hold by 0.152 ns on loop-unit scan inputs, 544 core pins over the
-  1.2 ns slew limit and 84 clock pins over 150 ps at typical
-  (`runs/r04-route.rst`). LVS and DRC had not finished when the session
-  ended, and DRC has never finished on a routed GDS;
+- sign-off of run r06's routed GDS: setup misses by 1.227 ns in the loop
+  unit, hold by 0.056 ns at the fast corner, 560 core pins over the 1.2 ns
+  slew limit, 9 SRAM read pins over 64 fF and 17 clock pins over 150 ps at
+  typical (`runs/r06-route.rst`). The flow's wire estimate reads long nets
+  light (extraction 1.3 to 3 times higher on seven nets compared), so its
+  repairs leave them on small buffers;
+- DRC: r06's had not finished when the records were written. On r04 it
+  failed on Metal2 density and two NWell spacings; r06's fill reads 37.7%
+  globally, but five central 800 um windows, two fifths SRAM, still read
+  23.4 to 24.9% against 25% (own reading of the GDS);
+- the repair stage on the routed database (`make eco`, `flow/eco.tcl`,
+  run r05) fixed the clock-pin slew but worsened setup, slew and hold, and
+  is not part of `make signoff`;
+- the 16 output bond pads are judged for slew into the 10 pF board load
+  (2.81 ns at slow): their pads are listed under [[timing.macro_pin]], but
+  the bond pad cell has no Liberty and cannot be listed;
 - the sign-off's routing item counts the 42 signal ports, which lie on the
   bond pads' TopMetal2, as nets above TopMetal1. This is listed as a fault
   of the command (`signoff/pending`), and the floorplan check's
@@ -129,7 +147,9 @@ final database. `make signoff` runs the whole flow to GDS from a clean checkout,
 check on every stage, the hold-buffer area, the revision B candidate list,
 the scan shift simulation (`make scan-sim`) and the four-state reset
 simulation (`make xcheck`). `make model` runs the Murphi models of the delay
-line outside CI.
+line outside CI. `make eco` runs the repair stage on the routed database
+(flow variant `eco`, `flow/eco.mk`); it is not part of the sign-off, since
+it left timing worse in run r05.
 
 ## Layout of the repository
 
