@@ -44,9 +44,11 @@ Findings on r04's placement
   says the blockage "kept the other cells out", read it wrongly). Commit
   7f76a59 removes the blockage before detailed placement
   (``flow/strip_release.tcl``).
-- Extracted wire capacitance of long nets was 1.3 to 3 times the flow's
-  placement estimate, about twice at the median of seven nets compared
-  (``net19520``: 0.10 pF estimated, 0.27 pF extracted).
+- On seven long nets of the failing paths, extracted wire capacitance was
+  1.3 to 3 times the flow's placement estimate (``net19520``: 0.10 pF
+  estimated, 0.27 pF extracted). These nets were the tail, not the rule:
+  over all nets of r06 (``r06-route.rst``) the placement estimate is 1.26
+  times low in total and the global-route estimate equals extraction.
 - The clock tree hung registers 400 to 800 um from their buffer: 75 leaf
   nets had a register beyond 150 um, 172 registers in all (the link
   clock's tree and the loop unit's gated one).
@@ -103,12 +105,13 @@ stage read SPEF and estimated nothing, EST-0027), so it put sg13g2_buf_1
 cells on loads of 237 to 434 fF (``fanout29093``, 2.74 ns slew), and the
 moved cells kept their old nets' extraction. A second form (estimates for
 every net, extraction read over them, wire RC scaled 2.0 and 1.3 for the
-nets the repair touches) was judged before routing and diverged: each
+nets the repair touches, from the seven nets above) was judged before
+routing and diverged: each
 resize moved its neighbours' nets from extraction to the pessimistic
 estimate, and repair_timing ended at WNS -1.20 ns, TNS -159 ns. Neither
 form is in ``make signoff``; the clock-sink buffering is the part that
 worked.
 
-Next: calibrate the flow's own wire estimate to extraction (a layer RC
-file), so that the flow's repairs see the real loads, and repair after
-routing in rounds with extraction between them.
+Next: repair after routing in rounds with extraction between them, and
+margins in the flow's repairs for the nets whose routes detour (see
+``r06-route.rst`` for the comparison over all nets).

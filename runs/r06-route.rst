@@ -96,7 +96,36 @@ buffers 1.12% of cell area (740 cells), revision B candidates 0.76% of
 instances (128 hold endpoints, 335 nets), scan shift through all six
 chains, and the four-state reset simulation.
 
-Next: the flow's wire estimate against extraction (a layer RC file for
-the flow, from a comparison over all nets rather than seven), so that the
-flow's repairs see the loads that sign-off sees; the loop unit's cells
-held to their band; the far clock sinks buffered in the tree hook.
+Wire estimate against extraction
+--------------------------------
+
+Each net's wire capacitance at the slow corner, from the flow's two
+estimates (placement, and global route as the flow runs it with
+``fastroute.tcl``) on r06's databases, against sign-off's extraction of
+r06's final layout, over the 60,365 nets found in both:
+
+================  ======  ===============  =============================
+Estimate (fF)     Nets    Extracted/est.   10th and 90th percentile
+                          in total
+================  ======  ===============  =============================
+placement, all    60,365  1.26
+global route:
+  under 5         29,856  0.59             0.24, 1.04
+  5 to 20         20,775  0.86             0.54, 1.12
+  20 to 50         6,054  1.04             0.76, 1.25
+  50 to 100        2,278  1.24             0.81, 2.03
+  100 and over     1,402  1.09             0.64, 1.54
+  all             60,365  1.00
+================  ======  ===============  =============================
+
+The global-route estimate is right in total and wrong in its tail: nets
+of 50 to 100 fF, the ones that set slews on small drivers, read a quarter
+higher extracted, and a tenth of them twice or more. A scale on the
+platform's wire RC would not fix that tail and would make short nets
+heavier still; the flow's repairs need margin on long nets, or a repair
+after routing against extraction.
+
+Next: slew and capacitance margin in the flow's repairs for long nets,
+or repair after routing in rounds with extraction between them; the loop
+unit's cells held to their band; far clock sinks buffered in the tree
+hook.

@@ -87,9 +87,10 @@ Open:
 - sign-off of run r06's routed GDS: setup misses by 1.227 ns in the loop
   unit, hold by 0.056 ns at the fast corner, 560 core pins over the 1.2 ns
   slew limit, 9 SRAM read pins over 64 fF and 17 clock pins over 150 ps at
-  typical (`runs/r06-route.rst`). The flow's wire estimate reads long nets
-  light (extraction 1.3 to 3 times higher on seven nets compared), so its
-  repairs leave them on small buffers;
+  typical (`runs/r06-route.rst`). Over all nets the flow's global-route
+  estimate of wire capacitance equals extraction, but nets of 50 to
+  100 fF read 1.24 times higher extracted and a tenth of them twice or
+  more, so the flow's repairs leave those on small buffers;
 - DRC: r06's had not finished when the records were written. On r04 it
   failed on Metal2 density and two NWell spacings; r06's fill reads 37.7%
   globally, but five central 800 um windows, two fifths SRAM, still read
