@@ -4,8 +4,9 @@
 #
 # Reads the base flow's routed database with the parasitics that sign-off
 # extracted from its final layout, and repairs what the flow's own wire
-# estimate hid. In run r04 the extracted wire capacitance of long nets was
-# 1.3 to 3 times the flow's estimate, and sign-off found:
+# estimate hid. In run r04 the extracted wire capacitance of the long nets
+# on its failing paths was 1.3 to 3 times the flow's placement estimate,
+# and sign-off found:
 #
 #  - setup misses on an SRAM's read data, whose capture logic the placer
 #    had put far from the read pins (bank 7, south of the loop SRAM);

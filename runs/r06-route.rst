@@ -56,7 +56,7 @@ Sign-off
 --------
 
 ``signoff run -j 8`` on r06's GDS (DRC had not finished when the records
-were written):
+were written; the rest took 33 minutes):
 
 ============  ==============  ================================================
 Check         Items passed    Result (r04 in brackets)
@@ -75,6 +75,7 @@ clocks        20 of 22        17 pins over 150 ps at typical, 318 ps (84
                               pins, 729 ps)
 routing       5 of 6          top_layer: the 42 bond pad ports, as before
                               (signoff 1.6d, tried again)
+lvs           25 of 25        pass
 others        pass            lock, design, size, structure, bench, equiv,
                               crossings, coverage, antenna, placement,
                               parasitics, corners, grid, macros, exceptions,

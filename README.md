@@ -27,9 +27,9 @@ twelve-run bench, coverage and mutants pass. The committed flow routes the
 full design with no overflow, no router marker and no antenna violation
 (run r06-route, commits 7f76a59 and b55c911). On r06's GDS the sign-off's
 antenna, IR, routing (apart from a fault of the command) and logic checks
-pass; slack, electrical and clocks fail, and DRC had not finished when the
-records were written. LVS passed on r04 and r05, DRC on r04 failed only on
-Metal2 density and two NWell spacings, which r06 addresses. Figures below
+pass, and so does LVS; slack, electrical and clocks fail, and DRC had not
+finished when the records were written. DRC on r04 failed only on Metal2
+density and two NWell spacings, which r06 addresses. Figures below
 name the run and commit that made them.
 
 | Target | Specification | Measured | Run, commit |
@@ -49,7 +49,7 @@ name the run and commit that made them.
 | Revision B candidates | at most 2% of instances | 0.76% (128 hold endpoints, 335 nets) | r06-route, 7f76a59 |
 | Global route overflow | none | 0 | r06-route, 7f76a59 |
 | Detailed routing | no markers | 0, and 0 antenna violations after 2 repair rounds | r06-route, 7f76a59 |
-| Antenna, LVS on GDS | clean | antenna clean (r06); LVS 26 of 26 (r04), 25 of 25 (r05) | r06, r04, r05 |
+| Antenna, LVS on GDS | clean | antenna clean; LVS 25 of 25 items | r06-route, 7f76a59 |
 | DRC on GDS | clean | r04: Metal2 density 31.59% (35%), nine 800 um windows 23.1 to 25.0% (25%), two NW.b1; r06 unfinished | r05-eco (r04's DRC), r06-route |
 | Max transition, core nets | 1.2 ns | 560 core pins over, worst 2.06 ns (slow corner) | r06-route, 7f76a59 |
 | Clock-pin slew | 150 ps at typical | 17 of 8,314 pins over, worst 318 ps | r06-route, 7f76a59 |
@@ -77,7 +77,8 @@ Closed:
   cell density during global placement and released before legalization
   (review row 19); the back-to-back bank rows stand one cell row apart;
 - a routed GDS with seal ring and fill from the committed flow (run r06),
-  with no router marker and no antenna violation; LVS passes (r04, r05);
+  with no router marker and no antenna violation; LVS passes (r04, r05,
+  r06);
 - the project's checks on r06's final database: floorplan check on every
   stage, hold buffers 1.12%, revision B candidates 0.76%, scan shift
   through six chains, four-state reset simulation.
@@ -134,8 +135,9 @@ Python 3 with NumPy, and `rumur` for the protocol models.
 make ci
 ```
 
-This runs the model's self-test, then side by side (17 minutes on 4
-threads from a clean clone of 6830e9c, with the flow the longer branch)
+This runs the model's self-test, then side by side (16 minutes from a
+clean clone of 10fde6f with an empty home folder, with the flow the longer
+branch)
 `signoff run signoff/trk.toml --only lock,design,bench,coverage,mutants` and
 the flow through global placement, followed by the floorplan check
 (`flow/check_floorplan.tcl`) and `signoff run --early` on the placed
