@@ -18,8 +18,9 @@ with 5% OCV unless a row says otherwise.
 | r04-route | 6830e9c | GDS, sign-off without LVS and DRC | -1.13 (extracted; -0.03 at global route) | -8.66 | -0.152 (fast, extracted) | 108, 13, then 0 | 0 router markers, 0 antenna violations after 4 rounds | - | loop SRAM 78 um below bank 7 with a 30% strip; routed clean in 2 h on 14 threads |
 | r05-eco | 8737e3e, 4a2bba1 on r04 | repair stage, GDS, sign-off | -2.27 (extracted) | -64.81 | -0.276 (fast, extracted) | 3 gcells over by one | 0 router markers, 0 antenna after 2 rounds | - | clock-pin slew 84 to 1 pins, but setup, slew and hold worse; stage kept out of make signoff; r04 LVS 26/26, DRC 3 of 6 items fail (Metal2 density, two NW.b1) |
 | r06-route | 7f76a59, b55c911 | GDS, sign-off without DRC | -1.227 (extracted; 0.00 at global route) | -24.48 | -0.056 (fast, extracted) | 0 | 0 router markers, 0 antenna after 2 rounds | - | SRAM rows apart, strip released (650 cells in it), Metal2 fill 37.7%; bank 7 read data met; loop unit setup, 560 core slew pins, 17 clock pins open |
+| r07-margins | e7b933f + SLEW_MARGIN 30, CAP_MARGIN 25 | global route | -0.12 (global route) | -1.17 | not all repaired | 0 | - | 2,254,893 design area | 585 slew misses repaired at global route (r06: 206); setup and hold short at global route; not adopted |
 
 Records: `f01-function.rst`, `m01-murphi.rst`, `p01-place.rst`,
 `s01-synth.rst`, `p02-place.rst`, `f02-function.rst`, `r01-route.rst`,
 `r02-route.rst`, `f03-function.rst`, `r03-route.rst`, `r04-route.rst`,
-`r05-eco.rst`, `r06-route.rst`.
+`r05-eco.rst`, `r06-route.rst`, `r07-margins.rst`.
