@@ -98,7 +98,13 @@ Open:
   23.4 to 24.9% against 25% (own reading of the GDS);
 - the repair stage on the routed database (`make eco`, `flow/eco.tcl`,
   run r05) fixed the clock-pin slew but worsened setup, slew and hold, and
-  is not part of `make signoff`;
+  is not part of `make signoff`; repair margins in the flow (run r07,
+  judged at global route only) repaired 585 slew misses but left setup at
+  -0.12 ns there, and are not adopted;
+- the kit's deck marks, inside the bond pad and I/O cell black boxes that
+  sign-off does not count, 958 Pad.fR markers (a recommended rule): the
+  I/O cells carry their pad metal 3 um from the bond pad, where 7 um is
+  recommended;
 - the 16 output bond pads are judged for slew into the 10 pF board load
   (2.81 ns at slow): their pads are listed under [[timing.macro_pin]], but
   the bond pad cell has no Liberty and cannot be listed;
