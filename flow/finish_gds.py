@@ -126,6 +126,13 @@ METALS = [
     ("TopMetal1", 126,  3.10,  4.90,  3.10,       9.00,  12.10,  5.00,  8.10),
     ("TopMetal2", 134,  3.10,  4.90,  3.10,       9.00,  12.10,  5.00,  8.10),
 ]
+# Narrower boxes after the small ones, down to MFil.a1 (1 um), for the
+# gaps between Metal2 wires that the 2 um box misses. In run r06 five
+# central 800 um windows read 23.4 to 24.9% (M2Fil.h, 25% at least); with
+# these tiers the lowest reads 25.75% on run r08's layout (flow/density_probe.py).
+EXTRA_TIERS = {
+    "Metal2": [(1.20, 1.70), (1.00, 1.50)],
+}
 FILLER = 22
 NOFILL = 23
 SLIT = 24
@@ -254,16 +261,33 @@ def allowed_area(obstacles, space, fill_space, existing_fill, nofill):
     return result
 
 
-def place_fill(area, large_cell, large_box, large_pitch, small_cell, small_box, small_pitch, fill_space):
+def place_fill_feol(area, large_cell, large_pitch, small_cell, small_pitch, fill_space):
     origin = pya.Point(die.left, die.bottom)
     partly_filled = pya.Region()
     unfilled = pya.Region()
-    top.fill_region(area, large_cell.cell_index(), large_box,
+    top.fill_region(area, large_cell.cell_index(), large_cell.bbox(),
                     pya.Vector(to_dbu(large_pitch[0]), 0), pya.Vector(0, to_dbu(large_pitch[1])),
                     origin, partly_filled, pya.Vector(to_dbu(fill_space), to_dbu(fill_space)), unfilled)
-    top.fill_region(partly_filled + unfilled, small_cell.cell_index(), small_box,
+    top.fill_region(partly_filled + unfilled, small_cell.cell_index(), small_cell.bbox(),
                     pya.Vector(to_dbu(small_pitch[0]), 0), pya.Vector(0, to_dbu(small_pitch[1])),
                     origin, None, pya.Vector(0, 0), None)
+
+
+def place_fill(area, tiers):
+    """Fills an area on one global grid, tier by tier: each tier's square
+    cell at its pitch, in what the tiers before it left, kept from their
+    boxes by the tier's margin."""
+    origin = pya.Point(die.left, die.bottom)
+    remaining = area
+    for number, (cell, pitch, margin) in enumerate(tiers):
+        last = number == len(tiers) - 1
+        partly_filled = None if last else pya.Region()
+        unfilled = None if last else pya.Region()
+        top.fill_region(remaining, cell.cell_index(), cell.bbox(),
+                        pya.Vector(to_dbu(pitch), 0), pya.Vector(0, to_dbu(pitch)),
+                        origin, partly_filled, pya.Vector(to_dbu(margin), to_dbu(margin)), unfilled)
+        if not last:
+            remaining = partly_filled + unfilled
 
 
 def fill_area(cell, index):
@@ -292,8 +316,7 @@ feol_area = allowed_area(feol_obstacles, FEOL_KEEPOUT, 0.0, pya.Region(), feol_n
 
 feol_cell = fill_cell("feol", [(activ_fill, ACTIV_BOX)] + [(poly_fill, bar) for bar in POLY_BARS])
 feol_small = fill_cell("activ_small", [(activ_fill, ACTIV_SMALL)])
-place_fill(feol_area, feol_cell, feol_cell.bbox(), FEOL_PITCH,
-           feol_small, feol_small.bbox(), ACTIV_SMALL_PITCH, 1.2)
+place_fill_feol(feol_area, feol_cell, FEOL_PITCH, feol_small, ACTIV_SMALL_PITCH, 1.2)
 summary.append(("Activ", feol_area, fill_area(feol_cell, activ_fill) + fill_area(feol_small, activ_fill)))
 summary.append(("GatPoly", feol_area, fill_area(feol_cell, poly_fill)))
 note("Activ and GatPoly filled")
@@ -314,9 +337,14 @@ for name, number, space, trans_space, fill_space, large, large_pitch, small, sma
     area = allowed_area(obstacles, space, fill_space, existing, nofill)
     large_cell = fill_cell(f"{name.lower()}_large", [(index, (0.0, 0.0, large, large))])
     small_cell = fill_cell(f"{name.lower()}_small", [(index, (0.0, 0.0, small, small))])
-    place_fill(area, large_cell, large_cell.bbox(), (large_pitch, large_pitch),
-               small_cell, small_cell.bbox(), (small_pitch, small_pitch), fill_space)
-    summary.append((name, area, fill_area(large_cell, index) + fill_area(small_cell, index)))
+    tiers = [(large_cell, large_pitch, fill_space), (small_cell, small_pitch, small_pitch - small)]
+    cells = [large_cell, small_cell]
+    for box, pitch in EXTRA_TIERS.get(name, []):
+        cell = fill_cell(f"{name.lower()}_{box:.2f}".replace(".", "p"), [(index, (0.0, 0.0, box, box))])
+        tiers.append((cell, pitch, pitch - box))
+        cells.append(cell)
+    place_fill(area, tiers)
+    summary.append((name, area, sum(fill_area(cell, index) for cell in cells)))
     note(f"{name} filled")
 
 # ----------------------------------------------------------------------------
