@@ -4,26 +4,24 @@
 #
 # Reads the base flow's routed database with the parasitics that sign-off
 # extracted from its final layout, and repairs what the flow's own wire
-# estimate hid. In run r04 the extracted wire capacitance of the long nets
-# on its failing paths was 1.3 to 3 times the flow's placement estimate,
-# and sign-off found:
-#
-#  - setup misses on an SRAM's read data, whose capture logic the placer
-#    had put far from the read pins (bank 7, south of the loop SRAM);
-#  - clock-pin slew on registers that the tree builder hung 400 to 800 um
-#    from their buffer;
-#  - slew and capacitance misses on long nets with small drivers, and hold
-#    misses on scan inputs at the fast corner.
-#
-# The stage pulls each failing read path's logic to its SRAM pin, gives far
-# clock sinks a buffer of their own, repairs design rules and timing on the
-# extracted parasitics, legalizes only new, moved and resized cells, and
-# routes the touched nets again (global route, detailed route of the nets
-# without wires, antenna repair). The result is written as this variant's 5_route.odb, on
+# estimate hid: slew and capacitance on long nets with small drivers, setup
+# paths through them, clock-pin slew on registers that the tree builder hung
+# far from their buffer, and hold. Run r05 showed that a repair which adds
+# buffers misjudges their new nets, which carry no extraction (buf_1 cells
+# on 237 to 434 fF); so design rules and setup are repaired here by
+# resizing, which keeps every net and its extraction, and buffers go in only
+# for far clock sinks, for nets past their family's largest drive, and for
+# hold. Only new and resized cells are legalized; the nets they touch are
+# routed again (global route, detailed route of the nets without wires,
+# antenna repair). The result is written as this variant's 5_route.odb, on
 # which the stock finishing steps run.
 #
-# Inputs (flow.mk): 5_4_eco_in.odb and .sdc in this variant's results, and
-# TRK_ECO_SPEF_SLOW, TRK_ECO_SPEF_FAST (sign-off's SPEF of the base layout).
+# SRAM read paths whose setup slack is negative are pulled to their pin
+# first (run r04's bank 7; none on run r06's layout).
+#
+# Inputs (flow/eco.mk): 5_4_eco_in.odb and .sdc in this variant's results,
+# and TRK_ECO_SPEF_SLOW, TRK_ECO_SPEF_FAST (sign-off's SPEF of the base
+# layout).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_in.odb 5_4_eco_in.sdc
@@ -35,13 +33,14 @@ variable block [ord::get_db_block]
 variable tech  [ord::get_db_tech]
 
 # Margins, from run r04's gap between the flow's estimate and extraction
-variable read_slack_ns   0.10  ;# read paths below this are pulled in
-variable read_reach_um   50.0  ;# and those whose first gate is further
+variable read_slack_ns   0.0   ;# read paths below this are pulled in
+variable read_reach_um   1e9   ;# and those whose first gate is further
 variable far_sink_um     150.0 ;# clock sinks beyond this get a buffer
 variable group_um        120.0 ;# far sinks within this share one
 variable clock_buffer    sg13g2_buf_8
-variable slew_margin     20    ;# percent
-variable cap_margin      20    ;# percent
+variable setup_moves     "sizeup,swap"
+variable max_transition_ns 1.2 ;# the SDC's limit (constraints/trk.sdc)
+variable slew_margin     10    ;# percent, below the SDC's limit
 variable setup_margin_ns 0.05
 variable hold_margin_ns  0.05
 
@@ -268,9 +267,15 @@ proc far_clock_sinks {} {
       lassign [lindex $far 0] first fx fy
       set group {}
       set rest {}
+      # The nearest, up to Liberty's fanout limit of 8
+      set near {}
       foreach entry $far {
         lassign $entry it x y
-        if {abs($x - $fx) + abs($y - $fy) <= $reach} { lappend group $entry } else { lappend rest $entry }
+        lappend near [list [expr {abs($x - $fx) + abs($y - $fy)}] $entry]
+      }
+      foreach pair [lsort -integer -index 0 $near] {
+        lassign $pair distance entry
+        if {$distance <= $reach && [llength $group] < 8} { lappend group $entry } else { lappend rest $entry }
       }
       set far $rest
       set sx 0; set sy 0; set loads {}
@@ -291,6 +296,141 @@ proc far_clock_sinks {} {
     }
   }
   log "clock buffers for far sinks: $added, sinks moved onto them: $count"
+}
+
+# ----------------------------------------------------------------------------
+# Design rules by resizing
+# ----------------------------------------------------------------------------
+#
+# The flow's repair_design chose drivers on its wire estimate, which reads
+# long nets low (run r06: nets of 50 to 100 fF a quarter higher extracted,
+# a tenth of them twice). Here the drivers of the nets that break a slew or
+# capacitance limit on the extracted parasitics take the next drive of
+# their family, a step a round: the nets keep their pins and so their
+# extraction. Clock nets are the tree's and stay as they are.
+
+variable rule_rounds 6
+
+proc driver_of {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { return "" }
+  foreach p [get_pins -quiet -of_objects $net] {
+    if {[get_property $p direction] eq "output"} { return $p }
+  }
+  return ""
+}
+
+# Driver pins of the nets that break a slew or capacitance limit at any
+# corner, from the timer's own report. A line of the report that names no
+# pin stops the stage.
+proc rule_drivers {} {
+  set file [file join $::env(REPORTS_DIR) 5_4_eco_rules.rpt]
+  report_check_types -max_slew -max_capacitance -violators -digits 3 > $file
+  set drivers [dict create]
+  set f [open $file]
+  while {[gets $f line] >= 0} {
+    if {![string match "*(VIOLATED)*" $line]} continue
+    set name [lindex $line 0]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      if {[get_ports -quiet $name] ne ""} continue
+      close $f
+      error "ECO: violator without a pin: $line"
+    }
+    set drv [driver_of $pin]
+    if {$drv eq ""} continue
+    dict set drivers [get_full_name $drv] $drv
+  }
+  close $f
+  return [dict values $drivers]
+}
+
+proc dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
+# The next drive of a cell's family (sg13g2_buf_2 after sg13g2_buf_1), or ""
+proc next_drive {master_name} {
+  variable tech
+  if {![regexp {^(.+)_([0-9]+)$} $master_name -> family drive]} { return "" }
+  set best ""
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach m [$lib getMasters] {
+      set name [$m getName]
+      if {![regexp {^(.+)_([0-9]+)$} $name -> f d] || $f ne $family} continue
+      if {$d <= $drive || [dont_use $name]} continue
+      if {$best eq "" || $d < $best_drive} { set best $name; set best_drive $d }
+    }
+  }
+  return $best
+}
+
+proc driver_inst {drv} {
+  variable block
+  set inst [$block findInst [get_full_name [get_cells -of_objects $drv]]]
+  if {$inst eq "NULL"} { return "" }
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isPad]} { return "" }
+  set iterm [$inst findITerm [get_property $drv lib_pin_name]]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return "" }
+  return $inst
+}
+
+proc resize_for_rules {} {
+  set resized 0
+  for {set round 1} {$round <= $::trk_eco::rule_rounds} {incr round} {
+    set drivers [rule_drivers]
+    set step 0
+    foreach drv $drivers {
+      set inst [driver_inst $drv]
+      if {$inst eq ""} continue
+      set next [next_drive [[$inst getMaster] getName]]
+      if {$next eq ""} continue
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$next] 0]
+      incr step
+    }
+    log "design rules, round $round: [llength $drivers] failing nets, $step drivers resized"
+    incr resized $step
+    if {!$step} break
+  }
+  log "drivers resized for design rules: $resized"
+}
+
+# Nets that still fail get a buffer beside their driver (or 12 um off an
+# SRAM's edge in front of its pin) that takes all their loads.
+variable rule_buffer sg13g2_buf_8
+
+proc buffer_remaining_rules {} {
+  variable block
+  variable rule_buffer
+  set added 0
+  foreach drv [rule_drivers] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $drv]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isPad]} continue
+    set iterm [$inst findITerm [get_property $drv lib_pin_name]]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} continue
+    set loads {}
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} continue
+      lappend loads [get_pins [[$it getInst] getName]/[[$it getMTerm] getName]]
+    }
+    if {![llength $loads]} continue
+    if {[[$inst getMaster] isBlock]} {
+      lassign [beside_pin $iterm] x y
+    } else {
+      lassign [pin_centre $iterm] x y
+    }
+    incr added
+    insert_buffer -buffer_cell $rule_buffer -net [get_nets [$net getName]] -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_drvbuf_$added -net_name eco_drvnet_$added
+  }
+  log "buffers for nets past the largest drive: $added"
 }
 
 # ----------------------------------------------------------------------------
@@ -346,10 +486,20 @@ foreach entry $::trk_eco::pulled_cells {
 ::trk_eco::legalize
 ::trk_eco::report_state "after moves (stale parasitics on moved nets)"
 
-# Design rules and timing on the extracted parasitics
-repair_design -slew_margin $::trk_eco::slew_margin -cap_margin $::trk_eco::cap_margin -verbose
+# Design rules and setup by resizing only: a resized cell keeps its nets,
+# so their extracted parasitics stay valid. Buffers go in only where the
+# largest size is not enough, and for hold.
+# The transition limit is tightened by the margin while the rules are
+# repaired, since rerouting the resized cells' nets changes them a little.
+set_max_transition [expr {$::trk_eco::max_transition_ns * (1.0 - $::trk_eco::slew_margin / 100.0)}] [current_design]
+::trk_eco::resize_for_rules
+::trk_eco::buffer_remaining_rules
+set_max_transition $::trk_eco::max_transition_ns [current_design]
 ::trk_eco::legalize
-repair_timing -setup -setup_margin $::trk_eco::setup_margin_ns -verbose
+::trk_eco::report_state "after design-rule repair"
+repair_timing -setup -setup_margin $::trk_eco::setup_margin_ns -sequence $::trk_eco::setup_moves -verbose
+::trk_eco::legalize
+::trk_eco::report_state "after setup repair"
 repair_timing -hold -hold_margin $::trk_eco::hold_margin_ns -verbose
 ::trk_eco::legalize
 ::trk_eco::report_state "after repair"
