@@ -1,20 +1,25 @@
 # ============================================================================
-# eco.mk : repair stage on the routed database (flow variant "eco")
+# eco.mk : repair rounds on the routed database (flow variants eco, eco2)
 # ============================================================================
 #
-# The base flow's routed database, with sign-off's extraction of the base
-# layout, goes through flow/eco.tcl; the stock finishing steps then write
-# the variant's 6_final.odb and GDS, and flow/finish_gds.py its seal ring
-# and fill. Sign-off reads this variant (signoff/trk.toml, variant).
+# A round takes a routed variant (ECO_FROM) with sign-off's extraction of
+# its final layout through flow/eco.tcl; the stock finishing steps then
+# write the new variant's 6_final.odb and GDS, and flow/finish_gds.py its
+# seal ring and fill. Round 1 repairs the base flow's layout (variant eco),
+# round 2 the result of round 1 (variant eco2), on a fresh extraction: the
+# buffers that round 1 adds have no extraction of their own when it times
+# them (run r09). Sign-off reads the last round (signoff/trk.toml, variant).
 #
-# The stage reruns when the content of its inputs changes (the base's routed
-# database, its extraction's inputs and the stage's script), not their dates:
-# a fresh checkout keeps a finished variant.
+# A round reruns when the content of its inputs changes (its source's
+# routed database and the stage's script), not their dates: a fresh
+# checkout keeps a finished variant.
 
-ECO_VARIANT = eco
-ECO_RESULT  = $(TRK_BUILD)/results/ihp-sg13g2/trk/$(ECO_VARIANT)
-ECO_RC      = build/signoff/eco-rc
-ECO_STAMP   = $(ECO_RESULT)/inputs.sha256
+ECO_FROM    ?= base
+ECO_VARIANT ?= eco
+ECO_SOURCE   = $(TRK_BUILD)/results/ihp-sg13g2/trk/$(ECO_FROM)
+ECO_RESULT   = $(TRK_BUILD)/results/ihp-sg13g2/trk/$(ECO_VARIANT)
+ECO_RC       = build/signoff/$(ECO_VARIANT)-rc
+ECO_STAMP    = $(ECO_RESULT)/inputs.sha256
 ECO_THREADS ?= $(NUM_CORES)
 
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
@@ -23,23 +28,31 @@ ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	FLOW_VARIANT=$(ECO_VARIANT) \
 	NUM_CORES=$(ECO_THREADS)
 
-.PHONY: eco eco-rc eco-route eco-final eco-finish
+.PHONY: eco eco2 eco-source eco-rc eco-route eco-final eco-finish
 
-# Sign-off's extraction of the base layout, at each corner
-eco-rc: finish
-	$(SIGNOFF) run signoff/trk.toml --only parasitics -D variant=base --out $(ECO_RC)
+# The source of the round: the base flow's layout, or round 1's
+ifeq ($(ECO_FROM),base)
+eco-source: finish
+else
+eco-source:
+	$(MAKE) --no-print-directory eco-finish ECO_FROM=base ECO_VARIANT=$(ECO_FROM)
+endif
+
+# Sign-off's extraction of the source layout, at each corner
+eco-rc: eco-source
+	$(SIGNOFF) run signoff/trk.toml --only parasitics -D variant=$(ECO_FROM) --out $(ECO_RC)
 
 # The routed variant, unless its inputs are unchanged
-eco-route: finish
+eco-route: eco-source
 	@mkdir -p $(ECO_RESULT)
-	@sha256sum flow/eco.tcl flow/eco.mk $(TRK_RESULT)/5_route.odb $(TRK_RESULT)/5_route.sdc | sed 's| build/| |' > $(ECO_STAMP).new
+	@sha256sum flow/eco.tcl flow/eco.mk $(ECO_SOURCE)/5_route.odb $(ECO_SOURCE)/5_route.sdc | sed 's| build/| |' > $(ECO_STAMP).new
 	@if [ -f $(ECO_RESULT)/5_route.odb ] && cmp -s $(ECO_STAMP).new $(ECO_STAMP); then \
-	  echo "eco inputs unchanged: keeping $(ECO_RESULT)/5_route.odb"; \
+	  echo "$(ECO_VARIANT) inputs unchanged: keeping $(ECO_RESULT)/5_route.odb"; \
 	else \
 	  rm -f $(ECO_STAMP) $(ECO_RESULT)/5_route.odb $(ECO_RESULT)/6_*; \
-	  $(MAKE) --no-print-directory eco-rc && \
-	  cp $(TRK_RESULT)/5_route.odb $(ECO_RESULT)/5_4_eco_in.odb && \
-	  cp $(TRK_RESULT)/5_route.sdc $(ECO_RESULT)/5_4_eco_in.sdc && \
+	  $(MAKE) --no-print-directory eco-rc ECO_FROM=$(ECO_FROM) ECO_VARIANT=$(ECO_VARIANT) && \
+	  cp $(ECO_SOURCE)/5_route.odb $(ECO_RESULT)/5_4_eco_in.odb && \
+	  cp $(ECO_SOURCE)/5_route.sdc $(ECO_RESULT)/5_4_eco_in.sdc && \
 	  TRK_ECO_SPEF_SLOW=$(CURDIR)/$(ECO_RC)/parasitics/slow_1p08V_125C.spef \
 	  TRK_ECO_SPEF_FAST=$(CURDIR)/$(ECO_RC)/parasitics/fast_1p32V_m40C.spef \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
@@ -52,7 +65,7 @@ eco-route: finish
 # that file, and a rule here would send its make back through the base flow.
 eco-final: eco-route
 	@if [ -f $(ECO_RESULT)/6_final.gds ] && [ $(ECO_RESULT)/6_final.gds -nt $(ECO_STAMP) ]; then \
-	  echo "eco finish current: keeping $(ECO_RESULT)/6_final.gds"; \
+	  echo "$(ECO_VARIANT) finish current: keeping $(ECO_RESULT)/6_final.gds"; \
 	else \
 	  $(ECO_ORFS) do-finish && $(ECO_ORFS) do-gds; \
 	fi
@@ -60,4 +73,9 @@ eco-final: eco-route
 eco-finish: eco-final
 	$(MAKE) --no-print-directory TRK_RESULT=$(ECO_RESULT) gds-finish
 
-eco: eco-finish
+# Round 1 on the base layout, round 2 on round 1's
+eco:
+	$(MAKE) --no-print-directory eco-finish ECO_FROM=base ECO_VARIANT=eco
+
+eco2:
+	$(MAKE) --no-print-directory eco-finish ECO_FROM=eco ECO_VARIANT=eco2

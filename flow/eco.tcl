@@ -369,31 +369,51 @@ proc next_drive {master_name} {
   return $best
 }
 
+# The database instance of a timer pin. Instance names hold escaped
+# brackets in the database, so the lookup goes through the timer's own
+# mapping, not by name (by name, run r09's first pass missed every SRAM
+# and every register whose name has an index).
+proc db_inst_of {pin} {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {$inst eq "NULL" || $inst eq ""} { error "ECO: no database instance for [get_full_name $pin]" }
+  return $inst
+}
+
+variable skipped
+
+proc skip {reason} {
+  variable skipped
+  dict incr skipped $reason
+}
+
+# The cell that drives a failing net, if resizing may change it
 proc driver_inst {drv} {
-  variable block
-  set inst [$block findInst [get_full_name [get_cells -of_objects $drv]]]
-  if {$inst eq "NULL"} { return "" }
+  set inst [db_inst_of $drv]
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master isPad]} { return "" }
+  if {[$master isPad]} { skip "pad"; return "" }
+  if {[$master isBlock]} { skip "SRAM"; return "" }
   set iterm [$inst findITerm [get_property $drv lib_pin_name]]
-  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return "" }
+  if {$iterm eq "NULL"} { error "ECO: no terminal [get_property $drv lib_pin_name] on [$inst getName]" }
+  if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { skip "clock net"; return "" }
   return $inst
 }
 
 proc resize_for_rules {} {
+  variable skipped
   set resized 0
   for {set round 1} {$round <= $::trk_eco::rule_rounds} {incr round} {
     set drivers [rule_drivers]
     set step 0
+    set skipped [dict create]
     foreach drv $drivers {
       set inst [driver_inst $drv]
       if {$inst eq ""} continue
       set next [next_drive [[$inst getMaster] getName]]
-      if {$next eq ""} continue
+      if {$next eq ""} { skip "largest drive"; continue }
       replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$next] 0]
       incr step
     }
-    log "design rules, round $round: [llength $drivers] failing nets, $step drivers resized"
+    log "design rules, round $round: [llength $drivers] failing nets, $step drivers resized; left: $skipped"
     incr resized $step
     if {!$step} break
   }
@@ -409,11 +429,14 @@ proc buffer_remaining_rules {} {
   variable rule_buffer
   set added 0
   foreach drv [rule_drivers] {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $drv]]]
-    if {$inst eq "NULL" || [[$inst getMaster] isPad]} continue
+    set inst [db_inst_of $drv]
+    if {[[$inst getMaster] isPad]} continue
     set iterm [$inst findITerm [get_property $drv lib_pin_name]]
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} continue
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
+      log "not buffered: [get_full_name $drv] (clock net or port)"
+      continue
+    }
     set loads {}
     foreach it [$net getITerms] {
       if {[$it isOutputSignal]} continue
