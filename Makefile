@@ -5,8 +5,13 @@
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
+# The layout that sign-off reads: the base flow's, after three rounds of the
+# repair stage (flow/eco.mk, variant eco3)
+SIGNOFF_VARIANT = eco3
+SIGNOFF_RESULT  = build/trk/results/ihp-sg13g2/trk/$(SIGNOFF_VARIANT)
+
 TRK_ODB_GP    = build/trk/results/ihp-sg13g2/trk/base/3_3_place_gp.odb
-TRK_ODB_FINAL = build/trk/results/ihp-sg13g2/trk/base/6_final.odb
+TRK_ODB_FINAL = $(SIGNOFF_RESULT)/6_final.odb
 
 .PHONY: ci ci-function ci-layout model-test model cases signoff-function xcheck \
 	scan-sim early signoff signoff-run
@@ -60,17 +65,18 @@ signoff-function:
 early:
 	$(SIGNOFF) run signoff/trk.toml --early $(TRK_ODB_GP) --out build/signoff/early
 
-# The whole sign-off from a clean checkout: the flow to GDS, the command,
-# then the project's own checks. Every one runs, and the target fails if
-# any failed. The repair stage (make eco, flow/eco.mk) is not part of it:
-# in run r05 it fixed the clock-pin slew but left setup, slew and hold
-# worse than the flow's own result.
-signoff: finish gds-finish
+# The whole sign-off from a clean checkout: the flow to GDS, three rounds of
+# the repair stage on sign-off's extraction (runs r10, r11), the command,
+# then the project's own checks: the floorplan check on the base flow's
+# stages and on the repaired database, the rest on the repaired database.
+# Every one runs, and the target fails if any failed.
+signoff: eco3
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory check-holdbuf || status=1; \
-	$(MAKE) --no-print-directory revb-candidates || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_RESULTS=$(SIGNOFF_RESULT) CHECK_STAGES="5_route 6_final" CHECK_PLACE_ODB=$(TRK_ODB_GP) || status=1; \
+	$(MAKE) --no-print-directory check-holdbuf CHECK_RESULTS=$(SIGNOFF_RESULT) || status=1; \
+	$(MAKE) --no-print-directory revb-candidates CHECK_RESULTS=$(SIGNOFF_RESULT) || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status

@@ -1,26 +1,37 @@
 # ============================================================================
-# eco.mk : repair rounds on the routed database (flow variants eco, eco2)
+# eco.mk : repair rounds on the routed database (flow variants eco, eco2, eco3)
 # ============================================================================
 #
-# A round takes a routed variant (ECO_FROM) with sign-off's extraction of
+# A round takes a routed variant (its source) with sign-off's extraction of
 # its final layout through flow/eco.tcl; the stock finishing steps then
 # write the new variant's 6_final.odb and GDS, and flow/finish_gds.py its
 # seal ring and fill. Round 1 repairs the base flow's layout (variant eco),
-# round 2 the result of round 1 (variant eco2), on a fresh extraction: the
-# buffers that round 1 adds have no extraction of their own when it times
-# them (run r09). Sign-off reads the last round (signoff/trk.toml, variant).
+# each later round the result of the one before on a fresh extraction: the
+# buffers and moved cells of a round have no extraction of their own when
+# it times them, and their new routes shift their neighbours a little (run
+# r09: hold 0.18 ns worse than the stage's own figure; run r10: after
+# round 2 three setup endpoints, one SRAM read pin's load and one SRAM
+# input's slew were left, which round 3 repaired, while setup moved to
+# -0.066 ns on another loop-unit path, run r11). Sign-off reads the last
+# round (signoff/trk.toml, variant). Do not run make -n on these targets:
+# their recipes call make, so a dry run executes them.
 #
 # A round reruns when the content of its inputs changes (its source's
 # routed database and the stage's script), not their dates: a fresh
 # checkout keeps a finished variant.
 
-ECO_FROM    ?= base
 ECO_VARIANT ?= eco
+ECO_FROM_eco  = base
+ECO_FROM_eco2 = eco
+ECO_FROM_eco3 = eco2
+ECO_FROM      = $(ECO_FROM_$(ECO_VARIANT))
 ECO_SOURCE   = $(TRK_BUILD)/results/ihp-sg13g2/trk/$(ECO_FROM)
 ECO_RESULT   = $(TRK_BUILD)/results/ihp-sg13g2/trk/$(ECO_VARIANT)
 ECO_RC       = build/signoff/$(ECO_VARIANT)-rc
 ECO_STAMP    = $(ECO_RESULT)/inputs.sha256
-ECO_THREADS ?= $(NUM_CORES)
+# Pinned, since the rounds repeat exactly only at a fixed thread count (run
+# r10 and r11 used 12).
+ECO_THREADS ?= 12
 
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -28,14 +39,14 @@ ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	FLOW_VARIANT=$(ECO_VARIANT) \
 	NUM_CORES=$(ECO_THREADS)
 
-.PHONY: eco eco2 eco-source eco-rc eco-route eco-final eco-finish
+.PHONY: eco eco2 eco3 eco-source eco-rc eco-route eco-final eco-finish
 
 # The source of the round: the base flow's layout, or round 1's
 ifeq ($(ECO_FROM),base)
 eco-source: finish
 else
 eco-source:
-	$(MAKE) --no-print-directory eco-finish ECO_FROM=base ECO_VARIANT=$(ECO_FROM)
+	$(MAKE) --no-print-directory eco-finish ECO_VARIANT=$(ECO_FROM)
 endif
 
 # Sign-off's extraction of the source layout, at each corner
@@ -45,12 +56,12 @@ eco-rc: eco-source
 # The routed variant, unless its inputs are unchanged
 eco-route: eco-source
 	@mkdir -p $(ECO_RESULT)
-	@sha256sum flow/eco.tcl flow/eco.mk $(ECO_SOURCE)/5_route.odb $(ECO_SOURCE)/5_route.sdc | sed 's| build/| |' > $(ECO_STAMP).new
+	@sha256sum flow/eco.tcl $(ECO_SOURCE)/5_route.odb $(ECO_SOURCE)/5_route.sdc | sed 's| build/| |' > $(ECO_STAMP).new
 	@if [ -f $(ECO_RESULT)/5_route.odb ] && cmp -s $(ECO_STAMP).new $(ECO_STAMP); then \
 	  echo "$(ECO_VARIANT) inputs unchanged: keeping $(ECO_RESULT)/5_route.odb"; \
 	else \
 	  rm -f $(ECO_STAMP) $(ECO_RESULT)/5_route.odb $(ECO_RESULT)/6_*; \
-	  $(MAKE) --no-print-directory eco-rc ECO_FROM=$(ECO_FROM) ECO_VARIANT=$(ECO_VARIANT) && \
+	  $(MAKE) --no-print-directory eco-rc ECO_VARIANT=$(ECO_VARIANT) && \
 	  cp $(ECO_SOURCE)/5_route.odb $(ECO_RESULT)/5_4_eco_in.odb && \
 	  cp $(ECO_SOURCE)/5_route.sdc $(ECO_RESULT)/5_4_eco_in.sdc && \
 	  TRK_ECO_SPEF_SLOW=$(CURDIR)/$(ECO_RC)/parasitics/slow_1p08V_125C.spef \
@@ -73,9 +84,12 @@ eco-final: eco-route
 eco-finish: eco-final
 	$(MAKE) --no-print-directory TRK_RESULT=$(ECO_RESULT) gds-finish
 
-# Round 1 on the base layout, round 2 on round 1's
+# Round 1 on the base layout, each later round on the one before
 eco:
-	$(MAKE) --no-print-directory eco-finish ECO_FROM=base ECO_VARIANT=eco
+	$(MAKE) --no-print-directory eco-finish ECO_VARIANT=eco
 
 eco2:
-	$(MAKE) --no-print-directory eco-finish ECO_FROM=eco ECO_VARIANT=eco2
+	$(MAKE) --no-print-directory eco-finish ECO_VARIANT=eco2
+
+eco3:
+	$(MAKE) --no-print-directory eco-finish ECO_VARIANT=eco3

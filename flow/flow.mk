@@ -3,7 +3,9 @@
 # ============================================================================
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+# Runs repeat exactly only at a fixed thread count: runs r06 and r08 used
+# 10 for every stage.
+NUM_CORES ?= 10
 
 TRK_BUILD  = build/trk
 TRK_RESULT = $(TRK_BUILD)/results/ihp-sg13g2/trk/base

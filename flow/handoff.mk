@@ -2,7 +2,7 @@
 # handoff.mk : hand-off views of trk_chip for chip integration
 # ============================================================================
 
-HANDOFF_RESULT     ?= build/trk/results/ihp-sg13g2/trk/base
+HANDOFF_RESULT     ?= $(SIGNOFF_RESULT)
 HANDOFF_OUT        ?= build/trk/handoff
 HANDOFF_VIEWS      ?= build/trk/views
 HANDOFF_ODB        ?= $(HANDOFF_RESULT)/6_final.odb
@@ -31,7 +31,7 @@ HANDOFF_OPENROAD = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF
 # ----------------------------------------------------------------------------
 
 # The final database has no rule here, so that the hand-off never starts
-# the flow. Run `make finish gds-finish` first.
+# the flow. Run `make eco2` first (the signed-off layout, Makefile).
 $(HANDOFF_ODB):
 	@echo "FAIL  handoff: no $@"
 	@exit 1

@@ -6,13 +6,13 @@ include = "signoff/trk.limits.toml"
 design = "design.json"
 patience = 4
 
-# The layout checks read the flow's final database; -D variant=eco reads
-# that of the repair stage (flow/eco.mk), which is not yet part of the
-# sign-off, and -D stage=4_cts and the like point them at an earlier one
-# while working.
+# The layout checks read the final database of the repair stage's third
+# round (flow/eco.mk, variant eco3), which make signoff builds; -D
+# variant=base, eco or eco2 reads the flow's own or an earlier round's, and -D
+# stage=4_cts and the like point them at an earlier stage while working.
 [vars]
 build   = "build/trk"
-variant = "base"
+variant = "eco3"
 stage   = "6_final"
 
 [files]
