@@ -24,13 +24,16 @@ brown and the sample capture magenta.
 
 The design is **not signed off**. The RTL is complete and frozen, and its
 twelve-run bench, coverage and mutants pass. The committed flow routes the
-full design with no overflow, no router marker and no antenna violation
-(run r06-route, commits 7f76a59 and b55c911). On r06's GDS the sign-off's
-antenna, IR, routing (apart from a fault of the command) and logic checks
-pass, and so does LVS; slack, electrical and clocks fail, and DRC had not
-finished when the records were written. DRC on r04 failed only on Metal2
-density and two NWell spacings, which r06 addresses. Figures below
-name the run and commit that made them.
+full design with no overflow, no router marker and no antenna violation,
+and `make signoff` then repairs the routed layout in three rounds on
+sign-off's extraction (`flow/eco.tcl`, `flow/eco.mk`). On the result (run
+r11-eco3, commits 503bee1 and c865848) every check of `signoff` but DRC,
+which was not run on it, passes or is listed in `signoff/pending`: setup
+misses by 0.066 ns on three loop-unit endpoints, the 16 output bond pads'
+slew into the board load and the routing item's count of the bond pad
+ports are faults of the command (`tool:` rows). DRC found nothing counted
+on r08's layout in the decks that ended; its flat front-end deck had not.
+Figures below name the run and commit that made them.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -39,23 +42,23 @@ name the run and commit that made them.
 | Mutants caught | 85% overall, 70% control | 93% (28 of 30), 90% (18 of 20) | f03-function, dc21e99 |
 | Cell count (estimate) | about 31,000 | 47,529 at `LAGS` 2, the nearest of 2, 3, 4 | s01-synth, 95d537e |
 | Synthesized cells (limit 1.5 x 62,000) | at most 93,000 | 45,240 | r02-route, e1c528e |
-| Starting utilization | 56% | 55.96% in the fixed outline | r06-route, 7f76a59 |
+| Starting utilization | 56% | 55.96% in the fixed outline | r11-eco3 (floorplan check), c865848 |
 | Core aspect | at most 1.2 | 1.15 (fixed outline) | 87a0d87 |
 | Core clock, placed (5% target) | WNS at least -0.375 ns | -0.23 ns, ideal clocks | r02-route |
-| Core clock after global route | 7.5 ns, slow corner, 5% OCV | WNS 0.00 ns, TNS 0.00 ns (flow estimate) | r06-route, 7f76a59 |
+| Core clock after global route | 7.5 ns, slow corner, 5% OCV | WNS 0.00 ns, TNS 0.00 ns (flow estimate) | r08-route, fbc8549 |
 | SRAM clock lead | about 1.0 ns, slow corner | 1.3 to 1.4 ns against the register tree mean | r03-route |
 | SRAM input hold, no buffers | met | +0.41 ns slow, +0.18 ns fast | r02-route |
-| Hold buffers | under 10% of cell area | 1.12% (740 cells) on the final database | r06-route, 7f76a59 |
-| Revision B candidates | at most 2% of instances | 0.76% (128 hold endpoints, 335 nets) | r06-route, 7f76a59 |
-| Global route overflow | none | 0 | r06-route, 7f76a59 |
-| Detailed routing | no markers | 0, and 0 antenna violations after 2 repair rounds | r06-route, 7f76a59 |
-| Antenna, LVS on GDS | clean | antenna clean; LVS 25 of 25 items | r06-route, 7f76a59 |
-| DRC on GDS | clean | r04: Metal2 density 31.59% (35%), nine 800 um windows 23.1 to 25.0% (25%), two NW.b1; r06 unfinished | r05-eco (r04's DRC), r06-route |
-| Max transition, core nets | 1.2 ns | 560 core pins over, worst 2.06 ns (slow corner) | r06-route, 7f76a59 |
-| Clock-pin slew | 150 ps at typical | 17 of 8,314 pins over, worst 318 ps | r06-route, 7f76a59 |
-| Static IR drop | under 3% per rail | ir check passes | r06-route, 7f76a59 |
-| Extracted setup and hold | met at slow and fast | setup -1.227 ns (loop unit), hold -0.056 ns (fast) | r06-route, 7f76a59 |
-| Sign-off | SIGNOFF PASS | r06: slack, electrical, clocks fail, DRC unfinished; the other checks pass (signoff/pending) | r06-route, 7f76a59 |
+| Hold buffers | under 10% of cell area | 1.50% (995 cells) on the final database | r11-eco3, c865848 |
+| Revision B candidates | at most 2% of instances | 0.29% (no hold endpoint under 0.02 ns, 178 nets) | r11-eco3, c865848 |
+| Global route overflow | none | 0 | r08-route, fbc8549 |
+| Detailed routing | no markers | 0, and 0 antenna violations, after the flow and after each repair round | r08-route to r11-eco3 |
+| Antenna, LVS on GDS | clean | antenna clean (r11); LVS 25 of 25 items (r08, r09, r10) | r08-route to r11-eco3 |
+| DRC on GDS | clean | r08: density (Metal2 windows at least 25%), front, back, wells and four extra decks clean, the flat front-end deck unfinished; not run on r11 | r08-route, 224d1e9 |
+| Max transition, core nets | 1.2 ns | every core pin within its limit at every corner (r08: 560 over) | r11-eco3, c865848 |
+| Clock-pin slew | 150 ps at typical | clocks check passes (r08: 17 pins over) | r11-eco3, c865848 |
+| Static IR drop | under 3% per rail | ir check passes | r11-eco3, c865848 |
+| Extracted setup and hold | met at slow and fast | setup -0.066 ns on 3 loop-unit endpoints (best -0.033 ns, r09); hold met at every corner | r11-eco3, c865848 |
+| Sign-off | SIGNOFF PASS | r11: slack (setup) open; electrical and routing open as faults of the command; DRC not run on r11; the other checks pass | r11-eco3, c865848 |
 
 Closed:
 
@@ -76,42 +79,41 @@ Closed:
   loop SRAM sits 78.26 um below bank 7's pin edge with a strip held to 30%
   cell density during global placement and released before legalization
   (review row 19); the back-to-back bank rows stand one cell row apart;
-- a routed GDS with seal ring and fill from the committed flow (run r06),
-  with no router marker and no antenna violation; LVS passes (r04, r05,
-  r06);
-- the project's checks on r06's final database: floorplan check on every
-  stage, hold buffers 1.12%, revision B candidates 0.76%, scan shift
-  through six chains, four-state reset simulation.
+- a routed GDS with seal ring and fill from the committed flow, rebuilt
+  in an empty build folder with every figure repeated (run r08), and a
+  repair stage on the routed database in rounds on sign-off's extraction
+  (runs r09 to r11): hold, clock-pin slew, every core pin's slew and load
+  met; LVS passes (r08, r09, r10);
+- Metal2 density: the kit's density deck passes on r08's GDS (Metal2
+  global 39.4%, lowest 800 um window 25.75% by own reading), and the wells
+  deck finds no NW.b1;
+- the project's checks on r11's final database: floorplan check (with
+  the base flow's stages), hold buffers 1.50%, revision B candidates
+  0.29%, scan shift through six chains; the four-state reset simulation.
 
 Open:
 
-- sign-off of run r06's routed GDS: setup misses by 1.227 ns in the loop
-  unit, hold by 0.056 ns at the fast corner, 560 core pins over the 1.2 ns
-  slew limit, 9 SRAM read pins over 64 fF and 17 clock pins over 150 ps at
-  typical (`runs/r06-route.rst`). Over all nets the flow's global-route
-  estimate of wire capacitance equals extraction, but nets of 50 to
-  100 fF read 1.24 times higher extracted and a tenth of them twice or
-  more, so the flow's repairs leave those on small buffers;
-- DRC: r06's had not finished when the records were written. On r04 it
-  failed on Metal2 density and two NWell spacings; r06's fill reads 37.7%
-  globally, but five central 800 um windows, two fifths SRAM, still read
-  23.4 to 24.9% against 25% (own reading of the GDS);
-- the repair stage on the routed database (`make eco`, `flow/eco.tcl`,
-  run r05) fixed the clock-pin slew but worsened setup, slew and hold, and
-  is not part of `make signoff`; repair margins in the flow (run r07,
-  judged at global route only) repaired 585 slew misses but left setup at
-  -0.12 ns there, and are not adopted;
+- setup at the slow corner misses by 0.066 ns on three loop-unit
+  endpoints (run r11): the loop unit's paths carry long nets on small
+  placement buffers, the repair stage's resizing stops short of its
+  margin there, and each round's rerouting moves near paths by up to
+  0.1 ns. Three attempts (the flow alone -1.227 ns, the repair stage
+  -0.033 ns, repair in rounds -0.066 ns) have not closed it. A fourth
+  round sizes up those buffers first (run r12, see the run table);
+- DRC was not run on r11's GDS. On r08's the flat front-end deck had not
+  ended when the sign-off process ran out of memory beside other runs;
+  r10's (round 2) was running when the records were written;
+- the 16 output bond pads are judged for slew into the 10 pF board load
+  (2.81 ns at slow): their pads are listed under [[timing.macro_pin]], but
+  the command refuses the bond pad's pin, which has no Liberty (a `tool:`
+  row; even the kit's 30 mA pad gives about 2.4 ns there);
+- the sign-off's routing item counts the 42 signal ports, which lie on the
+  bond pads' TopMetal2, as nets above TopMetal1 (a `tool:` row); the
+  floorplan check's routing-layers item stands in for it;
 - the kit's deck marks, inside the bond pad and I/O cell black boxes that
   sign-off does not count, 958 Pad.fR markers (a recommended rule): the
   I/O cells carry their pad metal 3 um from the bond pad, where 7 um is
   recommended;
-- the 16 output bond pads are judged for slew into the 10 pF board load
-  (2.81 ns at slow): their pads are listed under [[timing.macro_pin]], but
-  the bond pad cell has no Liberty and cannot be listed;
-- the sign-off's routing item counts the 42 signal ports, which lie on the
-  bond pads' TopMetal2, as nets above TopMetal1. This is listed as a fault
-  of the command (`signoff/pending`), and the floorplan check's
-  routing-layers item stands in for it;
 - the engines are not held to the plan's bands: the flat netlist names only
   registers, so the placer spreads engines and the loop unit across bands
   (`runs/p02-place.rst`);
@@ -119,7 +121,8 @@ Open:
   delay the loop unit's last update job of a segment into the next
   segment's deadline margin; the specification forbids it, and there is no
   test (review row 18);
-- revision B (hold and transition ECO) has not started.
+- revision B (hold and transition ECO) has not started; the repair stage
+  resizes with nets kept, which is the form its ECO needs.
 
 RTL freeze is declared at commit e1c528e; later RTL changes need a reason
 from a report, a review or a failing test. The outline is fixed at commit
@@ -155,10 +158,12 @@ final database. `make signoff` runs the whole flow to GDS from a clean checkout,
 `signoff run signoff/trk.toml` and the project's own checks: the floorplan
 check on every stage, the hold-buffer area, the revision B candidate list,
 the scan shift simulation (`make scan-sim`) and the four-state reset
-simulation (`make xcheck`). `make model` runs the Murphi models of the delay
-line outside CI. `make eco` runs the repair stage on the routed database
-(flow variant `eco`, `flow/eco.mk`); it is not part of the sign-off, since
-it left timing worse in run r05.
+simulation (`make xcheck`). Between the flow and the command it runs the
+repair stage on the routed database in three rounds (`make eco3`, flow
+variants `eco`, `eco2`, `eco3`, `flow/eco.mk`), each on sign-off's
+extraction of the round before, and the command and the checks read the
+third round. `make model` runs the Murphi models of the delay line outside
+CI.
 
 ## Layout of the repository
 
