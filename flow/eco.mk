@@ -24,7 +24,13 @@ ECO_VARIANT ?= eco
 ECO_FROM_eco  = base
 ECO_FROM_eco2 = eco
 ECO_FROM_eco3 = eco2
+ECO_FROM_eco4 = eco3
 ECO_FROM      = $(ECO_FROM_$(ECO_VARIANT))
+
+# From round 4 on, the buffers of setup paths under the margin that drive
+# long nets are sized up before the timer's setup repair (flow/eco.tcl).
+ECO_PATH_BUFFERS_eco4 = 1
+ECO_PATH_BUFFERS      = $(if $(ECO_PATH_BUFFERS_$(ECO_VARIANT)),1,0)
 ECO_SOURCE   = $(TRK_BUILD)/results/ihp-sg13g2/trk/$(ECO_FROM)
 ECO_RESULT   = $(TRK_BUILD)/results/ihp-sg13g2/trk/$(ECO_VARIANT)
 ECO_RC       = build/signoff/$(ECO_VARIANT)-rc
@@ -39,7 +45,7 @@ ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	FLOW_VARIANT=$(ECO_VARIANT) \
 	NUM_CORES=$(ECO_THREADS)
 
-.PHONY: eco eco2 eco3 eco-source eco-rc eco-route eco-final eco-finish
+.PHONY: eco eco2 eco3 eco4 eco-source eco-rc eco-route eco-final eco-finish
 
 # The source of the round: the base flow's layout, or round 1's
 ifeq ($(ECO_FROM),base)
@@ -56,7 +62,8 @@ eco-rc: eco-source
 # The routed variant, unless its inputs are unchanged
 eco-route: eco-source
 	@mkdir -p $(ECO_RESULT)
-	@sha256sum flow/eco.tcl $(ECO_SOURCE)/5_route.odb $(ECO_SOURCE)/5_route.sdc | sed 's| build/| |' > $(ECO_STAMP).new
+	@{ sha256sum flow/eco.tcl $(ECO_SOURCE)/5_route.odb $(ECO_SOURCE)/5_route.sdc | sed 's| build/| |'; \
+	  if [ $(ECO_PATH_BUFFERS) = 1 ]; then echo 'TRK_ECO_PATH_BUFFERS=1'; fi; } > $(ECO_STAMP).new
 	@if [ -f $(ECO_RESULT)/5_route.odb ] && cmp -s $(ECO_STAMP).new $(ECO_STAMP); then \
 	  echo "$(ECO_VARIANT) inputs unchanged: keeping $(ECO_RESULT)/5_route.odb"; \
 	else \
@@ -64,6 +71,7 @@ eco-route: eco-source
 	  $(MAKE) --no-print-directory eco-rc ECO_VARIANT=$(ECO_VARIANT) && \
 	  cp $(ECO_SOURCE)/5_route.odb $(ECO_RESULT)/5_4_eco_in.odb && \
 	  cp $(ECO_SOURCE)/5_route.sdc $(ECO_RESULT)/5_4_eco_in.sdc && \
+	  TRK_ECO_PATH_BUFFERS=$(ECO_PATH_BUFFERS) \
 	  TRK_ECO_SPEF_SLOW=$(CURDIR)/$(ECO_RC)/parasitics/slow_1p08V_125C.spef \
 	  TRK_ECO_SPEF_FAST=$(CURDIR)/$(ECO_RC)/parasitics/fast_1p32V_m40C.spef \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
@@ -93,3 +101,6 @@ eco2:
 
 eco3:
 	$(MAKE) --no-print-directory eco-finish ECO_VARIANT=eco3
+
+eco4:
+	$(MAKE) --no-print-directory eco-finish ECO_VARIANT=eco4

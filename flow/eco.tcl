@@ -420,6 +420,47 @@ proc resize_for_rules {} {
   log "drivers resized for design rules: $resized"
 }
 
+# Buffers on setup paths under the margin that drive long nets take the
+# next drive, a step a pass. The timer's setup repair sized no buffer on
+# the loop unit's paths in runs r10 and r11, whose long nets sit on
+# sg13g2_buf_1 and _2 placement buffers (302 and 242 fF on the worst path
+# of r11). Resizing keeps the nets and their extraction. Used from round 4
+# on (flow/eco.mk, TRK_ECO_PATH_BUFFERS).
+variable path_buffer_min_ff 40.0
+variable path_buffer_passes 4
+
+proc upsize_path_buffers {margin} {
+  variable path_buffer_min_ff
+  variable path_buffer_passes
+  set scene [sta::cmd_scene]
+  set total 0
+  for {set pass 1} {$pass <= $path_buffer_passes} {incr pass} {
+    set sized [dict create]
+    set ends [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
+    foreach end $ends {
+      foreach point [get_property $end points] {
+        set p [get_property $point pin]
+        if {[$p is_top_level_port] || [get_property $p direction] ne "output"} continue
+        set inst [db_inst_of $p]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_buf_[0-9]+$} $master]} continue
+        set name [$inst getName]
+        if {[dict exists $sized $name]} continue
+        set net [get_nets -of_objects $p]
+        if {[$net capacitance $scene max] < $path_buffer_min_ff * 1e-15} continue
+        set next [next_drive $master]
+        if {$next eq ""} continue
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$next] 0]
+        dict set sized $name $next
+      }
+    }
+    log "path buffers, pass $pass: [llength $ends] paths under $margin ns, [dict size $sized] buffers resized"
+    incr total [dict size $sized]
+    if {![dict size $sized]} break
+  }
+  log "path buffers resized: $total"
+}
+
 # Nets that still fail get a buffer beside their driver (or 12 um off an
 # SRAM's edge in front of its pin) that takes all their loads.
 variable rule_buffer sg13g2_buf_8
@@ -520,6 +561,11 @@ set_max_transition [expr {$::trk_eco::max_transition_ns * (1.0 - $::trk_eco::sle
 set_max_transition $::trk_eco::max_transition_ns [current_design]
 ::trk_eco::legalize
 ::trk_eco::report_state "after design-rule repair"
+if {[info exists ::env(TRK_ECO_PATH_BUFFERS)] && $::env(TRK_ECO_PATH_BUFFERS) eq "1"} {
+  ::trk_eco::upsize_path_buffers $::trk_eco::setup_margin_ns
+  ::trk_eco::legalize
+  ::trk_eco::report_state "after path buffers"
+}
 repair_timing -setup -setup_margin $::trk_eco::setup_margin_ns -sequence $::trk_eco::setup_moves -verbose
 ::trk_eco::legalize
 ::trk_eco::report_state "after setup repair"
