@@ -47,5 +47,23 @@ Metal2 routing leaves 22% metal with fill.
 DRC
 ---
 
-See the run table: the deck's result on r08's GDS is recorded there when
-it has finished.
+``make signoff`` ran ``signoff run -j 8`` beside the repair runs of r09
+and r10; once every other check had reported (LVS 25 of 25 among them)
+the out-of-memory killer stopped the sign-off process (about 10 GB), so
+its report was not written. Its DRC decks had been started and ran on to their end. Their
+own reports (``build/signoff/trk/drc/*.lyrdb``, read here by category):
+
+===========  =================================================================
+Deck         Markers
+===========  =================================================================
+density      none (Metal2 windows and global density pass)
+front        none
+back         958 Pad.fR (Pad.fR_M2 566, M3 to TM1 70 each, TM2 112): the
+             recommended rule inside the bond pads and I/O cells, which are
+             black boxes that sign-off does not count
+wells        none (NW.b1 of r04 gone)
+extra0..5    none; the flat front-end deck (extra0) took 2 h 44 min
+===========  =================================================================
+
+So on r08's GDS the kit's decks find nothing that sign-off counts; that is
+a reading of the decks' reports, not sign-off's verdict.

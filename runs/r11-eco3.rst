@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. r11-eco3.rst : repair round 3, the signed-off layout
+.. r11-eco3.rst : repair round 3
 .. ===========================================================================
 
 r11-eco3
@@ -9,7 +9,7 @@ Round 3 of the repair stage (variant ``eco3``, same script as r10; make
 targets of c865848) on
 round 2's routed database with sign-off's extraction of round 2; 12
 threads. Sign-off with every check but DRC and the function group,
-``-j 6``. ``make signoff`` reads this variant.
+``-j 6``. Round 4 (r12) followed it.
 
 The stage
 ---------
@@ -45,9 +45,7 @@ round changed two buffers, two pin swaps and eight nets; which of them
 slowed this path was not traced. Pin swaps are judged on the old net's
 extraction, which is one candidate. The repair by resizing stops short of
 its 0.05 ns margin on the loop unit, whose paths carry long nets on small
-placement buffers, and three attempts (the flow alone, the repair stage,
-repair in rounds) have not closed it: it stays pending at -0.066 ns, with
-the best figure -0.033 ns (r09).
+placement buffers: the timer's repair sized none of those buffers.
 
-DRC was not run on this GDS: see the pending row and the run table for
-what the decks found on r08's and r10's.
+DRC was not run on this GDS. Round 4 (``r12-eco4.rst``) sizes up the
+buffers of such paths first, and closes setup.

@@ -22,18 +22,22 @@ brown and the sample capture magenta.
 
 ## Status
 
-The design is **not signed off**. The RTL is complete and frozen, and its
-twelve-run bench, coverage and mutants pass. The committed flow routes the
-full design with no overflow, no router marker and no antenna violation,
-and `make signoff` then repairs the routed layout in three rounds on
-sign-off's extraction (`flow/eco.tcl`, `flow/eco.mk`). On the result (run
-r11-eco3, commits 503bee1 and c865848) every check of `signoff` but DRC,
-which was not run on it, passes or is listed in `signoff/pending`: setup
-misses by 0.066 ns on three loop-unit endpoints, the 16 output bond pads'
-slew into the board load and the routing item's count of the bond pad
-ports are faults of the command (`tool:` rows). DRC found nothing counted
-on r08's layout in the decks that ended; its flat front-end deck had not.
-Figures below name the run and commit that made them.
+The design is **not signed off**: DRC has not been run on the signed-off
+layout, and two items stand open as faults of the command. The RTL is
+complete and frozen, and its twelve-run bench, coverage and mutants pass.
+The committed flow routes the full design with no overflow, no router
+marker and no antenna violation, and `make signoff` then repairs the
+routed layout in four rounds on sign-off's extraction (`flow/eco.tcl`,
+`flow/eco.mk`). On the result (run r12-eco4, commit e31ac7d) setup and
+hold are met in both modes at every corner, and every check of `signoff`
+that was run (all but DRC and the function group) passes but two listed
+in `signoff/pending` as faults of the command (`tool:` rows): the 16
+output bond pads' slew into the 10 pF board load, and the routing item's
+count of the bond pad ports. DRC takes
+2 h 45 min and was not run on r12; on r08's layout (the same flow and
+fill before the repair rounds) every deck ran to its end with no marker
+that sign-off counts. Figures below name the run and commit that made
+them.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -42,23 +46,23 @@ Figures below name the run and commit that made them.
 | Mutants caught | 85% overall, 70% control | 93% (28 of 30), 90% (18 of 20) | f03-function, dc21e99 |
 | Cell count (estimate) | about 31,000 | 47,529 at `LAGS` 2, the nearest of 2, 3, 4 | s01-synth, 95d537e |
 | Synthesized cells (limit 1.5 x 62,000) | at most 93,000 | 45,240 | r02-route, e1c528e |
-| Starting utilization | 56% | 55.96% in the fixed outline | r11-eco3 (floorplan check), c865848 |
+| Starting utilization | 56% | 55.96% in the fixed outline | r12-eco4 (floorplan check), e31ac7d |
 | Core aspect | at most 1.2 | 1.15 (fixed outline) | 87a0d87 |
 | Core clock, placed (5% target) | WNS at least -0.375 ns | -0.23 ns, ideal clocks | r02-route |
 | Core clock after global route | 7.5 ns, slow corner, 5% OCV | WNS 0.00 ns, TNS 0.00 ns (flow estimate) | r08-route, fbc8549 |
 | SRAM clock lead | about 1.0 ns, slow corner | 1.3 to 1.4 ns against the register tree mean | r03-route |
 | SRAM input hold, no buffers | met | +0.41 ns slow, +0.18 ns fast | r02-route |
-| Hold buffers | under 10% of cell area | 1.50% (995 cells) on the final database | r11-eco3, c865848 |
-| Revision B candidates | at most 2% of instances | 0.29% (no hold endpoint under 0.02 ns, 178 nets) | r11-eco3, c865848 |
+| Hold buffers | under 10% of cell area | 1.50% (996 cells) on the final database | r12-eco4, e31ac7d |
+| Revision B candidates | at most 2% of instances | 0.29% (no hold endpoint under 0.02 ns, 178 nets) | r12-eco4, e31ac7d |
 | Global route overflow | none | 0 | r08-route, fbc8549 |
-| Detailed routing | no markers | 0, and 0 antenna violations, after the flow and after each repair round | r08-route to r11-eco3 |
-| Antenna, LVS on GDS | clean | antenna clean (r11); LVS 25 of 25 items (r08, r09, r10) | r08-route to r11-eco3 |
-| DRC on GDS | clean | r08: density (Metal2 windows at least 25%), front, back, wells and four extra decks clean, the flat front-end deck unfinished; not run on r11 | r08-route, 224d1e9 |
-| Max transition, core nets | 1.2 ns | every core pin within its limit at every corner (r08: 560 over) | r11-eco3, c865848 |
-| Clock-pin slew | 150 ps at typical | clocks check passes (r08: 17 pins over) | r11-eco3, c865848 |
-| Static IR drop | under 3% per rail | ir check passes | r11-eco3, c865848 |
-| Extracted setup and hold | met at slow and fast | setup -0.066 ns on 3 loop-unit endpoints (best -0.033 ns, r09); hold met at every corner | r11-eco3, c865848 |
-| Sign-off | SIGNOFF PASS | r11: slack (setup) open; electrical and routing open as faults of the command; DRC not run on r11; the other checks pass | r11-eco3, c865848 |
+| Detailed routing | no markers | 0, and 0 antenna violations, after the flow and after each repair round | r08-route to r12-eco4 |
+| Antenna, LVS on GDS | clean | antenna clean; LVS 25 of 25 items | r12-eco4, e31ac7d |
+| DRC on GDS | clean | not run on r12; r08: every deck ended, no counted marker (only the recommended Pad.fR inside pad black boxes); sign-off's own verdict not written (its process ran out of memory) | r08-route, 224d1e9 |
+| Max transition, core nets | 1.2 ns | every core pin within its limit at every corner (r08: 560 over); the 16 output bond pads 2.81 ns into 10 pF (tool row) | r12-eco4, e31ac7d |
+| Clock-pin slew | 150 ps at typical | clocks check passes (r08: 17 pins over) | r12-eco4, e31ac7d |
+| Static IR drop | under 3% per rail | 0.39% (4.6 mV) at 76.0 mW | r12-eco4, e31ac7d |
+| Extracted setup and hold | met at slow and fast | setup +0.058 ns, hold +0.050 ns, both modes, three corners (r08: -1.227 and -0.056) | r12-eco4, e31ac7d |
+| Sign-off | SIGNOFF PASS | r12 (every check but DRC and the function group, which passed on r10's full run of the same RTL): 22 pass, electrical and routing open as `tool:` rows; DRC not run on r12 | r12-eco4, e31ac7d |
 
 Closed:
 
@@ -81,28 +85,25 @@ Closed:
   (review row 19); the back-to-back bank rows stand one cell row apart;
 - a routed GDS with seal ring and fill from the committed flow, rebuilt
   in an empty build folder with every figure repeated (run r08), and a
-  repair stage on the routed database in rounds on sign-off's extraction
-  (runs r09 to r11): hold, clock-pin slew, every core pin's slew and load
-  met; LVS passes (r08, r09, r10);
-- Metal2 density: the kit's density deck passes on r08's GDS (Metal2
+  repair stage on the routed database in four rounds on sign-off's
+  extraction (runs r09 to r12): setup, hold, clock-pin slew and every core
+  pin's slew and load met (r12); LVS passes (r08 to r12);
+- Metal2 density: the kit's density deck, run by sign-off on r08's GDS,
+  reports no marker (Metal2
   global 39.4%, lowest 800 um window 25.75% by own reading), and the wells
   deck finds no NW.b1;
-- the project's checks on r11's final database: floorplan check (with
-  the base flow's stages), hold buffers 1.50%, revision B candidates
-  0.29%, scan shift through six chains; the four-state reset simulation.
+- the project's checks on r12's final database: floorplan check (with the
+  base flow's placement for utilization), hold buffers 1.50%, revision B
+  candidates 0.29%, scan shift through six chains, and the four-state
+  reset simulation.
 
 Open:
 
-- setup at the slow corner misses by 0.066 ns on three loop-unit
-  endpoints (run r11): the loop unit's paths carry long nets on small
-  placement buffers, the repair stage's resizing stops short of its
-  margin there, and each round's rerouting moves near paths by up to
-  0.1 ns. Three attempts (the flow alone -1.227 ns, the repair stage
-  -0.033 ns, repair in rounds -0.066 ns) have not closed it. A fourth
-  round sizes up those buffers first (run r12, see the run table);
-- DRC was not run on r11's GDS. On r08's the flat front-end deck had not
-  ended when the sign-off process ran out of memory beside other runs;
-  r10's (round 2) was running when the records were written;
+- DRC was not run on r12's GDS (2 h 45 min a run). On r08's, sign-off's
+  decks all ran to their end with no marker that it counts, but its
+  verdict was not written: its process was killed for want of memory
+  beside other runs. r10's (round 2) was running when the records were
+  written;
 - the 16 output bond pads are judged for slew into the 10 pF board load
   (2.81 ns at slow): their pads are listed under [[timing.macro_pin]], but
   the command refuses the bond pad's pin, which has no Liberty (a `tool:`
@@ -122,7 +123,10 @@ Open:
   segment's deadline margin; the specification forbids it, and there is no
   test (review row 18);
 - revision B (hold and transition ECO) has not started; the repair stage
-  resizes with nets kept, which is the form its ECO needs.
+  resizes with nets kept, which is the form its ECO needs;
+- the fourth repair round's path-buffer step is off in rounds 1 to 3,
+  which ran before it existed (runs r10, r11); a rebuild runs them as
+  they ran.
 
 RTL freeze is declared at commit e1c528e; later RTL changes need a reason
 from a report, a review or a failing test. The outline is fixed at commit
@@ -144,8 +148,8 @@ Python 3 with NumPy, and `rumur` for the protocol models.
 make ci
 ```
 
-This runs the model's self-test, then side by side (16 minutes from a
-clean clone of 10fde6f with an empty home folder, with the flow the longer
+This runs the model's self-test, then side by side (15 minutes from a
+clean clone of e31ac7d with an empty home folder, with the flow the longer
 branch)
 `signoff run signoff/trk.toml --only lock,design,bench,coverage,mutants` and
 the flow through global placement, followed by the floorplan check
@@ -159,10 +163,11 @@ final database. `make signoff` runs the whole flow to GDS from a clean checkout,
 check on every stage, the hold-buffer area, the revision B candidate list,
 the scan shift simulation (`make scan-sim`) and the four-state reset
 simulation (`make xcheck`). Between the flow and the command it runs the
-repair stage on the routed database in three rounds (`make eco3`, flow
-variants `eco`, `eco2`, `eco3`, `flow/eco.mk`), each on sign-off's
-extraction of the round before, and the command and the checks read the
-third round. `make model` runs the Murphi models of the delay line outside
+repair stage on the routed database in four rounds (`make eco4`, flow
+variants `eco` to `eco4`, `flow/eco.mk`), each on sign-off's extraction
+of the round before, and the command and the checks read the fourth.
+Do not run `make -n` on these targets: their recipes call make, so a dry
+run executes them. `make model` runs the Murphi models of the delay line outside
 CI.
 
 ## Layout of the repository

@@ -19,13 +19,14 @@ with 5% OCV unless a row says otherwise.
 | r05-eco | 8737e3e, 4a2bba1 on r04 | repair stage, GDS, sign-off | -2.27 (extracted) | -64.81 | -0.276 (fast, extracted) | 3 gcells over by one | 0 router markers, 0 antenna after 2 rounds | - | clock-pin slew 84 to 1 pins, but setup, slew and hold worse; stage kept out of make signoff; r04 LVS 26/26, DRC 3 of 6 items fail (Metal2 density, two NW.b1) |
 | r06-route | 7f76a59, b55c911 | GDS, sign-off without DRC | -1.227 (extracted; 0.00 at global route) | -24.48 | -0.056 (fast, extracted) | 0 | 0 router markers, 0 antenna after 2 rounds | - | SRAM rows apart, strip released (650 cells in it), Metal2 fill 37.7%; bank 7 read data met; loop unit setup, 560 core slew pins, 17 clock pins open |
 | r07-margins | e7b933f + SLEW_MARGIN 30, CAP_MARGIN 25 | global route | -0.12 (global route) | -1.17 | not all repaired | 0 | - | 2,254,893 design area | 585 slew misses repaired at global route (r06: 206); setup and hold short at global route; not adopted |
-| r08-route | fbc8549, 224d1e9 | GDS, sign-off (DRC cut short) | -1.227 (extracted) | -24.48 | -0.056 (fast, extracted) | 0 | 0 router markers; decks: density, front, back, wells and four extra decks clean, the flat front-end deck unfinished when the sign-off process ran out of memory | 2,249,058 design area | the committed flow rebuilt in an empty folder: every r06 figure repeats; new Metal2 fill, lowest window 25.75% (own reading) |
+| r08-route | fbc8549, 224d1e9 | GDS, sign-off (DRC cut short) | -1.227 (extracted) | -24.48 | -0.056 (fast, extracted) | 0 | 0 router markers; every DRC deck ended with no marker that sign-off counts (958 uncounted Pad.fR); sign-off's verdict not written, its process killed for memory | 2,249,058 design area | the committed flow rebuilt in an empty folder: every r06 figure repeats; new Metal2 fill, lowest window 25.75% (own reading) |
 | r09-eco | ada9cc0 on r08 | repair stage, GDS, sign-off without DRC | -0.033 (extracted) | -0.06 | -0.135 (fast, extracted) | - | 0 router markers, 0 antenna | 2,255,995 design area | resizing repair: clocks pass, slew pins 576 to 143; SRAMs and indexed registers missed by a name lookup; LVS 25/25 |
 | r10-eco | 503bee1 on r08 | repair rounds 1 and 2, GDS, sign-off (DRC running) | -0.038 (extracted) | -0.07 | passes at every corner | - | 0 router markers, 0 antenna | 2,257,896 design area | hold passes; one SRAM input slew (0.3 ps), one SRAM read load (67.5 fF) and the bond pads left; LVS 25/25 |
-| r11-eco3 | 503bee1, c865848 | repair round 3, GDS, sign-off without DRC | -0.066 (extracted) | -0.14 | passes | - | 0 router markers, 0 antenna | - | every core pin within its limits, hold and clocks pass; setup short on 3 loop-unit endpoints; the signed-off layout |
+| r11-eco3 | 503bee1, c865848 | repair round 3, GDS, sign-off without DRC | -0.066 (extracted) | -0.14 | passes | - | 0 router markers, 0 antenna | - | every core pin within its limits, hold and clocks pass; setup short on 3 loop-unit endpoints; LVS 25/25 |
+| r12-eco4 | e31ac7d | repair round 4, GDS, sign-off without DRC | +0.058 (extracted) | 0 | +0.050 (extracted) | - | 0 router markers, 0 antenna | - | path buffers sized up: slack passes in both modes at every corner; LVS 25/25; only the bond pads and top_layer (tool rows) and DRC (not run) left |
 
 Records: `f01-function.rst`, `m01-murphi.rst`, `p01-place.rst`,
 `s01-synth.rst`, `p02-place.rst`, `f02-function.rst`, `r01-route.rst`,
 `r02-route.rst`, `f03-function.rst`, `r03-route.rst`, `r04-route.rst`,
 `r05-eco.rst`, `r06-route.rst`, `r07-margins.rst`, `r08-route.rst`,
-`r09-eco.rst`, `r10-eco.rst`, `r11-eco3.rst`.
+`r09-eco.rst`, `r10-eco.rst`, `r11-eco3.rst`, `r12-eco4.rst`.
