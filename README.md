@@ -89,9 +89,8 @@ Closed:
   extraction (runs r09 to r12): setup, hold, clock-pin slew and every core
   pin's slew and load met (r12); LVS passes (r08 to r12);
 - Metal2 density: the kit's density deck, run by sign-off on r08's GDS,
-  reports no marker (Metal2
-  global 39.4%, lowest 800 um window 25.75% by own reading), and the wells
-  deck finds no NW.b1;
+  reports no marker (Metal2 global 39.4%, lowest 800 um window 25.75% by
+  own reading), and the wells deck finds no NW.b1;
 - the project's checks on r12's final database: floorplan check (with the
   base flow's placement for utilization), hold buffers 1.50%, revision B
   candidates 0.29%, scan shift through six chains, and the four-state
@@ -125,8 +124,9 @@ Open:
 - revision B (hold and transition ECO) has not started; the repair stage
   resizes with nets kept, which is the form its ECO needs;
 - the fourth repair round's path-buffer step is off in rounds 1 to 3,
-  which ran before it existed (runs r10, r11); a rebuild runs them as
-  they ran.
+  which ran before it existed (runs r10, r11), so a rebuild runs them as
+  they ran; no rebuild of the four rounds from an empty build folder has
+  been run yet.
 
 RTL freeze is declared at commit e1c528e; later RTL changes need a reason
 from a report, a review or a failing test. The outline is fixed at commit
