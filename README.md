@@ -125,8 +125,9 @@ Open:
   resizes with nets kept, which is the form its ECO needs;
 - the fourth repair round's path-buffer step is off in rounds 1 to 3,
   which ran before it existed (runs r10, r11), so a rebuild runs them as
-  they ran; no rebuild of the four rounds from an empty build folder has
-  been run yet.
+  they ran. Round 1 rerun with the committed script gave a routed
+  database identical to r10's, byte for byte (run r13); rounds 2 to 4
+  have not been rerun.
 
 RTL freeze is declared at commit e1c528e; later RTL changes need a reason
 from a report, a review or a failing test. The outline is fixed at commit

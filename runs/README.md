@@ -24,6 +24,7 @@ with 5% OCV unless a row says otherwise.
 | r10-eco | 503bee1 on r08 | repair rounds 1 and 2, GDS, sign-off (DRC running) | -0.038 (extracted) | -0.07 | passes at every corner | - | 0 router markers, 0 antenna | 2,257,896 design area | hold passes; one SRAM input slew (0.3 ps), one SRAM read load (67.5 fF) and the bond pads left; LVS 25/25 |
 | r11-eco3 | 503bee1, c865848 | repair round 3, GDS, sign-off without DRC | -0.066 (extracted) | -0.14 | passes | - | 0 router markers, 0 antenna | - | every core pin within its limits, hold and clocks pass; setup short on 3 loop-unit endpoints; LVS 25/25 |
 | r12-eco4 | e31ac7d | repair round 4, GDS, sign-off without DRC | +0.058 (extracted) | 0 | +0.050 (extracted) | - | 0 router markers, 0 antenna | - | path buffers sized up: slack passes in both modes at every corner; LVS 25/25; only the bond pads and top_layer (tool rows) and DRC (not run) left |
+| r13-repeat | de88f9f | repair round 1 again from r08 | - | - | - | - | 0 router markers, 0 antenna | - | the committed script (round-4 step off) repeats round 1 of r10 exactly: the same 1,166 nets rerouted and a 5_route.odb with the same SHA-256 (57788e34...) |
 
 Records: `f01-function.rst`, `m01-murphi.rst`, `p01-place.rst`,
 `s01-synth.rst`, `p02-place.rst`, `f02-function.rst`, `r01-route.rst`,
