@@ -51,8 +51,11 @@ clocks        pass (the pending row had   pass
               nothing left to cover)
 lvs           -                           25 of 25
 routing       -                           top_layer only (``tool:`` row)
-drc           -                           running when the records were
-                                          written
+drc           -                           at the records' writing, every
+                                          deck had ended with no counted
+                                          marker (958 Pad.fR inside pad black
+                                          boxes, as r08) but the flat
+                                          front-end deck, still running
 others        -                           pass
 ============  ==========================  ====================================
 
