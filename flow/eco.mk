@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.mk : repair rounds on the routed database (flow variants eco, eco2, eco3)
+# eco.mk : repair rounds on the routed database (flow variants eco to eco4)
 # ============================================================================
 #
 # A round takes a routed variant (its source) with sign-off's extraction of
@@ -93,14 +93,5 @@ eco-finish: eco-final
 	$(MAKE) --no-print-directory TRK_RESULT=$(ECO_RESULT) gds-finish
 
 # Round 1 on the base layout, each later round on the one before
-eco:
-	$(MAKE) --no-print-directory eco-finish ECO_VARIANT=eco
-
-eco2:
-	$(MAKE) --no-print-directory eco-finish ECO_VARIANT=eco2
-
-eco3:
-	$(MAKE) --no-print-directory eco-finish ECO_VARIANT=eco3
-
-eco4:
-	$(MAKE) --no-print-directory eco-finish ECO_VARIANT=eco4
+eco eco2 eco3 eco4:
+	$(MAKE) --no-print-directory eco-finish ECO_VARIANT=$@

@@ -31,7 +31,7 @@ HANDOFF_OPENROAD = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF
 # ----------------------------------------------------------------------------
 
 # The final database has no rule here, so that the hand-off never starts
-# the flow. Run `make eco2` first (the signed-off layout, Makefile).
+# the flow. Run `make eco4` first (the signed-off layout, Makefile).
 $(HANDOFF_ODB):
 	@echo "FAIL  handoff: no $@"
 	@exit 1

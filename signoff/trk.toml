@@ -8,8 +8,9 @@ patience = 4
 
 # The layout checks read the final database of the repair stage's fourth
 # round (flow/eco.mk, variant eco4), which make signoff builds; -D
-# variant=base, eco, eco2 or eco3 reads the flow's own or an earlier round's, and -D
-# stage=4_cts and the like point them at an earlier stage while working.
+# variant=base, eco, eco2 or eco3 reads the flow's own or an earlier
+# round's, and -D stage=4_cts and the like point them at an earlier stage
+# while working.
 [vars]
 build   = "build/trk"
 variant = "eco4"

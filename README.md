@@ -102,7 +102,8 @@ Open:
   decks all ran to their end with no marker that it counts, but its
   verdict was not written: its process was killed for want of memory
   beside other runs. r10's (round 2) was running when the records were
-  written;
+  written. DRC has no row in `signoff/pending`, since no deck has found a
+  counted marker since r04;
 - the 16 output bond pads are judged for slew into the 10 pF board load
   (2.81 ns at slow): their pads are listed under [[timing.macro_pin]], but
   the command refuses the bond pad's pin, which has no Liberty (a `tool:`
