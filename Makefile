@@ -5,9 +5,9 @@
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
-# The layout that sign-off reads: the base flow's, after four rounds of the
-# repair stage (flow/eco.mk, variant eco4)
-SIGNOFF_VARIANT = eco4
+# The layout that sign-off reads: the base flow's after the repair stage
+# (flow/eco.mk, variant eco)
+SIGNOFF_VARIANT = eco
 SIGNOFF_RESULT  = build/trk/results/ihp-sg13g2/trk/$(SIGNOFF_VARIANT)
 
 TRK_ODB_GP    = build/trk/results/ihp-sg13g2/trk/base/3_3_place_gp.odb
@@ -65,12 +65,12 @@ signoff-function:
 early:
 	$(SIGNOFF) run signoff/trk.toml --early $(TRK_ODB_GP) --out build/signoff/early
 
-# The whole sign-off from a clean checkout: the flow to GDS, four rounds of
-# the repair stage on sign-off's extraction (runs r10 to r12), the command,
+# The whole sign-off from a clean checkout: the flow to GDS, the repair
+# stage's rounds on sign-off's extraction (flow/eco.mk), the command,
 # then the project's own checks: the floorplan check on the base flow's
 # stages and on the repaired database, the rest on the repaired database.
 # Every one runs, and the target fails if any failed.
-signoff: eco4
+signoff: eco
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \

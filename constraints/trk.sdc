@@ -10,6 +10,19 @@ if {[info exists ::env(TRK_MODE)]} {
   set trk_mode flow
 }
 
+# TRK_REV selects revision A, or B with the hold uncertainty and the
+# transition limit of the hold and transition ECO. Nothing else differs.
+if {[info exists ::env(TRK_REV)]} {
+  set trk_rev $::env(TRK_REV)
+} else {
+  set trk_rev A
+}
+switch -- $trk_rev {
+  A       { set hold_uncertainty 0.04; set max_transition 1.2 }
+  B       { set hold_uncertainty 0.06; set max_transition 0.8 }
+  default { error "trk.sdc: unknown revision $trk_rev" }
+}
+
 source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------------
@@ -33,7 +46,7 @@ create_clock -name clk_lnk  -period $link_period [get_ports clk_lnk]
 set_clock_uncertainty -setup 0.20 [get_clocks clk_core]
 set_clock_uncertainty -setup 0.70 [get_clocks clk_samp]
 set_clock_uncertainty -setup 0.60 [get_clocks clk_lnk]
-set_clock_uncertainty -hold  0.04 [get_clocks {clk_core clk_samp clk_lnk}]
+set_clock_uncertainty -hold  $hold_uncertainty [get_clocks {clk_core clk_samp clk_lnk}]
 
 # ----------------------------------------------------------------------------
 # Derates and design rules
@@ -44,7 +57,7 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-set_max_transition 1.2 [current_design]
+set_max_transition $max_transition [current_design]
 
 # ----------------------------------------------------------------------------
 # Test controls

@@ -96,3 +96,8 @@ against = "pin"
 [[goal]]
 figure = "bench_replay_cycles"
 max = 40920
+
+# Outline fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 7040880

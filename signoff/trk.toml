@@ -6,14 +6,14 @@ include = "signoff/trk.limits.toml"
 design = "design.json"
 patience = 4
 
-# The layout checks read the final database of the repair stage's fourth
-# round (flow/eco.mk, variant eco4), which make signoff builds; -D
-# variant=base, eco, eco2 or eco3 reads the flow's own or an earlier
-# round's, and -D stage=4_cts and the like point them at an earlier stage
-# while working.
+# The layout checks read the final database of the repair stage's last
+# round (flow/eco.mk, variant eco), which make signoff builds; -D
+# variant=base or eco1 and the like reads the flow's own or one round's,
+# and -D stage=4_cts and the like point them at an earlier stage while
+# working.
 [vars]
 build   = "build/trk"
-variant = "eco4"
+variant = "eco"
 stage   = "6_final"
 
 [files]
