@@ -13,7 +13,8 @@ The plan was reviewed before design work by engineers with no part in it,
 who had the requirements and the plan only. A second reading of the plan
 added findings 10 to 13, and the work since added the rest. Each row gives the failing case, its severity, the
 fix and the test or run that covers it. The status column says whether that
-test or run has been run on the design as it stands.
+test or run has been run on the design as it stands, and names the run
+record that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +34,9 @@ test or run has been run on the design as it stands.
        with every pair.
      - Bench run ``workload`` (``replay_cycles`` = 40,920 at offsets 0, 12,
        8, 4 and ``REPLAY_BUBBLES`` = 0); slot model ``dl_slots``.
-     - See runs/
+     - Run. Bench run ``workload`` passes on the frozen RTL with
+       ``replay_cycles`` 40,920 (f02-function, f03-function), and ``dl_slots``
+       passes with the three-word rule (m01-murphi).
    * - 2
      - Aiding n was added to rates loaded during replay n - 1, so segment n
        was correlated with the aiding of n - 1.
@@ -42,14 +45,15 @@ test or run has been run on the design as it stands.
        added when each pass's context is built.
      - Bench run ``aiding``: a Doppler step in aiding n shows in the reports
        of segment n.
-     - See runs/
+     - Run. Bench run ``aiding`` passes on the frozen RTL (f03-function).
    * - 3
      - An 8-sample window cannot form lags 7 and 8 for the earlier sample of
        a pair.
      - Medium
      - A 10-sample window.
      - Bench run ``lags``: lags 1 and 8 on every engine against the model.
-     - See runs/
+     - Run. Bench run ``lags`` passes at ``LAGS`` 2 on the frozen RTL
+       (f03-function).
    * - 4
      - A sample-domain reset cleared the write pointer while the read
        pointer stayed, so stale words were written into the delay line.
@@ -58,7 +62,8 @@ test or run has been run on the design as it stands.
        104-cycle watchdog.
      - Bench runs ``rst_samp`` (every FIFO pointer value) and
        ``samp_stop``.
-     - See runs/
+     - Run. Bench runs ``rst_samp`` and ``samp_stop`` pass on the frozen RTL
+       (f03-function).
    * - 5
      - The count rule for ``LAGS`` could change the report format after the
        model and bench were written.
@@ -66,28 +71,41 @@ test or run has been run on the design as it stands.
      - Specification, model, report format and bench hold for any ``LAGS``
        from 2 to 5.
      - Model self-test at ``LAGS`` 2, 3 and 5; synthesis counts in runs/.
-     - See runs/
+     - Run. The model self-test passes in ``make ci`` (r03-route), and
+       synthesis counts are recorded at ``LAGS`` 2, 3 and 4 (s01-synth).
+       ``LAGS`` 5 was not synthesized.
    * - 6
      - SRAM hold buffers could use up the revision B budget of 3% of
        instances.
      - High
      - SRAM clock branch leading the register tree by about 1.0 ns; a
        candidate list of revision B fixes at every routed run.
-     - First clock-tree run; candidate script.
-     - Not run
+     - Clock tree of r02 for the SRAM clock lead and input hold, and the
+       revision B candidate list (``make revb-candidates``) on the final
+       database of each routed run.
+     - Run on r12's final database. Revision B candidates are 0.29% of
+       instances with no hold endpoint under 0.02 ns, and hold buffers 1.50% of
+       cell area. r02's tree led the SRAM clock by 0.94 ns at the slow corner,
+       and SRAM input hold was met with no buffers (+0.41 ns slow, +0.18 ns
+       fast).
    * - 7
      - Scan flip-flops alone take 0.33 mm2, so 0.49 mm2 of cells was
        impossible.
      - Medium
      - Core about 1.78 mm square for 0.60 mm2 of cells at 56%.
      - Utilization of the first placement, floorplan check.
-     - See runs/
+     - Run. 55.96% at global placement in the fixed outline, with every
+       floorplan check item passing (r02-route). The floorplan check passes on
+       r12 with the base flow's placement.
    * - 8
      - The east column and the loop SRAM did not fit the band heights.
      - Medium
      - Band heights of 330, 410 and 330 um; loop SRAM mid band B.
-     - First placed run's congestion map and band density.
-     - See runs/
+     - Overflow at global placement and global routing, and band density.
+     - Run in part. Global placement overflow was 4.29% of tiles (r02-route),
+       and global routing has had no overflow since r04-route, including r08,
+       on which r12 is built. A congestion map and the band density were not
+       run.
    * - 9
      - The east side had room for exactly 21 pads, leaving none for the
        supply pads' fillers.
@@ -95,7 +113,10 @@ test or run has been run on the design as it stands.
      - 23 pad slots on a 1.78 mm core.
      - Pad ring of the first floorplan; link port budgets at the first timed
        run.
-     - See runs/
+     - Run. The floorplan check passed the pad sides (p02-place) and passes on
+       r12's routed and final databases. Link outputs had +5.65 ns and sample
+       inputs +12.5 ns at the first timed run (p01-place), and r12's extracted
+       timing meets setup and hold in both modes.
    * - 10
      - The loop-state SRAM has no reset. After power-up, ``rst_n`` or a
        channel reassignment, a random or stale rate estimate is added to the
@@ -105,7 +126,10 @@ test or run has been run on the design as it stands.
      - The loop unit clears all 64 words after ``rst_n`` before any context
        is built, and a write of a loop's rate restarts that loop.
      - Bench run ``rst_core``; gate simulation from random memory contents.
-     - See runs/
+     - Run in part. Bench run ``rst_core`` passes on the frozen RTL
+       (f03-function). Gate simulation from random memory contents was not run.
+       Sign-off's gatesim check passes on r12, but no record shows it starting
+       from random memory.
    * - 11
      - A skipped segment left the NCO phases at the end of the segment
        before it, so later segments reported wrong phases as good data.
@@ -114,7 +138,7 @@ test or run has been run on the design as it stands.
        rate estimate plus its last aid.
      - Bench run ``aiding``: late aiding, then the reports of the skipped
        and the next segment against the model.
-     - See runs/
+     - Run. Bench run ``aiding`` passes on the frozen RTL (f03-function).
    * - 12
      - An asynchronous sample reset cleared FIFO pointers next to a running
        core, so the delay-line write pointer could take a partial update and
@@ -124,7 +148,8 @@ test or run has been run on the design as it stands.
        FIFO write pointer is never reset by it, and the core discards the
        FIFO by moving its read pointer after it has stopped reading.
      - Bench run ``rst_samp`` at every pointer phase; crossing check.
-     - See runs/
+     - Run. Bench run ``rst_samp`` passes on the frozen RTL (f03-function), and
+       sign-off's crossings check passes on r12.
    * - 13
      - After a restart, aiding held for an old segment number matched the
        new segment of the same number.
@@ -133,7 +158,7 @@ test or run has been run on the design as it stands.
        aiding not used by the running replay.
      - Bench run ``rst_samp``: aiding held before the restart is not
        applied after it.
-     - See runs/
+     - Run. Bench run ``rst_samp`` passes on the frozen RTL (f03-function).
    * - 14
      - The plan's 2-word serializer buffer runs dry at a pass boundary at
        offset 12: the read-ahead is refused while the slot-0 read is in
@@ -142,7 +167,8 @@ test or run has been run on the design as it stands.
      - Three words behind the word being sent, room counted with reads in
        flight, and the first pair held until two words are present.
      - Slot model ``dl_slots``; bench run ``workload``.
-     - Run
+     - Run. ``dl_slots`` passes with the three-word rule (m01-murphi), and
+       bench run ``workload`` passes on the frozen RTL (f03-function).
    * - 15
      - The measured cells (0.92 mm2 after scan replacement at ``LAGS`` = 2)
        and 1.17 mm2 of SRAM give 66% in the plan's 1.78 mm square core,
@@ -155,22 +181,26 @@ test or run has been run on the design as it stands.
        flip-flops, 54.85%), and the outline was fixed at 2,052.54 um
        (aspect 1.15, 55.96%).
      - Floorplan check at global placement.
-     - Run p02-place
+     - Run in the fixed outline. 55.96% at global placement, with every
+       floorplan check item passing (r02-route). The floorplan check passes on
+       r12 with the base flow's placement.
    * - 16
      - The bank select decode and a 64-way enable fanout to the write-data
        pin registers fell in one cycle (WNS -1.02 ns at placement).
      - Medium
      - The write-data pin registers load every cycle.
      - Placed timing of run r02.
-     - Run
+     - Run on r02's placement, setup WNS -0.23 ns with ideal clocks against
+       -1.02 ns in p02-place. Extracted setup is met on r12 (+0.058 ns).
    * - 17
      - In test mode the core's restart hold, itself a scan flip-flop,
        reset the sample-domain synchronizer while data shifted, so the
        clk_samp chain lost its data.
      - High
      - The hold is masked in test mode.
-     - Scan shift simulation on the stitched netlist.
-     - Run on the floorplan netlist; not yet on the routed one
+     - Scan shift simulation (``make scan-sim``) on the final netlist.
+     - Run on r12's final database. Scan shift passes through all six chains,
+       as it did on r02's globally routed netlist and on r03, r06 and r10.
    * - 18
      - A context build now takes 360 cycles after the loop-unit pipelining,
        against a deadline margin of 8 words (about 417 cycles). The first
@@ -209,8 +239,11 @@ test or run has been run on the design as it stands.
        blockage holds the strip to 30% cell density, since the placer
        otherwise filled it with loop-unit and link cells (global routing
        then overflowed at both of its ends).
-     - Global route of runs r01 to r03, detailed route of r03 and r04.
-     - Run
+     - Global route of runs r01 to r04, detailed route of r03, r04, r06 and
+       r08, and the repair rounds of r09 to r12.
+     - Run. r04 routed with no global-route overflow and no router marker, r06
+       and r08 repeat it, and no router marker is left after any repair round
+       up to r12.
    * - 20
      - Loaded every cycle from the same band register, the write-data pin
        registers of a band's four banks are equal, and flat synthesis keeps
@@ -220,7 +253,10 @@ test or run has been run on the design as it stands.
      - None yet. Timing holds in run r02 (SRAM input setup +4.05 ns, hold
        +0.41 ns slow and +0.18 ns fast).
      - Extracted timing of a routed run.
-     - Open
+     - Open, with no fix. On r12's extraction setup and hold are met in both
+       modes at every corner, and every core pin meets its slew limit (r04 had
+       slew misses on these nets). The slack of these paths has not been read
+       out.
    * - 21
      - The flow estimated clock wires at about Metal2's resistance, while
        the global router put the chip-wide register tree on upper layers.
@@ -231,4 +267,6 @@ test or run has been run on the design as it stands.
      - Clock nets are routed on Metal4 and Metal5 and estimated there
        before the tree is built.
      - Clock arrivals of runs r02 and r03, estimated and routed.
-     - Run
+     - Run. r03's trees move 0.15 to 0.18 ns from estimate to route, against
+       0.5 ns for r02's register tree. The clocks check passes on r12 (clock
+       slew 72.6 ps).

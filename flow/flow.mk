@@ -106,12 +106,15 @@ finish: route
 # Layout picture
 # ----------------------------------------------------------------------------
 
-# The newest database of the run, drawn with cells coloured by unit
-TRK_IMAGE_ODB ?= $(lastword $(wildcard $(addprefix $(TRK_RESULT)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+# The signed-off database (TRK_ODB_FINAL, Makefile) once it exists, and
+# until then the newest database of the base run
+TRK_IMAGE_ODB ?= $(lastword $(wildcard $(addprefix $(TRK_RESULT)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb) $(TRK_ODB_FINAL)))
+TRK_IMAGE     ?= runs/layout.png
 
 layout-image:
-	mkdir -p runs
-	TRK_ODB=$(TRK_IMAGE_ODB) TRK_IMAGE=runs/layout.png openroad -python -no_init -exit flow/image.py
+	@test -n "$(TRK_IMAGE_ODB)" || { echo "FAIL  layout-image: no database"; exit 1; }
+	mkdir -p $(dir $(TRK_IMAGE))
+	TRK_ODB=$(TRK_IMAGE_ODB) TRK_IMAGE=$(TRK_IMAGE) openroad -python -no_init -exit flow/image.py
 
 flow-clean:
 	$(ORFS) clean_all

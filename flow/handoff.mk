@@ -2,8 +2,24 @@
 # handoff.mk : hand-off views of trk_chip for chip integration
 # ============================================================================
 
-HANDOFF_RESULT     ?= $(SIGNOFF_RESULT)
-HANDOFF_OUT        ?= build/trk/handoff
+# ----------------------------------------------------------------------------
+# Revisions
+# ----------------------------------------------------------------------------
+
+# Revision A is the signed-off layout (Makefile). Revision B is the hold and
+# transition ECO on it, timed with TRK_REV = B in constraints/trk.sdc.
+HANDOFF_REVS      = A B
+HANDOFF_REV      ?= A
+HANDOFF_RESULT_A ?= $(SIGNOFF_RESULT)
+HANDOFF_RESULT_B ?= build/trk/results/ihp-sg13g2/trk/revb
+HANDOFF_ROOT     ?= build/trk/handoff
+
+# ----------------------------------------------------------------------------
+# Settings of one revision
+# ----------------------------------------------------------------------------
+
+HANDOFF_RESULT     ?= $(HANDOFF_RESULT_$(HANDOFF_REV))
+HANDOFF_OUT        ?= $(HANDOFF_ROOT)/rev$(HANDOFF_REV)
 HANDOFF_VIEWS      ?= build/trk/views
 HANDOFF_ODB        ?= $(HANDOFF_RESULT)/6_final.odb
 HANDOFF_GDS        ?= $(HANDOFF_RESULT)/6_finished.gds
@@ -20,20 +36,21 @@ HANDOFF_FILES = $(addprefix $(HANDOFF_OUT)/,trk_chip.gds trk_chip.lef trk_chip.v
 	$(foreach corner,$(HANDOFF_CORNERS),trk_chip_$(corner).spef trk_chip_$(corner).lib) \
 	$(foreach mode,$(HANDOFF_MODES),trk_chip_$(mode).sdc))
 
-HANDOFF_OPENROAD = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_SDC=$(HANDOFF_SDC) \
-	HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) FLOW_HOME=$(FLOW_HOME) \
-	openroad -threads $(HANDOFF_THREADS) -no_init -exit
+HANDOFF_OPENROAD = TRK_REV=$(HANDOFF_REV) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_OUT=$(HANDOFF_OUT) \
+	HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) \
+	FLOW_HOME=$(FLOW_HOME) openroad -threads $(HANDOFF_THREADS) -no_init -exit
 
-.PHONY: handoff handoff-files
+.PHONY: handoff handoff-files handoff-check
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
-# The final database has no rule here, so that the hand-off never starts
-# the flow. Run `make eco4` first (the signed-off layout, Makefile).
-$(HANDOFF_ODB):
-	@echo "FAIL  handoff: no $@"
+# The final database and GDS have no rule here, so that the hand-off never
+# starts the flow. Run `make eco` (revision A) or `make revb` (revision B)
+# first.
+$(HANDOFF_ODB) $(HANDOFF_GDS):
+	@echo "FAIL  handoff: no $@ for revision $(HANDOFF_REV)"
 	@exit 1
 
 $(HANDOFF_OUT)/trk_chip.gds: $(HANDOFF_GDS)
@@ -65,8 +82,7 @@ handoff-files: $(HANDOFF_FILES)
 
 # Every file must be there, not empty, and hold its format's top-level
 # entry for trk_chip.
-handoff:
-	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-files
+handoff-check:
 	@status=0; \
 	for file in $(HANDOFF_FILES); do \
 	  reference=''; \
@@ -87,5 +103,23 @@ handoff:
 	  else \
 	    printf 'PASS  %-40s %12d bytes\n' $$file $$(stat -c %s $$file); \
 	  fi; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Both revisions
+# ----------------------------------------------------------------------------
+
+# Each revision is built and checked even when the other fails, and the
+# target fails if either did.
+handoff:
+	@status=0; \
+	for rev in $(HANDOFF_REVS); do \
+	  $(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-files \
+	    HANDOFF_REV=$$rev HANDOFF_OUT=$(HANDOFF_ROOT)/rev$$rev || status=1; \
+	done; \
+	for rev in $(HANDOFF_REVS); do \
+	  $(MAKE) --no-print-directory handoff-check \
+	    HANDOFF_REV=$$rev HANDOFF_OUT=$(HANDOFF_ROOT)/rev$$rev || status=1; \
 	done; \
 	exit $$status

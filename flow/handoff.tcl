@@ -32,6 +32,9 @@ set views_dir   [file normalize [setting HANDOFF_VIEWS $project_dir/build/trk/vi
 set platform    [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2
 set parasitics  [setting HANDOFF_PARASITICS extract]
 set step        [setting HANDOFF_STEP ""]
+set revision    [setting TRK_REV A]
+
+puts "handoff: revision $revision, step $step, [file tail [file dirname $odb_file]]/[file tail $odb_file]"
 
 if {![info exists ::env(PDK_ROOT)]} {
   fail "PDK_ROOT is not set, so the pad libraries cannot be found"

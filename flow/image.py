@@ -1,10 +1,9 @@
 # ============================================================================
-# image.py : layout picture of trk_chip, cells coloured by unit
+# image.py : routed layout picture of trk_chip by unit
 # ============================================================================
 
 import os
 import struct
-import sys
 import zlib
 
 import numpy as np
@@ -19,10 +18,13 @@ database = odb.dbDatabase.create()
 odb.read_db(database, database_path)
 block = database.getChip().getBlock()
 die = block.getDieArea()
-scale = pixels / max(die.dx(), die.dy())
-width = int(die.dx() * scale) + 1
-height = int(die.dy() * scale) + 1
-canvas = np.full((height, width, 3), 255, dtype=np.uint8)
+
+# Shapes are drawn on a grid four times finer and averaged down, so that
+# cells and wires narrower than a pixel come out as partial cover.
+oversample = 4
+scale = oversample * pixels / max(die.dx(), die.dy())
+width = int(die.dx() * scale / oversample) + 1
+height = int(die.dy() * scale / oversample) + 1
 
 # ----------------------------------------------------------------------------
 # Colours
@@ -42,16 +44,30 @@ unit_colours = [
 ]
 other_colour = (150, 150, 150)
 clock_colour = (0, 0, 0)
-sram_colour = (200, 200, 200)
-pad_colour = (90, 90, 90)
+block_colour = (225, 225, 225)
+outline_colour = (60, 60, 60)
+wire_colour = (20, 20, 40)
+
+# Upper signal layers only. Metal2 and Metal3 would cover the core evenly.
+wire_layers = ("Metal4", "Metal5", "TopMetal1")
+
+# Cells reach full colour at 56% cover, the starting utilization, so that
+# the gaps left by fill cells do not wash the units out.
+cell_gain = 1.8
+
+# Wires darken a pixel by 1 - exp(-gain * cover). The banks' channel holds
+# several wires per pixel, so the gain is kept low.
+wire_gain = 0.7
 
 
 def kind_of(instance):
     master = instance.getMaster()
     if master.isBlock():
         return "sram"
-    if master.getName().startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad")):
+    if master.getName().startswith(("sg13g2_IOPad", "sg13g2_Corner", "bondpad")):
         return "pad"
+    if master.getName().startswith("sg13g2_Filler"):
+        return "ring"
     if master.getName().startswith(("sg13g2_fill", "sg13g2_decap")):
         return None
     for term in instance.getITerms():
@@ -96,56 +112,107 @@ for level in range(6):
                 cell_colour[instance.getName()] = net_colour[net.getName()]
                 break
 
+# ----------------------------------------------------------------------------
+# Raster
+# ----------------------------------------------------------------------------
 
-def colour_of(instance):
-    kind = kind_of(instance)
-    if kind is None:
-        return None
-    if kind == "sram":
-        return sram_colour
-    if kind == "pad":
-        return pad_colour
-    if kind == "clock":
-        return clock_colour
-    return cell_colour.get(instance.getName(), other_colour)
+fine_height = height * oversample
+fine_width = width * oversample
 
 
-def bounds(instance):
-    box = instance.getBBox()
-    return odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
-
-
-def paint(box, colour, outline=False):
+def span(box):
     x0 = int((box.xMin() - die.xMin()) * scale)
     x1 = max(x0 + 1, int((box.xMax() - die.xMin()) * scale))
-    y0 = height - max(1, int((box.yMax() - die.yMin()) * scale))
-    y1 = height - int((box.yMin() - die.yMin()) * scale)
-    if outline:
-        canvas[y0:y1, x0] = colour
-        canvas[y0:y1, x1 - 1] = colour
-        canvas[y0, x0:x1] = colour
-        canvas[y1 - 1, x0:x1] = colour
+    y0 = fine_height - max(1, int((box.yMax() - die.yMin()) * scale))
+    y1 = max(y0 + 1, fine_height - int((box.yMin() - die.yMin()) * scale))
+    return slice(y0, y1), slice(x0, x1)
+
+
+def shrink(fine):
+    shape = (height, oversample, width, oversample) + fine.shape[2:]
+    return fine.reshape(shape).mean(axis=(1, 3))
+
+
+def blend(canvas, colour, alpha):
+    alpha = np.clip(alpha, 0.0, 1.0)[..., None]
+    return canvas * (1.0 - alpha) + np.asarray(colour, dtype=np.float32) * alpha
+
+
+def outline(canvas, box, colour):
+    x0 = int((box.xMin() - die.xMin()) * scale / oversample)
+    x1 = min(width - 1, int((box.xMax() - die.xMin()) * scale / oversample))
+    y0 = height - 1 - min(height - 1, int((box.yMax() - die.yMin()) * scale / oversample))
+    y1 = height - 1 - int((box.yMin() - die.yMin()) * scale / oversample)
+    canvas[y0:y1 + 1, x0] = colour
+    canvas[y0:y1 + 1, x1] = colour
+    canvas[y0, x0:x1 + 1] = colour
+    canvas[y1, x0:x1 + 1] = colour
+
+
+# ----------------------------------------------------------------------------
+# Cells, SRAMs and pads
+# ----------------------------------------------------------------------------
+
+blocks = np.zeros((fine_height, fine_width), dtype=np.float32)
+cells = np.zeros((fine_height, fine_width, 3), dtype=np.float32)
+covered = np.zeros((fine_height, fine_width), dtype=np.float32)
+outlined = []
+for instance in instances:
+    kind = kind_of(instance)
+    if kind is None:
+        continue
+    rows, columns = span(instance.getBBox())
+    if kind in ("sram", "pad", "ring"):
+        blocks[rows, columns] = 1.0
+        if kind != "ring":
+            outlined.append(instance.getBBox())
+        continue
+    if kind == "clock":
+        colour = clock_colour
     else:
-        canvas[y0:y1, x0:x1] = colour
-
+        colour = cell_colour.get(instance.getName(), other_colour)
+    cells[rows, columns] = colour
+    covered[rows, columns] = 1.0
 
 # ----------------------------------------------------------------------------
-# Draw: core outline, macros and pads, then cells
+# Upper-layer signal wires
 # ----------------------------------------------------------------------------
 
-paint(block.getCoreArea(), (0, 0, 0), outline=True)
-for instance in instances:
-    colour = colour_of(instance)
-    if colour is None:
+# Each wire is drawn one fine pixel wide whatever its width, so the shading
+# follows wire length per pixel.
+wires = np.zeros((fine_height, fine_width), dtype=np.float32)
+path = odb.dbWirePath()
+path_shape = odb.dbWirePathShape()
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
         continue
-    if colour in (sram_colour, pad_colour):
-        paint(bounds(instance), colour)
-        paint(bounds(instance), (60, 60, 60), outline=True)
-for instance in instances:
-    colour = colour_of(instance)
-    if colour is None or colour in (sram_colour, pad_colour):
-        continue
-    paint(bounds(instance), colour)
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia() or path_shape.layer.getName() not in wire_layers:
+                continue
+            rows, columns = span(shape.getBox())
+            if shape.getDX() > shape.getDY():
+                rows = slice(rows.start, rows.start + 1)
+            else:
+                columns = slice(columns.start, columns.start + 1)
+            wires[rows, columns] += 1.0
+
+# ----------------------------------------------------------------------------
+# Compose
+# ----------------------------------------------------------------------------
+
+canvas = np.full((height, width, 3), 255.0, dtype=np.float32)
+canvas = blend(canvas, block_colour, shrink(blocks))
+cover = shrink(covered)
+canvas = blend(canvas, shrink(cells) / np.maximum(cover, 1e-6)[..., None], cover * cell_gain)
+canvas = blend(canvas, wire_colour, 1.0 - np.exp(-wire_gain * shrink(wires)))
+outline(canvas, block.getCoreArea(), outline_colour)
+for box in outlined:
+    outline(canvas, box, outline_colour)
+canvas = np.rint(canvas).astype(np.uint8)
 
 # ----------------------------------------------------------------------------
 # PNG
@@ -162,4 +229,4 @@ with open(image_path, "wb") as handle:
     handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
     handle.write(chunk(b"IDAT", zlib.compress(rows, 9)))
     handle.write(chunk(b"IEND", b""))
-print("image.py: wrote %s (%d x %d)" % (image_path, width, height))
+print("image.py: wrote %s (%d x %d, %d bytes)" % (image_path, width, height, os.path.getsize(image_path)))
