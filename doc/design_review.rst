@@ -209,17 +209,21 @@ record that shows it.
      - Medium
      - The deadline counts to the commitment, and the build follows inside
        the margin. A build behind an update job is possible only well
-       before the deadline, unless the host stretches the job with a
-       continuous stream of register reads for about 190 us, which the
-       specification forbids. Committing only when no update job runs
-       would remove that case too. It is not made, since the RTL is frozen
-       and no test fails.
+       before the deadline. Register reads during the job are limited to
+       128 in any 500 us (interface description, section 3), which delays
+       it by at most 46 words of its lead of about 490. The RTL is
+       unchanged, since no test fails.
      - Bench run ``deadline`` covers the build alone. Bench run
        ``deadline_busy`` covers a build behind the last update job of the
-       previous segment (started 275 cycles later than alone) and a
-       commitment in the last allowed word. The register-read stream has
-       no test.
-     - Run; the register-read case open
+       previous segment and a commitment in the last allowed word, and
+       sends 128 register reads back to back from that job through the
+       build. Segment 1 then starts 315 cycles later than a build alone
+       (275 without the reads), 534 words inside its deadline, and every
+       packet matches the model. With 2,048 reads over 296 us it starts
+       341 cycles later, because at most one answer goes ahead of each
+       report. A scratch copy of the link in which reports wait for every
+       pending read missed the deadline by 198 words with that stream.
+     - Run
    * - 19
      - The loop SRAM spans the east half of band B, so traffic between
        that half and the rest crosses two windows of about 230 um. Global

@@ -90,3 +90,32 @@ listed below, or the order is free.
    * - REPORT, READ_DATA and EVENT ready together
      - Sent whole, one packet after another. The order between them is
        free.
+
+3. Register Read Rate
+=====================
+
+A host must send no more than 128 register reads (``READ_REG`` packets) in
+any 500 us, which is the length of one segment.
+
+The limit protects the deadline of a segment whose first context build
+waits behind the update job of the previous segment's last pass
+(specification, section 3.5). Reports yield to read answers at packet
+boundaries, so each read answered during that job can hold it back by one
+``READ_DATA`` packet of 7 bytes, or 140 ns of link time. The table below
+compares the longest such delay with the lead that the job has over the
+next segment's last allowed commitment.
+
+==============================================  ======================
+Item                                            Value
+==============================================  ======================
+Lead of the update job                          490 words (191 us)
+Link time of one answer                         140 ns
+Reads in 500 us                                 128
+Longest delay of the update job                 17.9 us (46 words)
+Lead left                                       444 words (174 us)
+==============================================  ======================
+
+A delay of this size also leaves every update job within a replay, and the
+context build after it, well inside the 76.7 us of a pass. The bound counts
+every answer as going ahead of a report and therefore holds for any order
+of reads and reports.

@@ -230,8 +230,9 @@ segment's last pass, which sends reports. Because the previous replay must
 itself have started by its own deadline, that job ends about 490 words
 before the next segment's last allowed commitment, so the wait normally
 costs nothing. Reports yield to register read answers at packet boundaries,
-so a host that keeps the link busy with register reads for that long can
-delay the update job into the margin. The host must not do so.
+so reads answered during that job delay it by one READ_DATA packet each. The
+host keeps its reads within the rate given in the Reedbuck-TRK Interface,
+section 3, which bounds that delay to less than a tenth of the lead.
 
 3.6 Sample-domain restart
 -------------------------

@@ -31,6 +31,14 @@ MARGIN_NS      = 20000.0
 PRESEND_GAP_NS = 4000.0
 EDGE_CYCLES    = 12
 
+# register reads that a host may send in any 500 us
+READ_LIMIT     = 128
+
+# Registers that only a host write changes. Reads placed among reports on
+# purpose are kept to these, so that their answers cannot depend on timing.
+STEADY_REGISTERS = ([model.REG_ID, model.REG_LOOP_GAIN, model.REG_LOCK_THRESH]
+                    + [model.REG_CH_CFG + channel for channel in range(model.CHANNELS)])
+
 MARKER_TEXT = {
     "word":    "sample word %d",
     "cycles":  "%d link cycles",
@@ -90,6 +98,8 @@ class Host:
         self.notes = {}
         self.edge_tags = set()
         self.busy_tags = set()
+        self.reads = 0
+        self.steady_reads = set()
 
     def note(self, text):
         self.notes.setdefault(len(self.items), []).append(text)
@@ -102,7 +112,10 @@ class Host:
         self.add(model.write_reg_packet(address, data),
                  text or "WRITE_REG %02x %08x" % (address, data))
 
-    def read(self, address, text=None):
+    def read(self, address, text=None, steady=False):
+        if steady:
+            self.steady_reads.add(self.reads)
+        self.reads += 1
         self.add(model.read_reg_packet(address), text or "READ_REG %02x" % address)
 
     def aiding(self, tag, dopplers, text):
@@ -238,7 +251,8 @@ def aiding_case(lags):
 
 def deadline_busy_case(lags):
     """Segment 1 aided while the last update of segment 0 sends reports,
-    segment 2 aided in the last word before its deadline."""
+    followed by register reads at the host limit, and segment 2 aided in
+    the last word before its deadline."""
     doppler_a = [SIGNAL_A] * 3
     words = model.first_word(2) + model.DEADLINE_WORDS + 900
     stream = synthesize(words, doppler_a, seed=37)
@@ -268,6 +282,10 @@ def deadline_busy_case(lags):
                      [("packets", 3 * pass_reports + 1)])
     host.busy_tags.add(model.make_tag(0, 1))
 
+    # reads at the host limit, back to back, through the build of segment 1
+    for index in range(READ_LIMIT):
+        host.read(STEADY_REGISTERS[index % len(STEADY_REGISTERS)], steady=True)
+
     # segment 2, checksum in the last allowed word
     allowed = model.first_word(2) + model.DEADLINE_WORDS - 1
     host.wait_word(allowed - 10, "ten words before the last allowed word of segment 2")
@@ -276,7 +294,7 @@ def deadline_busy_case(lags):
     host.edge_tags.add(model.make_tag(0, 2))
 
     # final readback
-    host.wait_packets(3 * len(enabled))
+    host.wait_packets(3 * len(enabled) + host.reads)
     for address in (model.REG_REPLAY_CYCLES, model.REG_REPLAY_BUBBLES, model.REG_LINK_ERRORS,
                     model.REG_SEG_COUNTS, model.REG_STATUS, model.REG_CH_CAR_RATE + 3,
                     model.REG_CH_CHIP_RATE + 15):
@@ -299,7 +317,8 @@ def check_margins(name, trk, packets, host):
     """Every host decision and every read answer must lie well clear of the
     sample-domain instants, so that cycle-level timing cannot reorder them.
     Aiding that a case places at an instant on purpose is checked to lie
-    where it was meant to."""
+    where it was meant to, and reads placed among reports on purpose to
+    address a steady register."""
     problems = []
     instants = []
     for segment in range(8):
@@ -331,8 +350,15 @@ def check_margins(name, trk, packets, host):
             if abs(when - instant) < MARGIN_NS:
                 problems.append("%s at %.1f us is near %.1f us" % (text, when / 1e3, instant / 1e3))
 
-    for position, answer in enumerate(packets):
+    ordinal = 0
+    for answer in packets:
         if answer["bytes"][0] != model.READ_DATA:
+            continue
+        steady = ordinal in host.steady_reads
+        ordinal += 1
+        if steady:
+            if answer["bytes"][1] not in STEADY_REGISTERS:
+                problems.append("%s is placed among reports but can change" % answer["note"])
             continue
         for other in packets[answer["after"]:]:
             if other["bytes"][0] == model.READ_DATA:

@@ -16,6 +16,7 @@ module trk_tb;
   localparam int DEADLINE_WORDS  = 2474;
   localparam int REPLAY_LENGTH   = 40920;
   localparam int TIMEOUT_CYCLES  = 1024;
+  localparam int BUILD_CYCLES    = 360;
 
   // The sample side leaves reset two clk_samp edges after its release, so
   // the sample presented at the third edge is sample 0 of the epoch.
@@ -392,7 +393,9 @@ module trk_tb;
   int received_events  = 0;
   int report_tags [int];
   int report_faults [int];
+  int report_skips [int];
   real report_times [int];
+  real answer_times [$];
   real aiding_time = 0.0;
 
   // aiding taken from a model case, by tag
@@ -403,6 +406,11 @@ module trk_tb;
   // The checksum of every AIDING packet of a model case is held back by
   // +aiding_late_ns, which moves aiding across a deadline.
   real aiding_late_ns = 0.0;
+
+  // Every READ_REG of a model case is followed by +read_repeat more reads of
+  // the same register, answered to the bench, to drive the link far past
+  // the host read limit.
+  int  read_repeat = 0;
 
   // outstanding reads
   int         read_owners [$];
@@ -456,6 +464,7 @@ module trk_tb;
           address = read_addresses.pop_front();
           if (rx_packet[1] != address)
             fail($sformatf("%s answers a read of %02h", describe_received(), address));
+          answer_times.push_back($realtime);
           if (owner == OWNER_MODEL) begin
             model_match();
           end else begin
@@ -467,6 +476,8 @@ module trk_tb;
       REPORT: begin
         received_reports++;
         report_times[field(1, 2) * CHANNELS + rx_packet[3]] = $realtime;
+        if (rx_packet[4][1])
+          report_skips[field(1, 2)] = 1;
         if (report_tags.exists(field(1, 2)))
           report_tags[field(1, 2)]++;
         else
@@ -718,6 +729,15 @@ module trk_tb;
             if (kind == READ_REG && sum == 0) begin
               read_owners.push_back(OWNER_MODEL);
               read_addresses.push_back(address);
+              for (int copy = 0; copy < read_repeat; copy++) begin
+                packet_begin(READ_REG);
+                packet_add(address, 1);
+                packet_close();
+                packet_queue(packet_size);
+                read_owners.push_back(OWNER_BENCH);
+                read_addresses.push_back(address);
+              end
+              link_send_queue();
             end
             if (kind == AIDING && sum == 0) begin
               aiding_taken[tag] = $realtime;
@@ -2057,17 +2077,24 @@ module trk_tb;
 
   // Segment 1 gets its aiding while the update job of segment 0's last pass
   // still sends reports, so its first context build waits behind that job.
-  // Segment 2 gets its aiding in the last word before its deadline. Start
-  // delays are measured against segment 0, whose build had the loop unit to
-  // itself, and every packet is compared with the model.
+  // The host then sends register reads at its limit, back to back, and
+  // their answers must reach from the update job into the build. Segment 2
+  // gets its aiding in the last word before its deadline. Start delays are
+  // measured against segment 0, whose build had the loop unit to itself,
+  // and every packet is compared with the model.
   task automatic test_deadline_busy();
     logic [15:0] alone;
     logic [15:0] busy;
     logic [15:0] last;
     real reference;
     real delay;
+    real first_report;
+    real last_report;
+    real slack;
     int  pass_reports;
     int  late_word;
+    int  job_reads;
+    int  build_reads;
     bit  missing;
 
     if (!case_exists("deadline_busy")) begin
@@ -2075,6 +2102,7 @@ module trk_tb;
       return;
     end
     void'($value$plusargs("aiding_late_ns=%f", aiding_late_ns));
+    void'($value$plusargs("read_repeat=%d", read_repeat));
     limit_us = 2700.0;
     run_case("deadline_busy", 1'b0);
     segment_verdicts(3);
@@ -2087,6 +2115,11 @@ module trk_tb;
     for (int segment = 0; segment < 3; segment++)
       if (!aiding_taken.exists(tag_of(0, segment)) || !report_times.exists(tag_of(0, segment) * CHANNELS)) begin
         fail($sformatf("segment %04h has no aiding or no report of channel 0", tag_of(0, segment)));
+        missing = 1'b1;
+      end
+    for (int engine = 0; engine < 4; engine++)
+      if (!report_times.exists(alone * CHANNELS + 4 * engine + 3)) begin
+        fail($sformatf("segment %04h has no report of channel %0d", alone, 4 * engine + 3));
         missing = 1'b1;
       end
     if (missing)
@@ -2104,6 +2137,32 @@ module trk_tb;
     if (delay < 32.0 * core_period)
       fail($sformatf("segment %04h did not wait behind the update job of %04h", busy, alone));
 
+    // reads among the pass 3 reports and in the build after them
+    first_report = report_times[alone * CHANNELS + 3];
+    last_report = report_times[alone * CHANNELS + 3];
+    for (int engine = 1; engine < 4; engine++) begin
+      real when;
+      when = report_times[alone * CHANNELS + 4 * engine + 3];
+      if (when < first_report)
+        first_report = when;
+      if (when > last_report)
+        last_report = when;
+    end
+    job_reads = 0;
+    build_reads = 0;
+    foreach (answer_times[index]) begin
+      real when;
+      when = answer_times[index];
+      if (when > first_report && when < last_report)
+        job_reads++;
+      else if (when > last_report && when < last_report + BUILD_CYCLES * core_period)
+        build_reads++;
+    end
+    note($sformatf("%0d reads answered among the pass 3 reports of %04h, %0d in the %0d cycles after them",
+                   job_reads, alone, build_reads, BUILD_CYCLES));
+    if (job_reads == 0 || build_reads == 0)
+      fail($sformatf("the reads miss the update job of %04h or the build of %04h", alone, busy));
+
     // segment 2 in its last allowed word
     late_word = first_word(2) + DEADLINE_WORDS;
     note($sformatf("aiding %04h taken at sample %0d of the epoch (word %0.2f), late once word %0d is written",
@@ -2113,6 +2172,26 @@ module trk_tb;
     delay = report_times[last * CHANNELS] - aiding_taken[last] - reference;
     note($sformatf("segment %04h starts %0.1f ns (%0.0f cycles) later than a build alone", last, delay,
                    delay / core_period));
+
+    // Each start is turned into the commitment that would give it with the
+    // build alone, and that commitment must lie before the word at which the
+    // segment is late. The stream has no gaps, so samples count time.
+    for (int segment = 0; segment < 3; segment++) begin
+      logic [15:0] tag;
+      real commitment;
+      tag = tag_of(0, segment);
+      if (report_skips.exists(tag)) begin
+        fail($sformatf("segment %04h misses its deadline and is skipped", tag));
+        continue;
+      end
+      delay = report_times[tag * CHANNELS] - aiding_taken[tag] - reference;
+      commitment = aiding_samples[tag] + delay / SAMPLE_PERIOD;
+      slack = (WORD_SAMPLES * (first_word(segment) + DEADLINE_WORDS + 1) - commitment) / WORD_SAMPLES;
+      note($sformatf("segment %04h starts as if committed %0.2f words before its deadline", tag, slack));
+      if (slack < 0.0)
+        fail($sformatf("segment %04h misses its deadline: it starts as if committed %0.2f words late", tag,
+                       -slack));
+    end
   endtask
 
 
