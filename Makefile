@@ -91,4 +91,5 @@ signoff-run:
 -include flow/checks.mk
 -include flow/finish.mk
 -include flow/eco.mk
+-include flow/revb.mk
 -include flow/handoff.mk

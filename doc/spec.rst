@@ -583,3 +583,55 @@ length, one on clk_samp and one on clk_lnk, from ``scan_in[i]`` to
 synchronizer. In test mode the reset pins reach the flip-flops directly,
 the clock gates are open and the SRAM enables are held low.
 
+11. Revision B
+==============
+
+Revision B is revision A for a fifteen-year continuous-operation
+qualification, which the customer is still approving. It is made by an
+ECO on revision A's signed-off routed database, and both revisions ship.
+The constraints select the revision (``TRK_REV``), and the two revisions
+differ only in the hold uncertainty and the transition limit.
+
+11.1 Targets
+------------
+
+The table compares revision B's targets with revision A's.
+
+=====================================  ======================  ==============================
+Item                                   Revision A              Revision B
+=====================================  ======================  ==============================
+Hold uncertainty, every clock          0.04 ns                 0.06 ns
+Setup uncertainty                      as in section 7         as revision A
+Maximum transition, core nets          1.2 ns                  0.8 ns
+Periods, port budgets                  as in sections 7 and 8  as revision A
+Modes and corners                      func, shift; slow,      as revision A
+                                       typical, fast
+Setup slack, each mode and corner      0 or more               revision A's or more
+Hold slack, each mode and corner       0 or more               0 or more
+Hold-buffer area                       under 10% of cells      under 10% of cells
+Cells added or resized                 none                    3% of revision A's at most
+=====================================  ======================  ==============================
+
+The qualification raises the hold uncertainty by 20 ps on every clock and
+lowers the transition limit by a third, and leaves the setup targets and
+the hold-buffer cap as they are. Setup slack is held to revision A's own
+figure in each mode and at each corner, so that the ECO gives up none of
+the margin that revision A was signed off with. The transition limit
+applies to core nets. The output pad pins that face the 10 pF board load
+are judged against their delay tables, as in revision A.
+
+The budget counts revision A's placed standard cells, fill aside. The
+signed-off revision A has 61,569, so at most 1,847 cells may be added or
+resized.
+
+11.2 Changes
+------------
+
+Revision A's clock tree, macros, pads and logic are frozen. The ECO may
+resize a cell within its family, which keeps its function, and insert
+buffers and delay cells on data nets. No cell of revision A is removed,
+and a cell is moved only to be legalized. Every such move must be listed
+with its reason in the sign-off configuration.
+
+Revision B is proved equivalent to the unchanged RTL, and its final
+netlist to revision A's synthesized netlist.

@@ -1,0 +1,271 @@
+.. ===========================================================================
+.. integration.rst : chip integration notes for trk_chip
+.. ===========================================================================
+
+========================================
+Reedbuck-TRK Integration Notes
+========================================
+
+1. Design
+=========
+
+``trk_chip`` is a complete die in IHP SG13G2, 2,520 x 2,794 um, with its
+pad ring, bond pads, seal ring and density fill. Its function and packets
+are given in the specification and its ports in the interface document. The
+design is not yet signed off, and its candidate layout (run r12) has the
+open items of section 9.
+
+2. Pad Ring and Bonding
+=======================
+
+2.1 Pad cells
+-------------
+
+The ring holds 70 pads from the kit's I/O library, one 70 um square bond
+pad (``bondpad_70x70``) on each pad, and corner cells. Every gap in the ring,
+and so both sides of every supply pad, is filled with I/O fillers. The pad
+cells are listed below.
+
+=====================  ============================================  =====
+Cell                   Use                                           Count
+=====================  ============================================  =====
+sg13g2_IOPadIn         Clock, reset, sample, link and test inputs    26
+sg13g2_IOPadOut16mA    Link and scan outputs                         16
+sg13g2_IOPadVdd        Core supply                                   10
+sg13g2_IOPadVss        Core ground                                   10
+sg13g2_IOPadIOVdd      Pad supply                                    4
+sg13g2_IOPadIOVss      Pad ground                                    4
+=====================  ============================================  =====
+
+The pad cells are 180 um deep and 80 um wide. The bond pads sit outside them,
+and the seal ring is 70 um beyond the bond pads, so the ring takes 320 um
+from the die edge. The bond wire lands on the bond pad's TopMetal2, where the
+LEF view places each port.
+
+2.2 Pad order
+-------------
+
+``flow/floorplan.tcl`` spreads the pads of each side evenly between the
+corners, except the west side's sample pads, which stand at 90 um pitch
+about mid-height. The tightest pitch is about 82 um, on the south side. The
+order is given below, from west to east and from south to north.
+
+=====  ==================================================================
+Side   Pads in order
+=====  ==================================================================
+South  IOVDD, VDD, scan_in[0] to [5], test_mode, scan_en, VSS, clk_core,
+       clk_lnk, VDD, rst_n, scan_out[0] to [5], VSS, IOVSS
+West   VDD, VSS, samp_q[1], samp_q[0], clk_samp, samp_i[1], samp_i[0],
+       rst_samp_n, VSS, VDD
+East   lnk_rxd[0] to [4], VDD, lnk_rxd[5] to [7], lnk_rx_valid,
+       lnk_rx_ready, IOVDD, VSS, lnk_tx_valid, lnk_txd[0] to [2], IOVSS,
+       lnk_txd[3] to [7]
+North  VDD, VSS, VDD, VSS, IOVDD, IOVSS, VDD, VSS, VDD, VSS, IOVDD, IOVSS,
+       VDD, VSS
+=====  ==================================================================
+
+3. Ports and Board Loads
+========================
+
+Every input is timed with an ``sg13g2_buf_8`` standing for the board's
+driver, and every output into 10 pF. Port delays are counted at the pins
+against the clock in the table below (``constraints/trk.sdc``).
+
+===================================  ========  ==================  ===================
+Ports                                Clock     Input, ns           Output, ns
+===================================  ========  ==================  ===================
+samp_i, samp_q                       clk_samp  1.0 min, 10 max     -
+lnk_rxd, lnk_rx_valid                clk_lnk   2.0 min, 10 max     -
+lnk_rx_ready, lnk_txd, lnk_tx_valid  clk_lnk   -                   valid 12 after edge
+scan_in, shift mode                  chain     1.0 min, 10 max     -
+scan_out, shift mode                 chain     -                   valid 12 after edge
+rst_n, rst_samp_n                    none      7.5 max, no hold    -
+test_mode, scan_en                   static    -                   -
+===================================  ========  ==================  ===================
+
+A minimum input delay is the hold time that the board must give after the
+clock edge at the pin. No output may carry more than 10 pF, into which the
+output pads' edges exceed the core's 1.2 ns transition limit (section 5.2).
+In the functional mode the scan outputs carry no data.
+
+The host must take every byte that ``lnk_tx_valid`` marks, since the link has
+no transmit backpressure. It must not hold the link busy with register reads
+for about 190 us, which can delay a segment's last loop update into the next
+segment's deadline margin (specification, section 3.5).
+
+4. Clocks and Resets
+====================
+
+The three clocks are mutually asynchronous and enter through plain input
+pads. Their periods and uncertainties for revision A are given below, in ns.
+
+==========  =====  ==========================  ======  =====  =====  =====
+Clock       Side   Source                      Func    Shift  Setup  Hold
+==========  =====  ==========================  ======  =====  =====  =====
+clk_core    South  Core clock, 133 MHz         7.50    50     0.20   0.04
+clk_samp    West   Forwarded, 40.92 MHz        24.43   50     0.70   0.04
+clk_lnk     South  Host system clock, 50 MHz   20.00   50     0.60   0.04
+==========  =====  ==========================  ======  =====  =====  =====
+
+``rst_n`` resets all three domains. It is asserted asynchronously and
+released through a two-stage synchronizer in each domain, so each domain
+leaves reset on edges of its own clock. While it is low, ``lnk_rx_ready`` is
+low and no link byte is taken.
+
+``rst_samp_n`` restarts the sample domain alone (specification, section 3.6)
+and sends the host an EVENT packet. The core's watchdog makes the same
+restart when ``clk_samp`` delivers no sample word for 104 core cycles
+(780 ns).
+
+5. Supplies and IR Drop
+=======================
+
+5.1 Supplies
+------------
+
+Core and pad supplies are separate. Their pads are given below, with the
+voltage range of the kit's corners. The core grid is described in the
+specification, section 9.4.
+
+=============  ===========  ============  ========================================
+Supply         Pads         Volts         Distribution
+=============  ===========  ============  ========================================
+VDD, VSS       10 each      1.08 to 1.32  Core ring on TopMetal1 and TopMetal2
+IOVDD, IOVSS   4 each       3.0 to 3.6    Pad ring, by abutment
+=============  ===========  ============  ========================================
+
+5.2 Figures of the candidate layout
+-----------------------------------
+
+The figures below were measured by sign-off on run r12's layout. They will
+be replaced by those of the rebuilt revision A.
+
+====================================  ==========================================
+Figure                                Run r12
+====================================  ==========================================
+Power of the IR drop check            76.0 mW
+Static IR drop                        0.39% (4.6 mV), limit 3% per rail
+Setup slack, both modes, 3 corners    +0.058 ns
+Hold slack, both modes, 3 corners     +0.050 ns
+Output pad transition into 10 pF      2.81 ns slow, 1.84 typical, 1.30 fast
+Clock pin transition, typical         72.6 ps, limit 150 ps
+Placed cells                          61,569 (1,089,377 um2)
+Revision B candidates                 0.29% of instances
+====================================  ==========================================
+
+6. Scan and Test Mode
+=====================
+
+Scan is full, with six chains stitched by location after placement. The
+modes are set by two static pins, as below.
+
+=====  =========  =======  ==================================================
+Mode   test_mode  scan_en  Behaviour
+=====  =========  =======  ==================================================
+func   0          0        Normal operation
+shift  1          1        Chains shift, every clock at 20 MHz
+=====  =========  =======  ==================================================
+
+In test mode the reset pins reach the flip-flops directly, the clock gates
+are open, and the SRAM enables are held low, so the SRAMs are neither read
+nor written. The chains are listed below.
+
+======  ==========  ================================  ===============
+Chain   Clock       Ports                             Flip-flops
+======  ==========  ================================  ===============
+0 to 3  clk_core    scan_in[0:3], scan_out[0:3]       1,965 or 1,966
+4       clk_samp    scan_in[4], scan_out[4]           334
+5       clk_lnk     scan_in[5], scan_out[5]           117
+======  ==========  ================================  ===============
+
+A shift starts with ``rst_n`` and ``rst_samp_n`` pulsed low in test mode,
+which clears every flip-flop, as the bench of ``make scan-sim`` does on the
+layout netlist with the three clocks from one source. Capture with
+``scan_en`` low in test mode is neither timed nor simulated, and no run
+record shows test patterns made for the chip.
+
+7. SRAM Test Pins
+=================
+
+Each SRAM of the kit has a BIST port, which the wrappers ``sram_256x64``
+and ``sram_64x64`` tie off, as listed below. No pad reaches it, so the
+SRAMs cannot be tested through their BIST port on this chip.
+
+==================================================  ========
+SRAM pins                                           Tied to
+==================================================  ========
+A_BIST_EN, A_BIST_CLK, A_BIST_MEN, A_BIST_WEN,      0
+A_BIST_REN
+A_BIST_ADDR, A_BIST_DIN, A_BIST_BM                  all 0
+A_BM                                                all 1
+A_DLY                                               1
+==================================================  ========
+
+Synthesis maps the constants to the kit's tie cells, and the stock
+floorplan stage gives each tied pin a tie cell of its own beside it. The
+functional enables are gated low by ``test_mode``.
+
+8. Rebuilding a Revision
+========================
+
+Each revision is rebuilt from a clean checkout as below.
+
+========  ==================  ======================  =============================
+Revision  Command             Sign-off configuration  Built from
+========  ==================  ======================  =============================
+A         ``make signoff``    signoff/trk.toml        RTL, through the whole flow
+B         ``make revb``       signoff/trk_revb.toml   Revision A's routed database
+========  ==================  ======================  =============================
+
+Revision A runs the flow to GDS, the repair rounds on sign-off's extraction
+(``flow/eco.mk``), sign-off and the project's checks. The flow's 10 threads
+and the rounds' 12 must be kept, because a rebuild repeats only at a fixed
+thread count (run r13).
+
+Revision B is a hold and transition ECO made by ``flow/revb.tcl`` on
+revision A's routed database. Its constraints differ only in a hold
+uncertainty of 0.06 ns and a transition limit of 0.8 ns (``TRK_REV`` = B in
+``constraints/trk.sdc``), and its changes must stay within 2% of instances.
+The equivalence proof of the ECO is kept in revision B's run record.
+
+``make handoff`` writes a revision's views from its final database
+(revision A's into ``build/trk/handoff/``), as listed below. It never starts
+the flow, and it fails unless every file exists and holds ``trk_chip``.
+
+===============================  ===============================================
+File                             Contents
+===============================  ===============================================
+trk_chip.gds                     The GDS that sign-off read
+trk_chip.lef                     Abstract, used layers blocked, bond pads as pins
+trk_chip.v                       Netlist without physical-only cells
+trk_chip_{slow,typ,fast}.lib     Timing model of the functional mode
+trk_chip_{slow,typ,fast}.spef    Extraction, RC scaled 1.11 slow and 0.89 fast
+trk_chip_{func,shift}.sdc        Constraints of the mode, clocks propagated
+===============================  ===============================================
+
+Clock arrivals in the SDC views are taken at the typical corner. The fast
+corner pairs the cells' -40 C views with the SRAM's -55 C views, as in the
+flow.
+
+9. Open Items
+=============
+
+The items below were open on run r12.
+
+- DRC was not run on r12's GDS (2 h 45 min a run). On r08's GDS, the
+  same flow and fill before the repair rounds, every deck ended with no
+  marker that sign-off counts, but sign-off's verdict was not written.
+- The 16 output bond pads exceed the 1.2 ns transition limit into 10 pF
+  (section 5.2). Sign-off cannot list the bond pad pin, which has no
+  Liberty, so the item stands as a fault of the command.
+- Sign-off's routing item counts the 42 signal ports on the bond pads'
+  TopMetal2 as nets above TopMetal1, also a fault of the command. The
+  floorplan check's routing-layers item stands in for it.
+- The kit's deck reports 958 markers of the recommended rule Pad.fR inside
+  the pad black boxes, where the I/O cells carry their pad metal 3 um from
+  the bond pad rather than 7 um.
+- The engines and the loop unit are not held to the plan's bands.
+- The 190 us register-read stream of section 3 has no test.
+- Revision B has no run record, and no record shows ``make handoff`` on the
+  signed-off layout.
+- Only round 1 of the repair stage has been rebuilt (r13, byte for byte).
