@@ -13,8 +13,11 @@ SIGNOFF_RESULT  = build/trk/results/ihp-sg13g2/trk/$(SIGNOFF_VARIANT)
 TRK_ODB_GP    = build/trk/results/ihp-sg13g2/trk/base/3_3_place_gp.odb
 TRK_ODB_FINAL = $(SIGNOFF_RESULT)/6_final.odb
 
+# Revision B, the ECO on revision A's layout (flow/revb.mk, variant revb)
+REVB_FINAL = build/trk/results/ihp-sg13g2/trk/revb
+
 .PHONY: ci ci-function ci-layout model-test model cases signoff-function xcheck \
-	scan-sim early signoff signoff-run
+	scan-sim early signoff signoff-a signoff-b signoff-run signoff-run-revb
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -51,9 +54,12 @@ xcheck:
 	tb/xcheck/run.sh
 
 # scan shift through every chain of the final netlist
+SCAN_ODB  ?= $(TRK_ODB_FINAL)
+SCAN_WORK ?= build/trk/scan_sim
+
 scan-sim:
-	$(PYTHON) tb/scan/scan_sim.py --odb $(TRK_ODB_FINAL) \
-	  --report build/trk/reports/ihp-sg13g2/trk/base/scan_chains.rpt --work build/trk/scan_sim
+	$(PYTHON) tb/scan/scan_sim.py --odb $(SCAN_ODB) \
+	  --report build/trk/reports/ihp-sg13g2/trk/base/scan_chains.rpt --work $(SCAN_WORK)
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -65,12 +71,21 @@ signoff-function:
 early:
 	$(SIGNOFF) run signoff/trk.toml --early $(TRK_ODB_GP) --out build/signoff/early
 
-# The whole sign-off from a clean checkout: the flow to GDS, the repair
-# stage's rounds on sign-off's extraction (flow/eco.mk), the command,
-# then the project's own checks: the floorplan check on the base flow's
-# stages and on the repaired database, the rest on the repaired database.
-# Every one runs, and the target fails if any failed.
-signoff: eco
+# The whole sign-off of both revisions from a clean checkout: the flow to
+# GDS, the repair stage's rounds on sign-off's extraction (flow/eco.mk) for
+# revision A, the ECO rounds on revision A's layout for revision B
+# (flow/revb.mk), then for each revision the command and the project's own
+# checks. The floorplan check runs on the base flow's stages and on each
+# revision's routed database; the four-state reset simulation runs on the
+# RTL, which both revisions share. Every one runs, and the target fails if
+# any failed.
+signoff: eco revb
+	status=0; \
+	$(MAKE) --no-print-directory signoff-a || status=1; \
+	$(MAKE) --no-print-directory signoff-b || status=1; \
+	exit $$status
+
+signoff-a:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
@@ -81,11 +96,22 @@ signoff: eco
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
 
+signoff-b:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run-revb || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_RESULTS=$(REVB_FINAL) CHECK_STAGES="5_route 6_final" CHECK_PLACE_ODB=$(TRK_ODB_GP) || status=1; \
+	$(MAKE) --no-print-directory check-holdbuf CHECK_RESULTS=$(REVB_FINAL) || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(REVB_FINAL)/6_final.odb SCAN_WORK=build/trk/scan_sim_revb || status=1; \
+	exit $$status
+
 # Checks run side by side; DRC and LVS take most of the time.
 SIGNOFF_JOBS ?= 8
 
 signoff-run:
 	$(SIGNOFF) run signoff/trk.toml -j $(SIGNOFF_JOBS) --out build/signoff/trk
+
+signoff-run-revb:
+	$(SIGNOFF) run signoff/trk_revb.toml -j $(SIGNOFF_JOBS) --out build/signoff/trk_revb
 
 -include flow/flow.mk
 -include flow/checks.mk
