@@ -22,22 +22,18 @@ brown and the sample capture magenta.
 
 ## Status
 
-The design is **not signed off**: DRC has not been run on the signed-off
-layout, and two items stand open as faults of the command. The RTL is
-complete and frozen, and its twelve-run bench, coverage and mutants pass.
-The committed flow routes the full design with no overflow, no router
-marker and no antenna violation, and `make signoff` then repairs the
-routed layout in four rounds on sign-off's extraction (`flow/eco.tcl`,
-`flow/eco.mk`). On the result (run r12-eco4, commit e31ac7d) setup and
-hold are met in both modes at every corner, and every check of `signoff`
-that was run (all but DRC and the function group) passes but two listed
-in `signoff/pending` as faults of the command (`tool:` rows): the 16
-output bond pads' slew into the 10 pF board load, and the routing item's
-count of the bond pad ports. DRC takes
-2 h 45 min and was not run on r12; on r08's layout (the same flow and
-fill before the repair rounds) every deck ran to its end with no marker
-that sign-off counts. Figures below name the run and commit that made
-them.
+Run r14-rebuild (commit 17be1c1, from an empty build folder): the flow, three
+repair rounds (the fourth found round 3 met) and the whole `signoff run
+signoff/trk.toml`, DRC included, gave 27 checks passing, DRC clean (3 of 3
+items; 958 uncounted Pad.fR markers inside pad black boxes), LVS 25 of 25,
+setup +0.061 ns and hold +0.053 ns in both modes at every corner, and
+electrical and routing open only on their `tool:` rows. Its verdict was
+SIGNOFF FAIL on one item, `record`: `runs/signoff.csv` did not exist yet.
+A run with `--record` has not been made, so revision A is **not signed
+off**. Revision B (`make revb`, variants revb1 and revb2) was built on it:
+setup +0.066 ns, hold +0.033 ns under 60 ps, 0.97% of cells added or
+resized, none moved; its sign-off without DRC was started and its result is
+not recorded here. The table below is from earlier runs unless it names r14.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
