@@ -102,17 +102,17 @@ waits behind the update job of the previous segment's last pass
 (specification, section 3.5). Reports yield to read answers at packet
 boundaries, so each read answered during that job can hold it back by one
 ``READ_DATA`` packet of 7 bytes, or 140 ns of link time. The table below
-compares the longest such delay with the lead that the job has over the
+compares the longest such delay with the head start that the job has over the
 next segment's last allowed commitment.
 
 ==============================================  ======================
 Item                                            Value
 ==============================================  ======================
-Lead of the update job                          490 words (191 us)
+Head start of the update job                      490 words (191 us)
 Link time of one answer                         140 ns
 Reads in 500 us                                 128
 Longest delay of the update job                 17.9 us (46 words)
-Lead left                                       444 words (174 us)
+Head start left                                 444 words (174 us)
 ==============================================  ======================
 
 A delay of this size also leaves every update job within a replay, and the

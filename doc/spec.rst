@@ -232,7 +232,7 @@ before the next segment's last allowed commitment, so the wait normally
 costs nothing. Reports yield to register read answers at packet boundaries,
 so reads answered during that job delay it by one READ_DATA packet each. The
 host keeps its reads within the rate given in the Reedbuck-TRK Interface,
-section 3, which bounds that delay to less than a tenth of the lead.
+section 3, which bounds that delay to less than a tenth of its head start.
 
 3.6 Sample-domain restart
 -------------------------

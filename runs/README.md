@@ -25,6 +25,8 @@ with 5% OCV unless a row says otherwise.
 | r11-eco3 | 503bee1, c865848 | repair round 3, GDS, sign-off without DRC | -0.066 (extracted) | -0.14 | passes | - | 0 router markers, 0 antenna | - | every core pin within its limits, hold and clocks pass; setup short on 3 loop-unit endpoints; LVS 25/25 |
 | r12-eco4 | e31ac7d | repair round 4, GDS, sign-off without DRC | +0.058 (extracted) | 0 | +0.050 (extracted) | - | 0 router markers, 0 antenna | - | path buffers sized up: slack passes in both modes at every corner; LVS 25/25; only the bond pads and top_layer (tool rows) and DRC (not run) left |
 | r13-repeat | de88f9f | repair round 1 again from r08 | - | - | - | - | 0 router markers, 0 antenna | - | the committed script (round-4 step off) repeats round 1 of r10 exactly: the same 1,166 nets rerouted and a 5_route.odb with the same SHA-256 (57788e34...) |
+| r14-rebuild | 442a884 to 17be1c1 | flow, 3 repair rounds (round 4 found round 3 met), whole sign-off | +0.061 (extracted) | 0 | +0.053 (fast, extracted) | 0 | DRC 3 of 3 pass (958 uncounted Pad.fR); 0 router markers | - | 27 checks pass, LVS 25/25, electrical and routing open on tool rows; verdict FAIL on record alone (no runs/signoff.csv yet) |
+| r15-revb-trial | f1ffd19 on r12 | revision B stage, 3 trials, sign-off without DRC and LVS | +0.078 | 0 | +0.032 (60 ps) | - | - | - | stage form fixed: estimated parasitics on rewired nets, kept routes, rounds on extraction |
 
 Records: `f01-function.rst`, `m01-murphi.rst`, `p01-place.rst`,
 `s01-synth.rst`, `p02-place.rst`, `f02-function.rst`, `r01-route.rst`,
