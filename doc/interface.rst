@@ -108,7 +108,7 @@ next segment's last allowed commitment.
 ==============================================  ======================
 Item                                            Value
 ==============================================  ======================
-Head start of the update job                      490 words (191 us)
+Head start of the update job                    490 words (191 us)
 Link time of one answer                         140 ns
 Reads in 500 us                                 128
 Longest delay of the update job                 17.9 us (46 words)
