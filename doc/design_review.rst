@@ -83,9 +83,9 @@ record that shows it.
      - Clock tree of r02 for the SRAM clock lead and input hold, and the
        revision B candidate list (``make revb-candidates``) on the final
        database of each routed run.
-     - Run on r12's final database. Revision B candidates are 0.29% of
-       instances with no hold endpoint under 0.02 ns, and hold buffers 1.50% of
-       cell area. r02's tree led the SRAM clock by 0.94 ns at the slow corner,
+     - Run on r14-rebuild's final database. Revision B candidates are 0.29%
+       of instances (177 nets) with no hold endpoint under 0.02 ns, and hold
+       buffers 1.52% of cell area. r02's tree led the SRAM clock by 0.94 ns at the slow corner,
        and SRAM input hold was met with no buffers (+0.41 ns slow, +0.18 ns
        fast).
    * - 7
@@ -96,15 +96,15 @@ record that shows it.
      - Utilization of the first placement, floorplan check.
      - Run. 55.96% at global placement in the fixed outline, with every
        floorplan check item passing (r02-route). The floorplan check passes on
-       r12 with the base flow's placement.
+       r14-rebuild's base and final databases.
    * - 8
      - The east column and the loop SRAM did not fit the band heights.
      - Medium
      - Band heights of 330, 410 and 330 um; loop SRAM mid band B.
      - Overflow at global placement and global routing, and band density.
      - Run in part. Global placement overflow was 4.29% of tiles (r02-route),
-       and global routing has had no overflow since r04-route, including r08,
-       on which r12 is built. A congestion map and the band density were not
+       and global routing has had no overflow since r04-route, including r08
+       and r14-rebuild, whose routed databases are byte-identical. A congestion map and the band density were not
        run.
    * - 9
      - The east side had room for exactly 21 pads, leaving none for the
@@ -114,9 +114,9 @@ record that shows it.
      - Pad ring of the first floorplan; link port budgets at the first timed
        run.
      - Run. The floorplan check passed the pad sides (p02-place) and passes on
-       r12's routed and final databases. Link outputs had +5.65 ns and sample
-       inputs +12.5 ns at the first timed run (p01-place), and r12's extracted
-       timing meets setup and hold in both modes.
+       r14-rebuild's routed and final databases. Link outputs had +5.65 ns and
+       sample inputs +12.5 ns at the first timed run (p01-place), and
+       r14-rebuild's extracted timing meets setup and hold in both modes.
    * - 10
      - The loop-state SRAM has no reset. After power-up, ``rst_n`` or a
        channel reassignment, a random or stale rate estimate is added to the
@@ -128,7 +128,7 @@ record that shows it.
      - Bench run ``rst_core``; gate simulation from random memory contents.
      - Run in part. Bench run ``rst_core`` passes on the frozen RTL
        (f03-function). Gate simulation from random memory contents was not run.
-       Sign-off's gatesim check passes on r12, but no record shows it starting
+       Sign-off's gatesim check passes on r14-rebuild, but no record shows it starting
        from random memory.
    * - 11
      - A skipped segment left the NCO phases at the end of the segment
@@ -149,7 +149,7 @@ record that shows it.
        FIFO by moving its read pointer after it has stopped reading.
      - Bench run ``rst_samp`` at every pointer phase; crossing check.
      - Run. Bench run ``rst_samp`` passes on the frozen RTL (f03-function), and
-       sign-off's crossings check passes on r12.
+       sign-off's crossings check passes on r14-rebuild.
    * - 13
      - After a restart, aiding held for an old segment number matched the
        new segment of the same number.
@@ -183,7 +183,7 @@ record that shows it.
      - Floorplan check at global placement.
      - Run in the fixed outline. 55.96% at global placement, with every
        floorplan check item passing (r02-route). The floorplan check passes on
-       r12 with the base flow's placement.
+       r14-rebuild's base and final databases.
    * - 16
      - The bank select decode and a 64-way enable fanout to the write-data
        pin registers fell in one cycle (WNS -1.02 ns at placement).
@@ -191,7 +191,7 @@ record that shows it.
      - The write-data pin registers load every cycle.
      - Placed timing of run r02.
      - Run on r02's placement, setup WNS -0.23 ns with ideal clocks against
-       -1.02 ns in p02-place. Extracted setup is met on r12 (+0.058 ns).
+       -1.02 ns in p02-place. Extracted setup is met on r14-rebuild (+0.061 ns).
    * - 17
      - In test mode the core's restart hold, itself a scan flip-flop,
        reset the sample-domain synchronizer while data shifted, so the
@@ -199,8 +199,9 @@ record that shows it.
      - High
      - The hold is masked in test mode.
      - Scan shift simulation (``make scan-sim``) on the final netlist.
-     - Run on r12's final database. Scan shift passes through all six chains,
-       as it did on r02's globally routed netlist and on r03, r06 and r10.
+     - Run on r14-rebuild's final database. Scan shift passes through all six
+       chains, as it did on r02's globally routed netlist and on r03, r06, r10
+       and r12.
    * - 18
      - A context build now takes 360 cycles after the loop-unit pipelining,
        against a deadline margin of 8 words (about 417 cycles). The first
@@ -244,10 +245,10 @@ record that shows it.
        otherwise filled it with loop-unit and link cells (global routing
        then overflowed at both of its ends).
      - Global route of runs r01 to r04, detailed route of r03, r04, r06 and
-       r08, and the repair rounds of r09 to r12.
+       r08, and the repair rounds of r09 to r12 and r14-rebuild.
      - Run. r04 routed with no global-route overflow and no router marker, r06
        and r08 repeat it, and no router marker is left after any repair round
-       up to r12.
+       up to r14-rebuild's.
    * - 20
      - Loaded every cycle from the same band register, the write-data pin
        registers of a band's four banks are equal, and flat synthesis keeps
@@ -257,10 +258,13 @@ record that shows it.
      - None yet. Timing holds in run r02 (SRAM input setup +4.05 ns, hold
        +0.41 ns slow and +0.18 ns fast).
      - Extracted timing of a routed run.
-     - Open, with no fix. On r12's extraction setup and hold are met in both
-       modes at every corner, and every core pin meets its slew limit (r04 had
-       slew misses on these nets). The slack of these paths has not been read
-       out.
+     - Open, with no fix. On run r14-rebuild's extraction (``make
+       wdata-slack``, functional mode) the worst write-data path into an
+       SRAM data pin has setup slack +3.580 ns at the slow corner and
+       +5.790 ns at the fast corner, and hold slack +0.825 ns and
+       +0.375 ns. The worst setup path runs from bank 8's register to bank
+       11's pins. Every core pin meets its slew limit (r04 had slew misses on
+       these nets).
    * - 21
      - The flow estimated clock wires at about Metal2's resistance, while
        the global router put the chip-wide register tree on upper layers.
@@ -272,5 +276,5 @@ record that shows it.
        before the tree is built.
      - Clock arrivals of runs r02 and r03, estimated and routed.
      - Run. r03's trees move 0.15 to 0.18 ns from estimate to route, against
-       0.5 ns for r02's register tree. The clocks check passes on r12 (clock
-       slew 72.6 ps).
+       0.5 ns for r02's register tree. The clocks check passes on r14-rebuild
+       (clock slew 80.5 ps).

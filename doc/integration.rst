@@ -89,9 +89,10 @@ output pads' edges exceed the core's 1.2 ns transition limit (section 5.2).
 In the functional mode the scan outputs carry no data.
 
 The host must take every byte that ``lnk_tx_valid`` marks, since the link has
-no transmit backpressure. It must not hold the link busy with register reads
-for about 190 us, which can delay a segment's last loop update into the next
-segment's deadline margin (specification, section 3.5).
+no transmit backpressure. It must send no more than 128 register reads in any
+500 us (interface description, section 3), because read answers go ahead of
+the reports of a segment's last loop update and could otherwise push it into
+the next segment's deadline margin.
 
 4. Clocks and Resets
 ====================
@@ -106,6 +107,9 @@ clk_core    South  Core clock, 133 MHz         7.50    50     0.20   0.04
 clk_samp    West   Forwarded, 40.92 MHz        24.43   50     0.70   0.04
 clk_lnk     South  Host system clock, 50 MHz   20.00   50     0.60   0.04
 ==========  =====  ==========================  ======  =====  =====  =====
+
+Revision B raises the hold uncertainty of every clock to 0.06 ns and keeps
+the rest.
 
 ``rst_n`` resets all three domains. It is asserted asynchronously and
 released through a two-stage synchronizer in each domain, so each domain
@@ -225,12 +229,14 @@ thread count (run r13).
 Revision B is a hold and transition ECO made by ``flow/revb.tcl`` on
 revision A's routed database. Its constraints differ only in a hold
 uncertainty of 0.06 ns and a transition limit of 0.8 ns (``TRK_REV`` = B in
-``constraints/trk.sdc``), and its changes must stay within 2% of instances.
-The equivalence proof of the ECO is kept in revision B's run record.
+``constraints/trk.sdc``), and its changes must stay within 3% of revision
+A's placed cells. The equivalence proof of the ECO is kept in revision B's
+run record (``runs/r16-revb.rst``).
 
-``make handoff`` writes a revision's views from its final database
-(revision A's into ``build/trk/handoff/``), as listed below. It never starts
-the flow, and it fails unless every file exists and holds ``trk_chip``.
+``make handoff`` writes both revisions' views from their final databases
+into ``build/trk/handoff/revA`` and ``revB``, as listed below. It never
+starts the flow, and it fails unless every file exists and holds
+``trk_chip``.
 
 ===============================  ===============================================
 File                             Contents
@@ -245,7 +251,12 @@ trk_chip_{func,shift}.sdc        Constraints of the mode, clocks propagated
 
 Clock arrivals in the SDC views are taken at the typical corner. The fast
 corner pairs the cells' -40 C views with the SRAM's -55 C views, as in the
-flow.
+flow. Each timing model is written in a session of its own corner, and
+without the board's driving cell, whose delay the model would otherwise add
+to every input arc. The two revisions' timing models differ only in the
+delays of the cells that revision B changed, because the model carries no
+clock uncertainty. Revision B's hold uncertainty and transition limit are
+in its SDC views.
 
 9. Open Items
 =============

@@ -620,9 +620,9 @@ the margin that revision A was signed off with. The transition limit
 applies to core nets. The output pad pins that face the 10 pF board load
 are judged against their delay tables, as in revision A.
 
-The budget counts revision A's placed standard cells, fill aside. The
-signed-off revision A has 61,569, so at most 1,847 cells may be added or
-resized.
+The budget counts revision A's placed standard cells, fill aside.
+Revision A's final layout (run r14-rebuild) has 61,592, so at most 1,847
+cells may be added or resized.
 
 11.2 Changes
 ------------

@@ -10,7 +10,7 @@ CHECK_OPENROAD ?= openroad -no_init -exit
 # skips the chains there and says so.
 CHECK_UNSTITCHED ?=
 
-.PHONY: check-floorplan check-holdbuf revb-candidates
+.PHONY: check-floorplan check-holdbuf revb-candidates wdata-slack
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan
@@ -40,3 +40,15 @@ check-holdbuf:
 revb-candidates:
 	REVB_ODB=$(CHECK_RESULTS)/6_final.odb REVB_SPEF=$(CHECK_RESULTS)/6_final.spef \
 	  $(CHECK_OPENROAD) flow/revb_candidates.tcl
+
+# ----------------------------------------------------------------------------
+# Sign-off run
+# ----------------------------------------------------------------------------
+
+# Write-data paths into the SRAMs on a whole run's extraction
+WDATA_SIGNOFF ?= build/signoff/trk
+
+wdata-slack:
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  SIGNOFF_OUT=$(WDATA_SIGNOFF) CORNER=$$corner $(CHECK_OPENROAD) flow/wdata_slack.tcl || exit 1; \
+	done
