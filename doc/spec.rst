@@ -221,7 +221,10 @@ words have been written since the segment's first word, a margin of 8 words.
 At 52 cycles a word this is about 470 us after the segment ends. The count
 applies to the commitment to replay, which is made once the segment is
 complete and aided and no replay streams. The build of pass 0's contexts
-follows the commitment and takes 360 cycles (7 words), inside the margin. A
+starts as soon as the segment is aided, the engines are free and the
+deadline has not passed, so it can end before the segment is complete. It
+takes 360 cycles (7 words), so a build that starts at the commitment still
+ends inside the margin. A
 next segment that is still not committed when the writer passes that count
 is skipped, and its channels report so (section 5.6).
 

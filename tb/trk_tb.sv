@@ -1723,12 +1723,12 @@ module trk_tb;
     reset_across_aiding_cycles(1'b1, "test mode");
   endtask
 
-  // Sample-domain restarts at several FIFO pointer phases
+  // Sample-domain restarts at several FIFO pointer phases and in loop jobs
   task automatic test_rst_samp();
     logic [31:0] data;
 
     track_mode = 1'b1;
-    limit_us = 1100.0;
+    limit_us = 1200.0;
     chip_reset(31, -1);
     read_id();
     configure(16'hFFFF, 1'b1);
@@ -1752,14 +1752,37 @@ module trk_tb;
     send_aiding(tag_of(8, 1), 2, 1'b0);
     samp_restart(0, 11.0, tag_of(8, 1), -1, 1'b0);
     wait_events(9, 50.0);
+
+    // The replay keeps its own aiding set, so aiding for segment 0 of epoch
+    // 9 takes the other one. The next restart falls in the update job that
+    // sends pass 1's reports, and must discard that aiding all the same.
+    send_aiding(tag_of(9, 0), 3, 1'b0);
+    wait_reports(tag_of(8, 0), 5, 200.0);
+    samp_restart(0, 0.5, tag_of(9, 0), -1, 1'b0);
+    wait_events(10, 50.0);
     wait_reports(tag_of(8, 0), CHANNELS, 400.0);
     check_replay_cycles(tag_of(8, 0));
     check_segments();
     wait_samples(64);
     read_reg(REG_STATUS, data);
-    check_value("STATUS after the last restart", data, {tag_of(8, 0), tag_of(9, 0)});
-    expect_reg(REG_SEG_COUNTS, 32'h00090000, "SEG_COUNTS after 9 restarts");
-    expect_reg(REG_LINK_ERRORS, 0, "LINK_ERRORS at the end");
+    check_value("STATUS after the restarts in the replay", data, {tag_of(8, 0), tag_of(10, 0)});
+    expect_reg(REG_SEG_COUNTS, 32'h000A0000, "SEG_COUNTS after 10 restarts");
+    expect_reg(REG_LINK_ERRORS, 0, "LINK_ERRORS after the restarts in the replay");
+
+    // Fifteen more restarts bring epoch 9 round again, and the aiding held
+    // before them must be gone. The chip builds pass 0's contexts as soon
+    // as segment 0 has aiding, so a restart 200 ns after the last byte meets
+    // that build. Each round first waits one build time for the last build
+    // to end.
+    for (int round = 0; round < 15; round++) begin
+      #(BUILD_CYCLES * core_period);
+      send_aiding(tag_of(epoch, 0), 4 + round % 4, 1'b0);
+      samp_restart(0, 200.0, tag_of(epoch, 0), -1, 1'b0);
+      wait_events(11 + round, 50.0);
+    end
+    expect_reg(REG_SEG_COUNTS, 32'h00190000, "SEG_COUNTS after 25 restarts");
+    send_aiding(tag_of(9, 0), 8, 1'b0);
+    expect_reg(REG_LINK_ERRORS, 0, "LINK_ERRORS after aiding for segment 0 of epoch 9 once more");
   endtask
 
   // Aiding discarded by a restart must stay discarded when the epoch comes
