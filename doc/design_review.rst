@@ -85,7 +85,8 @@ record that shows it.
        database of each routed run.
      - Run on r14-rebuild's final database. Revision B candidates are 0.29%
        of instances (177 nets) with no hold endpoint under 0.02 ns, and hold
-       buffers 1.52% of cell area. r02's tree led the SRAM clock by 0.94 ns at the slow corner,
+       buffers 1.52% of cell area. Revision B then added or resized 0.96% of
+       instances (r16-revb). r02's tree led the SRAM clock by 0.94 ns at the slow corner,
        and SRAM input hold was met with no buffers (+0.41 ns slow, +0.18 ns
        fast).
    * - 7

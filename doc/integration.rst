@@ -11,9 +11,11 @@ Reedbuck-TRK Integration Notes
 
 ``trk_chip`` is a complete die in IHP SG13G2, 2,520 x 2,794 um, with its
 pad ring, bond pads, seal ring and density fill. Its function and packets
-are given in the specification and its ports in the interface document. The
-design is not yet signed off, and its candidate layout (run r12) has the
-open items of section 9.
+are given in the specification and its ports in the interface document. Two
+revisions ship from one layout: revision A, and revision B, a hold and
+transition ECO on it. Both passed every check of their whole sign-off runs
+(r17-record and r16-revb) except the two items of section 9 that stand open
+as faults of the sign-off command, so neither is signed off.
 
 2. Pad Ring and Bonding
 =======================
@@ -138,24 +140,26 @@ VDD, VSS       10 each      1.08 to 1.32  Core ring on TopMetal1 and TopMetal2
 IOVDD, IOVSS   4 each       3.0 to 3.6    Pad ring, by abutment
 =============  ===========  ============  ========================================
 
-5.2 Figures of the candidate layout
------------------------------------
+5.2 Figures of both revisions
+----------------------------
 
-The figures below were measured by sign-off on run r12's layout. They will
-be replaced by those of the rebuilt revision A.
+The figures below were measured by sign-off on revision A's layout (runs
+r14-rebuild and r17-record) and revision B's (run r16-revb).
 
-====================================  ==========================================
-Figure                                Run r12
-====================================  ==========================================
-Power of the IR drop check            76.0 mW
-Static IR drop                        0.39% (4.6 mV), limit 3% per rail
-Setup slack, both modes, 3 corners    +0.058 ns
-Hold slack, both modes, 3 corners     +0.050 ns
-Output pad transition into 10 pF      2.81 ns slow, 1.84 typical, 1.30 fast
-Clock pin transition, typical         72.6 ps, limit 150 ps
-Placed cells                          61,569 (1,089,377 um2)
-Revision B candidates                 0.29% of instances
-====================================  ==========================================
+====================================  ====================  ====================
+Figure                                Revision A            Revision B
+====================================  ====================  ====================
+Power of the IR drop check            76.0 mW               76.1 mW
+Static IR drop, VDD (limit 3%)        0.386% (4.63 mV)      0.387% (4.64 mV)
+Setup slack, worst of modes, corners  +0.061 ns             +0.066 ns
+Hold slack, worst of modes, corners   +0.053 ns (40 ps)     +0.033 ns (60 ps)
+Worst core-pin transition, slow       1.077 ns (limit 1.2)  0.724 ns (limit 0.8)
+Output pad transition into 10 pF      2.81 ns slow, 1.84    as revision A
+                                      typical, 1.30 fast
+Clock pin transition, typical         80.5 ps               78.0 ps
+Placed cells                          61,592 (1,089,979     62,014 (1,099,207
+                                      um2)                  um2)
+====================================  ====================  ====================
 
 6. Scan and Test Mode
 =====================
@@ -261,22 +265,18 @@ in its SDC views.
 9. Open Items
 =============
 
-The items below were open on run r12.
+The items below are open on both revisions.
 
-- DRC was not run on r12's GDS (2 h 45 min a run). On r08's GDS, the
-  same flow and fill before the repair rounds, every deck ended with no
-  marker that sign-off counts, but sign-off's verdict was not written.
-- The 16 output bond pads exceed the 1.2 ns transition limit into 10 pF
-  (section 5.2). Sign-off cannot list the bond pad pin, which has no
-  Liberty, so the item stands as a fault of the command.
+- The 16 output bond pads exceed the transition limit into 10 pF (section
+  5.2). Sign-off cannot list the bond pad pin, which has no Liberty, so the
+  item stands as a fault of the command. The pads themselves are held to
+  their delay tables.
 - Sign-off's routing item counts the 42 signal ports on the bond pads'
   TopMetal2 as nets above TopMetal1, also a fault of the command. The
   floorplan check's routing-layers item stands in for it.
 - The kit's deck reports 958 markers of the recommended rule Pad.fR inside
   the pad black boxes, where the I/O cells carry their pad metal 3 um from
-  the bond pad rather than 7 um.
+  the bond pad rather than 7 um. Sign-off does not count them.
 - The engines and the loop unit are not held to the plan's bands.
-- The 190 us register-read stream of section 3 has no test.
-- Revision B has no run record, and no record shows ``make handoff`` on the
-  signed-off layout.
-- Only round 1 of the repair stage has been rebuilt (r13, byte for byte).
+- Equivalence is proved in the functional mode only. Scan is covered by the
+  shift simulation, and capture in test mode is neither timed nor simulated.
