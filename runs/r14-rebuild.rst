@@ -59,7 +59,9 @@ Sign-off
 The whole run (every check, DRC included, both modes, three corners)
 gave 27 checks passing. Its verdict was SIGNOFF FAIL on ``record`` alone,
 since ``runs/signoff.csv`` did not exist. Electrical and routing failed
-only on their ``tool:`` rows.
+only on their ``tool:`` rows. The run was repeated with ``--record`` on
+the same layout as r17-record, which gave SIGNOFF OPEN on those two rows
+alone.
 
 ==============  ==============  ===============================================
 Check           Items passed    Result

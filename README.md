@@ -8,129 +8,143 @@ are served. A loop unit with a 64x64 state SRAM closes 32 second-order loops
 with Doppler aiding from an L1 baseband, and a byte-wide host link carries
 configuration and aiding in and per-segment reports out. The design is one
 flat level, `trk` (top `trk_chip` with the pad ring, core `trk_core`), at
-`LAGS` = 2.
+`LAGS` = 2. It ships in two revisions from one layout: revision A, and
+revision B, a hold and transition ECO on it for a fifteen-year
+continuous-operation qualification.
 
-![Placed chip, cells coloured by unit](runs/layout.png)
+![Routed chip, cells coloured by unit](runs/layout.png)
 
-The picture shows run r06-route's final database (wires and fillers not
-drawn): the pad ring, the twelve banks in two columns with bands A (south),
-B and C between them, the back-to-back bank rows one cell row apart, and
-the loop SRAM near the top of band B's east half, below bank 7's register
-strip. Engines are orange (0, 1) and blue (2, 3), the
-loop unit purple, the host link green, the replay path red, the delay line
-brown and the sample capture magenta.
+The picture shows revision A's final layout (run r14-rebuild): the pad
+ring, the twelve banks in two columns with bands A (south), B and C between
+them, and the loop SRAM in band B's east half below bank 7's register
+strip, with the wires on Metal4 to TopMetal1. Engines are orange (0, 1) and
+blue (2, 3), the loop unit purple, the host link green, the replay path
+red, the delay line brown and the sample capture magenta.
 
-## Status
+## Release 1.0
 
-Run r14-rebuild (commit 17be1c1, from an empty build folder): the flow, three
-repair rounds (the fourth found round 3 met) and the whole `signoff run
-signoff/trk.toml`, DRC included, gave 27 checks passing, DRC clean (3 of 3
-items; 958 uncounted Pad.fR markers inside pad black boxes), LVS 25 of 25,
-setup +0.061 ns and hold +0.053 ns in both modes at every corner, and
-electrical and routing open only on their `tool:` rows. Its verdict was
-SIGNOFF FAIL on one item, `record`: `runs/signoff.csv` did not exist yet.
-A run with `--record` has not been made, so revision A is **not signed
-off**. Revision B (`make revb`, variants revb1 and revb2) was built on it:
-setup +0.066 ns, hold +0.033 ns under 60 ps, 0.97% of cells added or
-resized, none moved; its sign-off without DRC was started and its result is
-not recorded here. The table below is from earlier runs unless it names r14.
+Release 1.0 (git tag `release-1.0`) hands both revisions to chip
+integration, with their GDS and hand-off views (`make handoff`), the ECO
+script `flow/revb.tcl` with its equivalence proof (`runs/r16-revb.rst`)
+and the run records in `runs/`. Both revisions were built from one
+layout, made from an empty build folder by the committed flow (run
+r14-rebuild), and each passed every check of its whole sign-off run, DRC
+and LVS included, except the two items that stand open as faults of the
+`signoff` command (`tool:` rows in `signoff/pending`). Both verdicts are
+therefore **SIGNOFF OPEN, and neither revision is signed off**. Revision
+B keeps or improves revision A's setup slack in every mode and at every
+corner. The final databases are variant `eco` (round `eco3`) for revision
+A and variant `revb` (round `revb2`) for revision B, under
+`build/trk/results/ihp-sg13g2/trk/`.
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Replay of four passes | 40,920 cycles | 40,920 | f03-function, dc21e99 |
-| Bench coverage | 90% lines and branches | 99.19% lines, 98.77% branches | f03-function, dc21e99 |
-| Mutants caught | 85% overall, 70% control | 93% (28 of 30), 90% (18 of 20) | f03-function, dc21e99 |
-| Cell count (estimate) | about 31,000 | 47,529 at `LAGS` 2, the nearest of 2, 3, 4 | s01-synth, 95d537e |
-| Synthesized cells (limit 1.5 x 62,000) | at most 93,000 | 45,240 | r02-route, e1c528e |
-| Starting utilization | 56% | 55.96% in the fixed outline | r12-eco4 (floorplan check), e31ac7d |
-| Core aspect | at most 1.2 | 1.15 (fixed outline) | 87a0d87 |
-| Core clock, placed (5% target) | WNS at least -0.375 ns | -0.23 ns, ideal clocks | r02-route |
-| Core clock after global route | 7.5 ns, slow corner, 5% OCV | WNS 0.00 ns, TNS 0.00 ns (flow estimate) | r08-route, fbc8549 |
-| SRAM clock lead | about 1.0 ns, slow corner | 1.3 to 1.4 ns against the register tree mean | r03-route |
-| SRAM input hold, no buffers | met | +0.41 ns slow, +0.18 ns fast | r02-route |
-| Hold buffers | under 10% of cell area | 1.50% (996 cells) on the final database | r12-eco4, e31ac7d |
-| Revision B candidates | at most 2% of instances | 0.29% (no hold endpoint under 0.02 ns, 178 nets) | r12-eco4, e31ac7d |
-| Global route overflow | none | 0 | r08-route, fbc8549 |
-| Detailed routing | no markers | 0, and 0 antenna violations, after the flow and after each repair round | r08-route to r12-eco4 |
-| Antenna, LVS on GDS | clean | antenna clean; LVS 25 of 25 items | r12-eco4, e31ac7d |
-| DRC on GDS | clean | not run on r12; r08: every deck ended, no counted marker (only the recommended Pad.fR inside pad black boxes); sign-off's own verdict not written (its process ran out of memory) | r08-route, 224d1e9 |
-| Max transition, core nets | 1.2 ns | every core pin within its limit at every corner (r08: 560 over); the 16 output bond pads 2.81 ns into 10 pF (tool row) | r12-eco4, e31ac7d |
-| Clock-pin slew | 150 ps at typical | clocks check passes (r08: 17 pins over) | r12-eco4, e31ac7d |
-| Static IR drop | under 3% per rail | 0.39% (4.6 mV) at 76.0 mW | r12-eco4, e31ac7d |
-| Extracted setup and hold | met at slow and fast | setup +0.058 ns, hold +0.050 ns, both modes, three corners (r08: -1.227 and -0.056) | r12-eco4, e31ac7d |
-| Sign-off | SIGNOFF PASS | r12 (every check but DRC and the function group, which passed on r10's full run of the same RTL): 22 pass, electrical and routing open as `tool:` rows; DRC not run on r12 | r12-eco4, e31ac7d |
+## Targets
 
-Closed:
+The table gives the specification's targets against the measured figures
+of both revisions. Revision A's layout figures are from run r14-rebuild
+(layout of commit 442a884) and its recorded whole run r17-record;
+revision B's are from run r16-revb (stage of commit f1ffd19). Both whole
+runs were made at commit 8a9c3a5. Its flow stages, constraints, RTL and
+sign-off configurations are unchanged in this release; later commits
+changed the bench (f04-function), the hand-off, reports and documents.
+Timing is
+sign-off's, on its own extraction, with 5% OCV, in both modes (func,
+shift) at three corners.
 
-- the specification (`doc/spec.rst`) with its floorplan, clocking and
-  timing budget, the interface and access order (`doc/interface.rst`) and
-  the review table (`doc/design_review.rst`);
-- the packet-level reference model (self-test at `LAGS` 2, 3 and 5) and
-  both Murphi models of the delay line (`runs/m01-murphi.rst`);
-- the RTL at `LAGS` = 2, with its twelve-run bench, coverage and mutants
-  passing in `signoff` (lock, design, bench, coverage, mutants);
-- the four-state reset simulation (`make xcheck`), which passes;
-- scan replacement and stitching: six chains of 1,965 to 1,966 (clk_core),
-  334 (clk_samp) and 117 (clk_lnk) flip-flops;
-- the floorplan check and `signoff --early`, which pass on the placement
-  in the fixed outline;
-- clock trees whose estimate agrees with the routed result (review row 21);
-- global and detailed routing of the committed flow (run r06-route): the
-  loop SRAM sits 78.26 um below bank 7's pin edge with a strip held to 30%
-  cell density during global placement and released before legalization
-  (review row 19); the back-to-back bank rows stand one cell row apart;
-- a routed GDS with seal ring and fill from the committed flow, rebuilt
-  in an empty build folder with every figure repeated (run r08), and a
-  repair stage on the routed database in four rounds on sign-off's
-  extraction (runs r09 to r12): setup, hold, clock-pin slew and every core
-  pin's slew and load met (r12); LVS passes (r08 to r12);
-- Metal2 density: the kit's density deck, run by sign-off on r08's GDS,
-  reports no marker (Metal2 global 39.4%, lowest 800 um window 25.75% by
-  own reading), and the wells deck finds no NW.b1;
-- the project's checks on r12's final database: floorplan check (with the
-  base flow's placement for utilization), hold buffers 1.50%, revision B
-  candidates 0.29%, scan shift through six chains, and the four-state
-  reset simulation.
+| Target | Specification | Revision A | Revision B | Run |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | OPEN on two `tool:` rows | OPEN on two `tool:` rows | r17-record, r16-revb |
+| Replay of four passes | 40,920 cycles | 40,920 | same RTL | r17-record, f04-function |
+| Bench coverage | 90% lines and branches | 99.19% lines, 98.77% branches | same RTL | f04-function |
+| Mutants caught | 85% overall, 70% control | 93.3% (28 of 30), 95% (19 of 20) | same RTL | f04-function |
+| Cell count (estimate) | about 31,000 | 47,529 at `LAGS` 2, the nearest of 2, 3, 4 | - | s01-synth |
+| Starting utilization | 56% | 55.96% | - | r14-rebuild (floorplan check) |
+| Core aspect | at most 1.2 | 1.15 | - | outline, 87a0d87 |
+| Die area (goal) | at most 7,040,880 um2 | 7,040,880 um2 | 7,040,880 um2 | r17-record, r16-revb |
+| Setup, 133 MHz core, slow, 5% OCV | met; B no worse than A | +0.0610 ns | +0.0661 ns | r17-record, r16-revb |
+| Setup, every mode and corner | B no worse than A | lowest typ 2.913, fast 4.476, shift 3.609 ns | typ 2.915, fast 4.516, shift 3.867 ns | r17-record, r16-revb |
+| Hold, every mode and corner | 40 ps (A), 60 ps (B) uncertainty | +0.0529 ns | +0.0327 ns | r17-record, r16-revb |
+| Port budgets and port skew | sample 1/10 ns, link 2/10 ns in, 12 ns out | met (slack and clocks checks) | met | r17-record, r16-revb |
+| Max transition, core nets | 1.2 ns (A), 0.8 ns (B) | worst 1.077 ns, none over | worst 0.724 ns, none over | r14-rebuild, r16-revb |
+| Output bond pads into 10 pF | as core nets | 2.81 ns slow (`tool:` row) | 2.81 ns slow (`tool:` row) | r17-record, r16-revb |
+| Clock-pin slew | 150 ps at typical | 80.5 ps | 78.0 ps | r17-record, r16-revb |
+| Hold buffers | under 10% of cell area | 1.52% (1,011 cells) | 1.52% (1,022 cells) | r14-rebuild, r16-revb |
+| ECO cells added or resized | at most 3% of A's | - | 0.96% (343 added, 246 resized), 0 moved | r16-revb |
+| Frozen clock tree, logic, pads, placement | unchanged | - | 7 of 7, no exception | r16-revb |
+| Equivalence | proved | netlist and RTL, all points proved | netlist and RTL, all points proved | r17-record, r16-revb |
+| Static IR drop | under 3% per rail | 0.386% (4.63 mV) | 0.387% (4.64 mV) | r17-record, r16-revb |
+| DRC on GDS | clean | 0 counted (958 uncounted Pad.fR) | 0 counted (958 uncounted Pad.fR) | r17-record, r16-revb |
+| LVS on GDS | clean | 25 of 25 | 25 of 25 | r17-record, r16-revb |
+| Router markers, antenna | none | 0, pass | 0, pass | r17-record, r16-revb |
 
-Open:
+## Closed
 
-- DRC was not run on r12's GDS (2 h 45 min a run). On r08's, sign-off's
-  decks all ran to their end with no marker that it counts, but its
-  verdict was not written: its process was killed for want of memory
-  beside other runs. r10's (round 2) was running when the records were
-  written. DRC has no row in `signoff/pending`, since no deck has found a
-  counted marker since r04;
+- the specification (`doc/spec.rst`) with its floorplan, clocking, timing
+  budget and revision B, the interface and access order
+  (`doc/interface.rst`), the review table (`doc/design_review.rst`) and
+  the integration notes (`doc/integration.rst`);
+- the packet-level reference model and both Murphi models of the delay
+  line (`runs/m01-murphi.rst`);
+- the RTL at `LAGS` = 2, frozen, with its twelve-run bench, coverage and
+  mutants passing (f04-function), and the four-state reset simulation;
+- the committed flow to a routed GDS with seal ring and fill, rebuilt
+  from an empty build folder (r14-rebuild; its routed base is
+  byte-identical to r08's), and the repair stage as one rule, which closed
+  in three rounds;
+- revision A's whole sign-off: every check passes, DRC and LVS included,
+  but the two `tool:` rows (r14-rebuild, r17-record), and its figures are
+  recorded in `runs/signoff.csv`;
+- revision B as an ECO on revision A's final layout (`flow/revb.tcl`,
+  `make revb`): setup no worse than revision A's anywhere, hold met with
+  60 ps, every core pin within 0.8 ns, 0.96% of cells added or resized
+  (sign-off's count) and none moved; frozen, equiv and rtl pass, and its whole sign-off passes but
+  the two `tool:` rows (r16-revb);
+- the project's own checks on both revisions: floorplan check, hold
+  buffers, scan shift through all six chains, the revision B candidate
+  list on revision A, and the four-state reset simulation;
+- the hand-off views of both revisions (`make handoff`, 22 files checked).
+
+## Open
+
 - the 16 output bond pads are judged for slew into the 10 pF board load
-  (2.81 ns at slow): their pads are listed under [[timing.macro_pin]], but
-  the command refuses the bond pad's pin, which has no Liberty (a `tool:`
-  row; even the kit's 30 mA pad gives about 2.4 ns there);
-- the sign-off's routing item counts the 42 signal ports, which lie on the
-  bond pads' TopMetal2, as nets above TopMetal1 (a `tool:` row); the
-  floorplan check's routing-layers item stands in for it;
-- the kit's deck marks, inside the bond pad and I/O cell black boxes that
-  sign-off does not count, 958 Pad.fR markers (a recommended rule): the
-  I/O cells carry their pad metal 3 um from the bond pad, where 7 um is
-  recommended;
-- the engines are not held to the plan's bands: the flat netlist names only
-  registers, so the placer spreads engines and the loop unit across bands
-  (`runs/p02-place.rst`);
-- a host that keeps the link busy with register reads for about 190 us can
-  delay the loop unit's last update job of a segment into the next
-  segment's deadline margin; the specification forbids it, and there is no
-  test (review row 18);
-- revision B (hold and transition ECO) has not started; the repair stage
-  resizes with nets kept, which is the form its ECO needs;
-- the fourth repair round's path-buffer step is off in rounds 1 to 3,
-  which ran before it existed (runs r10, r11), so a rebuild runs them as
-  they ran. Round 1 rerun with the committed script gave a routed
-  database identical to r10's, byte for byte (run r13); rounds 2 to 4
-  have not been rerun.
+  (2.81 ns slow, 1.84 typical, 1.30 fast). Their pads are listed under
+  [[timing.macro_pin]], but the command refuses the bond pad's pin, which
+  has no Liberty (`tool:` rows `trk:electrical` and `trk_revb:electrical`,
+  tried again with signoff 1.6d on r14). Even the kit's 30 mA pad gives
+  about 2.4 ns there. Every core pin meets its limit in both revisions;
+- sign-off's routing item counts the 42 signal ports, which lie on the
+  bond pads' TopMetal2, as nets above TopMetal1 (`tool:` rows
+  `trk:routing:top_layer` and `trk_revb:routing:top_layer`). The floorplan
+  check's routing-layers item stands in for it and passes on both
+  revisions;
+- so neither revision is signed off: both verdicts are SIGNOFF OPEN on
+  those two rows alone;
+- the kit's back-end deck marks 958 Pad.fR markers (a recommended rule)
+  inside the pad black boxes, which sign-off does not count: the I/O cells
+  carry their pad metal 3 um from the bond pad, where 7 um is recommended;
+- three surviving mutants that no port-level test in the functional mode
+  can catch (f04-function): a test-mode pin held at 0 on one clock gate
+  (scan only), a handshake flag without reset (equivalent in effect) and a
+  valid bit held at 1 (needs a replay gap that the specification
+  excludes);
+- the engines and the loop unit are not held to the plan's bands
+  (specification, section 9.2; `runs/p02-place.rst`), and each band's
+  write-data register set drives four SRAMs up to 1 mm apart (review row
+  20, setup +3.58 ns and hold +0.38 ns at worst on r14);
+- the equivalence checks compare the functional mode only (`scan_en` and
+  `test_mode` at 0, scan outputs not compared); scan is covered by the scan
+  shift simulation, and capture in test mode is neither timed nor
+  simulated;
+- both whole runs used the bench before f04-function's new case; the bench,
+  coverage, mutants and gate-level checks were run again with it
+  (f04-function), but not a whole run;
+- the cell count is 47,529 at `LAGS` = 2, the nearest of 2, 3 and 4 to the
+  specification's estimate of about 31,000 (s01-synth); the locked limit
+  `cells` = 62,000 is twice that estimate.
 
 RTL freeze is declared at commit e1c528e; later RTL changes need a reason
 from a report, a review or a failing test. The outline is fixed at commit
 87a0d87: die 2,520 x 2,794 um (7,040,880 um2), core 1,780.32 x 2,052.54 um
-at (370.08, 370.44). Runs r01 and r02 used the earlier 554-row core
-(die 2,520 x 2,835 um).
+at (370.08, 370.44).
 
 ## Tools
 
@@ -146,40 +160,53 @@ Python 3 with NumPy, and `rumur` for the protocol models.
 make ci
 ```
 
-This runs the model's self-test, then side by side (15 minutes from a
-clean clone of e31ac7d with an empty home folder, with the flow the longer
-branch)
+This runs the model's self-test, then side by side
 `signoff run signoff/trk.toml --only lock,design,bench,coverage,mutants` and
 the flow through global placement, followed by the floorplan check
 (`flow/check_floorplan.tcl`) and `signoff run --early` on the placed
 database. The floorplan check fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply.
+It took 16.5 minutes from a clean clone of 9c01a13 with an empty home
+folder, the flow being the longer branch.
 
-`make handoff` writes the hand-off views into `build/trk/handoff/` from the
-final database. `make signoff` runs the whole flow to GDS from a clean checkout, then
-`signoff run signoff/trk.toml` and the project's own checks: the floorplan
-check on every stage, the hold-buffer area, the revision B candidate list,
-the scan shift simulation (`make scan-sim`) and the four-state reset
-simulation (`make xcheck`). Between the flow and the command it runs the
-repair stage on the routed database in four rounds (`make eco4`, flow
-variants `eco` to `eco4`, `flow/eco.mk`), each on sign-off's extraction
-of the round before, and the command and the checks read the fourth.
-Do not run `make -n` on these targets: their recipes call make, so a dry
-run executes them. `make model` runs the Murphi models of the delay line outside
-CI.
+## Building and signing off
+
+`make signoff` builds and signs off both revisions from a clean checkout.
+For revision A it runs the flow to GDS (10 threads), then the repair stage
+on the routed database (`flow/eco.mk`, 12 threads): rounds of
+`flow/eco.tcl` on sign-off's extraction of the round before, until a
+round finds its source meeting setup, hold and every core pin's slew and
+load, at most four, the last linked as variant `eco`. For revision B it
+runs `flow/revb.tcl` on revision A's final database in the same kind of
+rounds (`make revb`, 6 threads, variant `revb`). It then runs
+`signoff run signoff/trk.toml` and `signoff run signoff/trk_revb.toml` and
+the project's own checks on each revision: the floorplan check, the
+hold-buffer area, the scan shift simulation (`make scan-sim`), the
+revision B candidate list on revision A, and the four-state reset
+simulation (`make xcheck`). On this machine (15 cores) it takes about 11 hours: the flow 1.5 h, the
+repair rounds 2.2 h, revision B's rounds about 1.2 h, and each whole
+sign-off run about 3.2 h, most of it in DRC. A stage is redone only when the
+content of its inputs changes. Do not run `make -n` on these targets:
+their recipes call make, so a dry run executes them.
+
+`make handoff` writes both revisions' views (GDS, LEF, Liberty and SPEF
+per corner, netlist, SDC per mode) into `build/trk/handoff/revA` and
+`revB`, and checks them; `doc/integration.rst` holds the integration notes.
+`make wdata-slack` reads the write-data paths into the SRAMs from a whole
+run. `make model` runs the Murphi models of the delay line outside CI.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification (with floorplan and clocking), interface, design review |
+| `doc/` | Specification (with floorplan, clocking and revision B), interface, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Self-checking bench `trk_tb`, scan shift and four-state simulations |
 | `model/` | Python reference model, case generator, Murphi models |
 | `tests/cases/` | Bench vectors written by `model/gen_cases.py` |
-| `constraints/` | SDC for the modes func and shift, and the flow |
-| `flow/` | ORFS configuration, hooks and the project's layout checks |
-| `signoff/` | Sign-off configuration, locked limits, open items |
-| `runs/` | Run table, run records and the layout picture |
+| `constraints/` | SDC for the modes func and shift and both revisions |
+| `flow/` | ORFS configuration, hooks, repair and revision B stages, hand-off, the project's layout checks |
+| `signoff/` | Sign-off configurations of both revisions, locked limits, open items |
+| `runs/` | Run table, run records, recorded sign-off figures and the layout picture |
 
 `build/` is not part of the repository.

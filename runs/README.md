@@ -25,11 +25,18 @@ with 5% OCV unless a row says otherwise.
 | r11-eco3 | 503bee1, c865848 | repair round 3, GDS, sign-off without DRC | -0.066 (extracted) | -0.14 | passes | - | 0 router markers, 0 antenna | - | every core pin within its limits, hold and clocks pass; setup short on 3 loop-unit endpoints; LVS 25/25 |
 | r12-eco4 | e31ac7d | repair round 4, GDS, sign-off without DRC | +0.058 (extracted) | 0 | +0.050 (extracted) | - | 0 router markers, 0 antenna | - | path buffers sized up: slack passes in both modes at every corner; LVS 25/25; only the bond pads and top_layer (tool rows) and DRC (not run) left |
 | r13-repeat | de88f9f | repair round 1 again from r08 | - | - | - | - | 0 router markers, 0 antenna | - | the committed script (round-4 step off) repeats round 1 of r10 exactly: the same 1,166 nets rerouted and a 5_route.odb with the same SHA-256 (57788e34...) |
-| r14-rebuild | 442a884 to 17be1c1 | flow, 3 repair rounds (round 4 found round 3 met), whole sign-off | +0.061 (extracted) | 0 | +0.053 (fast, extracted) | 0 | DRC 3 of 3 pass (958 uncounted Pad.fR); 0 router markers | - | 27 checks pass, LVS 25/25, electrical and routing open on tool rows; verdict FAIL on record alone (no runs/signoff.csv yet) |
+| r14-rebuild | 442a884 to 17be1c1 | flow, 3 repair rounds (round 4 found round 3 met), whole sign-off | +0.061 (extracted) | 0 | +0.053 (fast, extracted) | 0 | DRC 3 of 3 pass (958 uncounted Pad.fR); 0 router markers | - | 27 checks pass, LVS 25/25, electrical and routing open on tool rows; verdict FAIL on record alone (no runs/signoff.csv yet; see r17-record) |
 | r15-revb-trial | f1ffd19 on r12 | revision B stage, 3 trials, sign-off without DRC and LVS | +0.078 | 0 | +0.032 (60 ps) | - | - | - | stage form fixed: estimated parasitics on rewired nets, kept routes, rounds on extraction |
+| f04-function | 9c01a13 | bench, coverage, mutants, gatesim | - | - | - | - | - | - | rst_samp restarts during loop jobs: control mutants 19 of 20; survivors 18, 27, 94 not reachable at the ports |
+| r16-revb | f1ffd19 on r14 | revision B stage (2 rounds, round 3 met), whole sign-off with --record | +0.066 (extracted) | 0 | +0.033 (60 ps, fast) | - | DRC 3 of 3 pass (958 uncounted Pad.fR); 0 router markers | 1,099,207 cells | SIGNOFF OPEN on the two tool rows; frozen 7 of 7, equiv and rtl proved; 343 added, 246 resized, 0 moved; worst core pin 0.724 ns |
+| r17-record | 8a9c3a5 (layout of 442a884) | whole sign-off of revision A with --record | +0.061 (extracted) | 0 | +0.053 (fast, extracted) | 0 | DRC 3 of 3 pass (958 uncounted Pad.fR); 0 router markers | 1,089,979 cells | SIGNOFF OPEN on the two tool rows alone; every figure equals r14's; runs/signoff.csv written |
 
 Records: `f01-function.rst`, `m01-murphi.rst`, `p01-place.rst`,
 `s01-synth.rst`, `p02-place.rst`, `f02-function.rst`, `r01-route.rst`,
 `r02-route.rst`, `f03-function.rst`, `r03-route.rst`, `r04-route.rst`,
 `r05-eco.rst`, `r06-route.rst`, `r07-margins.rst`, `r08-route.rst`,
-`r09-eco.rst`, `r10-eco.rst`, `r11-eco3.rst`, `r12-eco4.rst`.
+`r09-eco.rst`, `r10-eco.rst`, `r11-eco3.rst`, `r12-eco4.rst`,
+`r14-rebuild.rst`, `r15-revb-trial.rst`, `f04-function.rst`,
+`r16-revb.rst`, `r17-record.rst`. `signoff.csv` holds the figures that
+sign-off recorded for revision A (r17-record, name `trk`) and revision B
+(r16-revb, name `trk_revb`).
