@@ -141,7 +141,7 @@ IOVDD, IOVSS   4 each       3.0 to 3.6    Pad ring, by abutment
 =============  ===========  ============  ========================================
 
 5.2 Figures of both revisions
-----------------------------
+------------------------------
 
 The figures below were measured by sign-off on revision A's layout (runs
 r14-rebuild and r17-record) and revision B's (run r16-revb).

@@ -94,12 +94,12 @@ back            8           2.5 GB         958 Pad.fR (566 Metal2, 70 each on
                                            Metal3 to TopMetal1, 112 TopMetal2)
 wells           8           2.2 GB         0
 density        13           1.6 GB         0
-maximum, 0    170           5.1 GB         0
-maximum, 1     12           1.4 GB         0
-maximum, 2     14           2.5 GB         0
-maximum, 3     13           1.9 GB         0
-maximum, 4    118           2.6 GB         0
-maximum, 5      9           3.6 GB         0
+maximum, 0     170          5.1 GB         0
+maximum, 1      12          1.4 GB         0
+maximum, 2      14          2.5 GB         0
+maximum, 3      13          1.9 GB         0
+maximum, 4     118          2.6 GB         0
+maximum, 5       9          3.6 GB         0
 =============  ===========  =============  =========================================
 
 Before and after

@@ -26,7 +26,7 @@ Step                                   Round 1         Round 2         Round 3
 =====================================  ==============  ==============  ==========
 Setup at the start (extraction), ns    +0.0610         +0.0673         +0.0661
 Hold at the start (60 ps), ns          +0.0329         +0.0259         +0.0327
-Pins over 0.72 ns, pads aside         1,271           3               0
+Pins over 0.72 ns, pads aside          1,271           3               0
 Drivers resized in place               237             9               -
 Drivers without room to grow           163             12              -
 Buffers past the largest drive         315             17              -
