@@ -194,7 +194,6 @@ if {$step eq "corner"} {
 
   # The board's driver is left out of the model, because write_timing_model
   # adds its delay into every input arc and the integrator applies its own.
-  rename set_driving_cell sdc_set_driving_cell
   proc set_driving_cell {args} {}
   read_constraints func
   write_timing_model -library_name trk_chip_$corner -cell_name trk_chip [output trk_chip_$corner.lib]

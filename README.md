@@ -53,11 +53,11 @@ shift) at three corners.
 | Target | Specification | Revision A | Revision B | Run |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | OPEN on two `tool:` rows | OPEN on two `tool:` rows | r17-record, r16-revb |
-| Replay of four passes | 40,920 cycles | 40,920 | same RTL | r17-record, f04-function |
-| Bench coverage | 90% lines and branches | 99.19% lines, 98.77% branches | same RTL | f04-function |
-| Mutants caught | 85% overall, 70% control | 93.3% (28 of 30), 95% (19 of 20) | same RTL | f04-function |
-| Cell count (estimate) | about 31,000 | 47,529 at `LAGS` 2, the nearest of 2, 3, 4 | - | s01-synth |
-| Starting utilization | 56% | 55.96% | - | r14-rebuild (floorplan check) |
+| Replay of four passes | 40,920 cycles | 40,920 | same RTL | r17-record, f04-function (9c01a13) |
+| Bench coverage | 90% lines and branches | 99.19% lines, 98.77% branches | same RTL | f04-function, 9c01a13 |
+| Mutants caught | 85% overall, 70% control | 93.3% (28 of 30), 95% (19 of 20) | same RTL | f04-function, 9c01a13 |
+| Cell count (estimate) | about 31,000 | 47,529 at `LAGS` 2, the nearest of 2, 3, 4 | - | s01-synth, 95d537e |
+| Starting utilization | 56% | 55.96% | - | r14-rebuild (floorplan check), 442a884 |
 | Core aspect | at most 1.2 | 1.15 | - | outline, 87a0d87 |
 | Die area (goal) | at most 7,040,880 um2 | 7,040,880 um2 | 7,040,880 um2 | r17-record, r16-revb |
 | Setup, 133 MHz core, slow, 5% OCV | met; B no worse than A | +0.0610 ns | +0.0661 ns | r17-record, r16-revb |
