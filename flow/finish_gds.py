@@ -362,6 +362,8 @@ for number in FILL_LAYERS:
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
+# Write no dates in the headers, so that rebuilds can be compared by checksum.
+options.gds2_write_timestamps = False
 layout.write(target_path, options)
 
 die_area = die.area() * dbu * dbu / 1e6

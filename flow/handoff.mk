@@ -74,14 +74,33 @@ $(HANDOFF_OUT)/trk_chip_%.sdc: $(HANDOFF_OUT)/trk_chip_typ.spef $(HANDOFF_ODB) $
 	HANDOFF_STEP=mode HANDOFF_MODE=$* $(HANDOFF_OPENROAD) flow/handoff.tcl > $(HANDOFF_LOGS)/mode_$*.log 2>&1 || \
 	  { tail -20 $(HANDOFF_LOGS)/mode_$*.log; exit 1; }
 
-handoff-files: $(HANDOFF_FILES)
+# ----------------------------------------------------------------------------
+# Manifest
+# ----------------------------------------------------------------------------
+
+# Columns are name, size in bytes and SHA-256, not the sha256sum -c format.
+# Hashes alone: awk '{print $3 "  " $1}' manifest.txt | sha256sum -c
+HANDOFF_MANIFEST = $(HANDOFF_OUT)/manifest.txt
+
+# view listing, run in the revision folder
+HANDOFF_LIST = for file in $(notdir $(HANDOFF_FILES)); do \
+	  size=$$(stat -c %s $$file) && hash=$$(sha256sum < $$file) || exit 1; \
+	  printf '%-24s %12s  %s\n' $$file $$size $${hash%% *}; \
+	done
+
+$(HANDOFF_MANIFEST): $(HANDOFF_FILES)
+	cd $(@D) && $(HANDOFF_LIST) > $(@F).partial
+	mv $@.partial $@
+
+handoff-files: $(HANDOFF_FILES) $(HANDOFF_MANIFEST)
 
 # ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------
 
 # Every file must be there, not empty, and hold its format's top-level
-# entry for trk_chip.
+# entry for trk_chip. The manifest must equal a fresh listing of the views,
+# line for line.
 handoff-check:
 	@status=0; \
 	for file in $(HANDOFF_FILES); do \
@@ -104,6 +123,16 @@ handoff-check:
 	    printf 'PASS  %-40s %12d bytes\n' $$file $$(stat -c %s $$file); \
 	  fi; \
 	done; \
+	if [ ! -f $(HANDOFF_MANIFEST) ]; then \
+	  echo "FAIL  $(HANDOFF_MANIFEST) is missing"; status=1; \
+	elif ! listing=$$(cd $(HANDOFF_OUT) && $(HANDOFF_LIST)); then \
+	  echo "FAIL  the views in $(HANDOFF_OUT) cannot be listed"; status=1; \
+	elif ! difference=$$(printf '%s\n' "$$listing" | diff $(HANDOFF_MANIFEST) -); then \
+	  echo "FAIL  $(HANDOFF_MANIFEST) differs from the views (< manifest, > views)"; \
+	  printf '%s\n' "$$difference" | sed -n 's/^[<>]/      &/p'; status=1; \
+	else \
+	  printf 'PASS  %-40s %12d views\n' $(HANDOFF_MANIFEST) $(words $(HANDOFF_FILES)); \
+	fi; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
