@@ -8,16 +8,16 @@ SIGNOFF ?= signoff
 # The layout that sign-off reads: the base flow's after the repair stage
 # (flow/eco.mk, variant eco)
 SIGNOFF_VARIANT = eco
-SIGNOFF_RESULT  = build/trk/results/ihp-sg13g2/trk/$(SIGNOFF_VARIANT)
+SIGNOFF_RESULT  = $(TRK_BUILD)/results/ihp-sg13g2/$(TRK_DESIGN)/$(SIGNOFF_VARIANT)
 
-TRK_ODB_GP    = build/trk/results/ihp-sg13g2/trk/base/3_3_place_gp.odb
+TRK_ODB_GP    = $(TRK_RESULT)/3_3_place_gp.odb
 TRK_ODB_FINAL = $(SIGNOFF_RESULT)/6_final.odb
 
 # Revision B, the ECO on revision A's layout (flow/revb.mk, variant revb)
 REVB_FINAL = build/trk/results/ihp-sg13g2/trk/revb
 
 .PHONY: ci ci-function ci-layout model-test model cases signoff-function xcheck \
-	scan-sim early signoff signoff-a signoff-b signoff-run signoff-run-revb
+	scan-sim early signoff signoff-a signoff-b signoff-run signoff-run-revb signoff-s
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -55,11 +55,11 @@ xcheck:
 
 # scan shift through every chain of the final netlist
 SCAN_ODB  ?= $(TRK_ODB_FINAL)
-SCAN_WORK ?= build/trk/scan_sim
+SCAN_WORK ?= $(TRK_BUILD)/scan_sim
 
 scan-sim:
 	$(PYTHON) tb/scan/scan_sim.py --odb $(SCAN_ODB) \
-	  --report build/trk/reports/ihp-sg13g2/trk/base/scan_chains.rpt --work $(SCAN_WORK)
+	  --report $(TRK_BUILD)/reports/ihp-sg13g2/$(TRK_DESIGN)/base/scan_chains.rpt --work $(SCAN_WORK)
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -69,7 +69,7 @@ signoff-function:
 	$(SIGNOFF) run signoff/trk.toml --only lock,design,bench --out build/signoff/lead-function
 
 early:
-	$(SIGNOFF) run signoff/trk.toml --early $(TRK_ODB_GP) --out build/signoff/early
+	$(SIGNOFF) run $(TRK_SIGNOFF) --early $(TRK_ODB_GP) --out build/signoff/early$(TRK_TAG)
 
 # The whole sign-off of both revisions from a clean checkout: the flow to
 # GDS, the repair stage's rounds on sign-off's extraction (flow/eco.mk) for
@@ -112,6 +112,39 @@ signoff-run:
 
 signoff-run-revb:
 	$(SIGNOFF) run signoff/trk_revb.toml -j $(SIGNOFF_JOBS) --out build/signoff/trk_revb
+
+# ---------------------------------------------------------------------------
+# Derivative S
+# ---------------------------------------------------------------------------
+
+# S is built by the same targets with TRK_DESIGN = trk_s (flow/config_s.mk,
+# build/trk_s, signoff/trk_s.toml): make s-grt, s-route, s-eco and so on.
+s-%:
+	$(MAKE) --no-print-directory TRK_DESIGN=trk_s $*
+
+# Cell density within 100 um of each SRAM's data-out edge and around the
+# crossing FIFOs, which keeps room for hold fixes (specification 12.5)
+S_DENSITY_CAP = 0.75
+
+# The flow to GDS, the repair stage, the command and the own checks of S.
+# Hold buffers are counted after the clock tree's repair and at the end.
+signoff-s:
+	$(MAKE) --no-print-directory TRK_DESIGN=trk_s eco
+	status=0; \
+	$(SIGNOFF) run signoff/trk_s.toml -j $(SIGNOFF_JOBS) --out build/signoff/trk_s || status=1; \
+	$(MAKE) --no-print-directory TRK_DESIGN=trk_s check-floorplan || status=1; \
+	$(MAKE) --no-print-directory TRK_DESIGN=trk_s check-floorplan CHECK_RESULTS=build/trk_s/results/ihp-sg13g2/trk_s/eco \
+	  CHECK_STAGES="5_route 6_final" CHECK_PLACE_ODB=build/trk_s/results/ihp-sg13g2/trk_s/base/3_3_place_gp.odb || status=1; \
+	$(MAKE) --no-print-directory TRK_DESIGN=trk_s check-holdbuf HOLDBUF_STAGE=4_cts || status=1; \
+	$(MAKE) --no-print-directory TRK_DESIGN=trk_s check-holdbuf CHECK_RESULTS=build/trk_s/results/ihp-sg13g2/trk_s/eco || status=1; \
+	for stage in 3_place 4_cts; do \
+	  $(MAKE) --no-print-directory TRK_DESIGN=trk_s check-density DENSITY_STAGE=$$stage DENSITY_CAP=$(S_DENSITY_CAP) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory TRK_DESIGN=trk_s check-density CHECK_RESULTS=build/trk_s/results/ihp-sg13g2/trk_s/eco \
+	  DENSITY_STAGE=6_final DENSITY_CAP=$(S_DENSITY_CAP) || status=1; \
+	$(MAKE) --no-print-directory TRK_DESIGN=trk_s scan-sim SCAN_ODB=build/trk_s/results/ihp-sg13g2/trk_s/eco/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	exit $$status
 
 -include flow/flow.mk
 -include flow/checks.mk

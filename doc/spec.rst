@@ -638,3 +638,139 @@ with its reason in the sign-off configuration.
 
 Revision B is proved equivalent to the unchanged RTL, and its final
 netlist to revision A's synthesized netlist.
+
+12. Derivative S
+================
+
+Derivative S is the same chip in a smaller die, for die cost. It keeps the
+frozen RTL at ``LAGS`` = 2, the SRAMs, the pads and their sides, the
+clocks, modes, corners and port budgets of revision A, and it is laid out
+anew to revision B's qualified targets from the start. It is not an ECO,
+so it has no frozen table, and it is proved equivalent to the same RTL.
+Its flow settings are ``flow/config_s.mk`` (design ``trk_s``, built in
+``build/trk_s``) and its sign-off configuration is ``signoff/trk_s.toml``.
+
+12.1 Targets
+------------
+
+S changes two targets of revision A, the starting utilization and the die,
+and takes revision B's hold uncertainty and transition limit. The table
+gives every target that differs.
+
+=====================================  ======================  ==============================
+Item                                   Revision B              Derivative S
+=====================================  ======================  ==============================
+Starting utilization                   56% (revision A)        at least 68%, aimed at 70%
+Die area                               7,040,880 um2 (fixed)   at most 6,130,000 um2
+Core aspect                            at most 1.2             at most 1.2
+Core width                             1,780.32 um             1,780.32 um
+Hold uncertainty, every clock          0.06 ns                 0.06 ns
+Maximum transition, core nets          0.8 ns                  0.8 ns
+Setup slack, each mode and corner      revision A's or more    0 or more
+Hold-buffer area                       under 10% of cells      under 10% of cells
+Static IR drop                         under 3% per rail       under 3% per rail
+=====================================  ======================  ==============================
+
+Every other target is revision A's (sections 7 and 8). Utilization is
+counted as for revision A, as standard cells after scan replacement and
+before repair, with the SRAMs, over the core.
+
+12.2 Outline
+------------
+
+The core keeps revision A's width, which the two bank columns and the spine
+fix, and its height follows from the starting utilization. The cell area
+is the one measured on S's own global placement (run d02-grt), which
+equals revision A's to 0.2%.
+
+===================================  ================================
+Item                                 Value
+===================================  ================================
+Standard cells after scan            0.877 mm2, before repair
+SRAMs (12 x 256x64, 1 x 64x64)       1.169 mm2
+Core height at 70%                   1,641 um, taken as 434 rows
+Core                                 1,780.32 x 1,640.52 um (2.921 mm2)
+Starting utilization                 70.05%
+Core aspect                          1.09
+Core origin                          (370.08, 370.44) um
+Die                                  2,520 x 2,382 um (6,002,640 um2)
+===================================  ================================
+
+The pad ring keeps revision A's 370 um from the die edge to the core on
+every side. At 68% the core could grow by 13 rows (49 um) within the die
+cap, which is the margin left for the floorplan.
+
+12.3 Banks and bands
+--------------------
+
+The banks keep revision A's rows, orientations and columns (section 9.2),
+and the loop-state SRAM keeps its place flush east in band B, 78.26 um
+below bank 7's pin edge. The free height between the bank rows is 920.28
+um, against 1,332.30 um in revision A, so the bands are sized anew from
+the cell area of the units that each band serves. The areas below were
+measured on revision A's detailed placement, with each unnamed cell given
+to the unit of most of its neighbours, and each bank's registers counted
+with the band that its pins face.
+
+=====  ===========================================================  ===========  ==========
+Band   Units                                                        Cells, um2   Height, um
+=====  ===========================================================  ===========  ==========
+A      engines 0 and 1, banks 0 to 3                                256,991      241.92
+B      sample capture, delay-line control, replay path, loop        431,853      436.44
+       unit, host link, clocks and resets, banks 4 to 7
+C      engines 2 and 3, banks 8 to 11                               255,141      241.92
+=====  ===========================================================  ===========  ==========
+
+The 943,985 um2 of cells over the 1,587,904 um2 of band area (the loop
+SRAM deducted) give one density of 0.595, and bands A and C take their
+share of it, rounded to 64 rows each. Band B takes the rest, which holds
+its cells and the loop SRAM at the same density. The spine (211.36 um wide
+between the bank rows) is left as reserve.
+
+Band B's east region below the loop SRAM is 293.8 um high, against 373 um
+in revision A. The loop unit and the host link (245,873 um2) cannot fit in
+it at that density in either die, and in revision A they already spread
+into band A. In S they spread west across band B. A floorplan that kept
+revision A's east region (bands A and C of 200.34 um, band B 519.60 um,
+run d01-grt) routed globally without overflow too, but crowded the
+transmit FIFO to 0.81 against the cap of section 12.5, so the bands are
+sized by density instead.
+
+12.4 Pads
+---------
+
+The pad sides are revision A's. The east side is 1,742 um between its
+corners, room for 21 pads at 82.9 um pitch, so it holds the 19 link pads
+with IOVDD and IOVSS, and its core VDD and VSS move north.
+
+=====  ==============================================================  ======
+Side   Pads                                                            Count
+=====  ==============================================================  ======
+West   clk_samp, samp_i[1:0], samp_q[1:0], rst_samp_n at band B;
+       two VDD and two VSS                                             10
+East   lnk_rxd[7:0], lnk_rx_valid, lnk_rx_ready, IOVDD,
+       lnk_tx_valid, lnk_txd[2:0], IOVSS, lnk_txd[7:3], south to
+       north                                                           21
+South  as revision A                                                   23
+North  six VDD, six VSS, two IOVDD, two IOVSS                          16
+=====  ==============================================================  ======
+
+The core grid keeps revision A's layers and pitches (section 9.4) and is
+fed by the same ten VDD and ten VSS pads.
+
+12.5 Placement density and hold room
+------------------------------------
+
+Cells fill 57% of the placeable core at global placement and 65% after the
+clock tree and its repair (run d02-grt), against 39% and 45% in revision
+A. The global placer's target density is set to 0.60, 5% above the
+average fill of the bands, so that the placer can spread a crowded region
+only a little beyond it.
+
+Hold fixes crowd the SRAM data-out pins and the crossing FIFOs. The cell
+density within 100 um of each SRAM's data-out edge, and within 50 um of
+the cells of each of the three crossing FIFOs, is held at 0.75 at most
+after placement, after the clock tree and on the final layout
+(``flow/density_near.tcl``), which leaves a quarter of those rows for
+hold and repair buffers. Hold buffers are counted after the clock tree's
+repair at 0.06 ns and on the final layout, under 10% of the cell area.

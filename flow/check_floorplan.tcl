@@ -19,7 +19,9 @@ set flow_dir    [file dirname [file normalize [info script]]]
 set project_dir [file dirname $flow_dir]
 
 set odb_file      [file normalize [setting CHECK_ODB $project_dir/build/trk/results/ihp-sg13g2/trk/base/3_3_place_gp.odb]]
-set config_file   [setting CHECK_CONFIG $flow_dir/config.mk]
+# One or more configuration files, a later one overriding an earlier
+set config_files  [setting CHECK_CONFIG $flow_dir/config.mk]
+set config_file   [lindex $config_files end]
 set util_min      [setting CHECK_UTIL_MIN 55.0]
 set util_max      [setting CHECK_UTIL_MAX 57.0]
 set aspect_max    [setting CHECK_ASPECT_MAX 1.2]
@@ -81,8 +83,11 @@ proc stage_key {file} {
 # ----------------------------------------------------------------------------
 
 set config {}
-if {[file readable $config_file]} {
-  set stream [open $config_file]
+foreach file $config_files {
+  if {![file readable $file]} {
+    continue
+  }
+  set stream [open $file]
   foreach line [split [read $stream] \n] {
     if {[regexp {^\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> key value]} {
       dict set config $key [string map [list {$(PROJECT_DIR)} $project_dir] $value]
@@ -113,7 +118,7 @@ set liberty_files [list \
   $views_dir/${bank_master}_typ_1p20V_25C.lib \
   $views_dir/${loop_master}_typ_1p20V_25C.lib]
 
-foreach file [concat [list $odb_file $config_file] $liberty_files] {
+foreach file [concat [list $odb_file] $config_files $liberty_files] {
   if {![file readable $file]} {
     puts "FAIL  inputs               cannot read $file"
     exit 1
@@ -206,11 +211,11 @@ run_item outline {
     set actual [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     set wanted [lmap value $stated {expr {round($value * [$block getDefUnits])}}]
     if {$actual ne $wanted} {
-      lappend problems "$name is [lmap value $actual {microns $block $value}], config.mk states $stated"
+      lappend problems "$name is [lmap value $actual {microns $block $value}], [file tail $config_file] states $stated"
     }
   }
-  set text [format "core %.2f x %.2f um, aspect %.3f (at most %s), die and core as in config.mk" \
-    $core_width $core_height $aspect $aspect_max]
+  set text [format "core %.2f x %.2f um, aspect %.3f (at most %s), die and core as in %s" \
+    $core_width $core_height $aspect $aspect_max [file tail $config_file]]
   if {[llength $problems]} {
     set text "[join $problems {; }]; core aspect [format %.3f $aspect]"
   }

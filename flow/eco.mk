@@ -23,13 +23,13 @@
 # their recipes call make, so a dry run executes them.
 
 ECO_ROUNDS  ?= 4
-ECO_RESULTS  = $(TRK_BUILD)/results/ihp-sg13g2/trk
+ECO_RESULTS  = $(TRK_BUILD)/results/ihp-sg13g2/$(TRK_DESIGN)
 
 ECO_VARIANT ?= eco1
 ECO_FROM    ?= base
 ECO_SOURCE   = $(ECO_RESULTS)/$(ECO_FROM)
 ECO_RESULT   = $(ECO_RESULTS)/$(ECO_VARIANT)
-ECO_RC       = build/signoff/$(ECO_VARIANT)-rc
+ECO_RC       = build/signoff/$(ECO_VARIANT)-rc$(TRK_TAG)
 ECO_STAMP    = $(ECO_RESULT)/inputs.sha256
 
 # Pinned, since the rounds repeat exactly only at a fixed thread count (run
@@ -37,7 +37,7 @@ ECO_STAMP    = $(ECO_RESULT)/inputs.sha256
 ECO_THREADS ?= 12
 
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(TRK_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(TRK_BUILD) \
 	FLOW_VARIANT=$(ECO_VARIANT) \
 	NUM_CORES=$(ECO_THREADS)
@@ -69,7 +69,7 @@ eco: finish
 
 # Sign-off's extraction of the source layout, at each corner
 eco-rc:
-	$(SIGNOFF) run signoff/trk.toml --only parasitics -D variant=$(ECO_FROM) --out $(ECO_RC)
+	$(SIGNOFF) run $(TRK_SIGNOFF) --only parasitics -D variant=$(ECO_FROM) --out $(ECO_RC)
 
 # The routed round, or its met.rpt, unless its inputs are unchanged
 eco-route:

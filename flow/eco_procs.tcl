@@ -17,7 +17,7 @@ variable far_sink_um     150.0 ;# clock sinks beyond this get a buffer
 variable group_um        120.0 ;# far sinks within this share one
 variable clock_buffer    sg13g2_buf_8
 variable setup_moves     "sizeup,swap"
-variable max_transition_ns 1.2 ;# the SDC's limit (constraints/trk.sdc)
+variable max_transition_ns [expr {[info exists ::env(TRK_REV)] && $::env(TRK_REV) eq "B" ? 0.8 : 1.2}] ;# the SDC's limit
 variable slew_margin     10    ;# percent, below the SDC's limit
 variable setup_margin_ns 0.05
 variable hold_margin_ns  0.05

@@ -200,6 +200,11 @@ set east {
   lnk_txd[0] lnk_txd[1] lnk_txd[2] IOVSS lnk_txd[3] lnk_txd[4] lnk_txd[5]
   lnk_txd[6] lnk_txd[7]
 }
+# A shorter die gives the east side its own order (TRK_EAST_PADS). The core
+# supplies it leaves out go north with the rest.
+if {[info exists ::env(TRK_EAST_PADS)]} {
+  set east $::env(TRK_EAST_PADS)
+}
 place_side IO_EAST $die_height $east [spread [llength $east]]
 
 # ----------------------------------------------------------------------------

@@ -3,12 +3,30 @@
 # ============================================================================
 
 FLOW_HOME ?= /opt/orfs/flow
-# Runs repeat exactly only at a fixed thread count: runs r06 and r08 used
-# 10 for every stage.
-NUM_CORES ?= 10
 
-TRK_BUILD  = build/trk
-TRK_RESULT = $(TRK_BUILD)/results/ihp-sg13g2/trk/base
+# The design built: trk (revisions A and B) or trk_s (derivative S), each
+# with its own configuration and build folder.
+TRK_DESIGN ?= trk
+TRK_CONFIG_trk   = flow/config.mk
+TRK_CONFIG_trk_s = flow/config_s.mk
+TRK_CONFIG = $(TRK_CONFIG_$(TRK_DESIGN))
+
+# S is timed to revision B's targets in every tool, the flow's included.
+ifeq ($(TRK_DESIGN),trk_s)
+export TRK_REV = B
+endif
+
+# Runs repeat exactly only at a fixed thread count: runs r06 and r08 used
+# 10 for every stage, and S uses 8, so that it can run beside A's rounds.
+NUM_CORES_trk   = 10
+NUM_CORES_trk_s = 8
+NUM_CORES ?= $(NUM_CORES_$(TRK_DESIGN))
+
+TRK_TAG     = $(patsubst trk%,%,$(TRK_DESIGN))
+TRK_SIGNOFF = signoff/$(TRK_DESIGN).toml
+
+TRK_BUILD  = build/$(TRK_DESIGN)
+TRK_RESULT = $(TRK_BUILD)/results/ihp-sg13g2/$(TRK_DESIGN)/base
 TRK_VIEWS  = $(TRK_BUILD)/views
 KIT_LIB    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 KIT_LEF    = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
@@ -20,7 +38,7 @@ SRAM_LIBS   = $(foreach sram,$(SRAMS),$(foreach corner,slow_1p08V_125C fast_1p32
 # stage (2_1_floorplan.sdc beside its database), so it runs serially even
 # when the caller runs jobs side by side.
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(TRK_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(TRK_BUILD) \
 	NUM_CORES=$(NUM_CORES)
 
@@ -59,7 +77,7 @@ $(TRK_SCRIPTS)/abc_area.script: flow/abc_area.script
 # Each gets a date of its own, 0.1 ms apart: touched in one burst they
 # shared dates, and the next round put them in reverse name order, which
 # rebuilt the flow from the tap cells on.
-TRK_HOOKS  = abc_area.script config.mk floorplan.tcl macros.tcl rows.tcl pdn.tcl tracks.tcl \
+TRK_HOOKS  = abc_area.script config.mk $(notdir $(TRK_CONFIG)) floorplan.tcl macros.tcl rows.tcl pdn.tcl tracks.tcl \
 	fastroute.tcl grt_pre.tcl sram_keepout.tcl strip_release.tcl scan_replace.tcl scan_stitch.tcl cts_pre.tcl cts_post.tcl
 TRK_INPUTS = $(sort $(wildcard rtl/*.sv constraints/*.sdc design.json) $(addprefix flow/,$(TRK_HOOKS)))
 TRK_STAMP  = $(TRK_BUILD)/inputs.sha256

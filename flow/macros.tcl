@@ -71,10 +71,17 @@ proc snap {offset} {
 set pair_gap $row_height
 
 # Band B is the control band and keeps the plan's share of the free height
-# (410 of 1,070 um). Bands A and C share the rest.
+# (410 of 1,070 um). Bands A and C share the rest. A configuration may give
+# bands A and C their own heights (TRK_BAND_A, TRK_BAND_C, in um), and band
+# B then takes the rest.
 set free   [expr {$core_top - $core_bottom - 6 * $bank_height - 2 * $pair_gap}]
 set band_b [snap [expr {0.383 * $free}]]
 set band_a [snap [expr {($free - $band_b) / 2.0}]]
+set band_c $band_a
+if {[info exists ::env(TRK_BAND_A)] && [info exists ::env(TRK_BAND_C)]} {
+  set band_a [snap $::env(TRK_BAND_A)]
+  set band_c [snap $::env(TRK_BAND_C)]
+}
 
 # Bottom edge of each bank row, south to north, and its orientation.
 # MX rows face their pins north, R0 rows south, so each band has pins on
@@ -83,8 +90,8 @@ set row_bottom [list \
   $core_bottom \
   [expr {$core_bottom + $bank_height + $band_a}] \
   [expr {$core_bottom + 2 * $bank_height + $band_a + $pair_gap}] \
-  [expr {$core_top - 3 * $bank_height - $band_a - $pair_gap}] \
-  [expr {$core_top - 2 * $bank_height - $band_a}] \
+  [expr {$core_top - 3 * $bank_height - $band_c - $pair_gap}] \
+  [expr {$core_top - 2 * $bank_height - $band_c}] \
   [expr {$core_top - $bank_height}]]
 set row_orient {MX R0 MX R0 MX R0}
 
