@@ -279,3 +279,48 @@ record that shows it.
      - Run. r03's trees move 0.15 to 0.18 ns from estimate to route, against
        0.5 ns for r02's register tree. The clocks check passes on r14-rebuild
        (clock slew 80.5 ps).
+   * - S1
+     - Derivative S with revision A's band shares at 434 rows leaves 211 um
+       below the loop SRAM (373 um in revision A), where the loop unit and
+       the host link sat and where runs r01 to r03 overflowed.
+     - High
+     - Band heights sized from each band's unit cell area at one density
+       (specification 12.3); the die cap is 6,130,000 um2.
+     - Global route of the chosen outline at the released reserves, with
+       its congestion map, and the region's height and density.
+     - Run at global route. d01-grt (east region kept at 377 um) and
+       d02-grt (bands by density, east region 294 um) both end with 0
+       overflow; d02 is chosen (``runs/d02-floorplan.rst``). Detailed
+       route and sign-off of S are open.
+   * - S2
+     - A selector variable in scripts that revisions A and B share, or a
+       shared build folder, would change or overwrite the released
+       layouts from which revision B starts.
+     - High
+     - S has its own flow configuration, build folder, sign-off
+       configuration and check ranges; shared scripts gain settings whose
+       defaults are revision A's.
+     - Rebuild of the released placement and routed base, compared by
+       SHA-256.
+     - See ``runs/r18-release.rst``.
+   * - S3
+     - The plan kept revision A's 56% starting utilization for S while
+       planning 70%, and the floorplan check holds 55 to 57%.
+     - Medium
+     - S's targets list the utilization (at least 68%, aimed at 70%) and
+       the die cap, and its floorplan check takes 68 to 72%.
+     - S's floorplan check at placement and on the routed database.
+     - Run at placement: 70.05% on d02-grt's global placement. The routed
+       database is not yet checked.
+   * - S4
+     - The revision B candidate list cannot measure hold room on a layout
+       repaired to 0.8 ns at 60 ps, and S's bands are fuller than planned.
+     - Medium
+     - The candidate list is dropped for S. Hold buffers are counted after
+       the clock tree's repair, and the density near each SRAM's data-out
+       edge and each crossing FIFO is capped at 0.75 (specification 12.5).
+     - Hold-buffer count and densities in the placement and clock-tree
+       records.
+     - Run on d02-grt: hold buffers 1.15% (758) after the tree and 1.50%
+       (1,003) after global route; highest window 0.740 (transmit FIFO) at
+       global route. d01-grt reached 0.806 there.
