@@ -302,7 +302,9 @@ record that shows it.
        defaults are revision A's.
      - Rebuild of the released placement and routed base, compared by
        SHA-256.
-     - See ``runs/r18-release.rst``.
+     - Run. Revision A's base flow rebuilt from commit 360d9f4 gives
+       ``base/3_3_place_gp.odb`` and ``base/5_route.odb`` with the SHA-256
+       of release 1.0's (00938842... and dc1a59c5..., run r18-release).
    * - S3
      - The plan kept revision A's 56% starting utilization for S while
        planning 70%, and the floorplan check holds 55 to 57%.

@@ -17,6 +17,11 @@ transition ECO on it. Both passed every check of their whole sign-off runs
 (r17-record and r16-revb) except the two items of section 9 that stand open
 as faults of the sign-off command, so neither is signed off.
 
+Release 1.0 is commit 36bc4e1. Release 1.0.1 keeps its RTL, constraints,
+flow stages and layouts, and adds the views' checksum manifests and a GDS
+written without timestamps (run r18-release). Its commit is given in
+section 8.
+
 2. Pad Ring and Bonding
 =======================
 
@@ -238,9 +243,10 @@ A's placed cells. The equivalence proof of the ECO is kept in revision B's
 run record (``runs/r16-revb.rst``).
 
 ``make handoff`` writes both revisions' views from their final databases
-into ``build/trk/handoff/revA`` and ``revB``, as listed below. It never
-starts the flow, and it fails unless every file exists and holds
-``trk_chip``.
+into ``build/trk/handoff/revA`` and ``revB``, as listed below, with a
+``manifest.txt`` that gives each file's size and SHA-256. It never starts
+the flow, and it fails unless every file exists, holds ``trk_chip`` and
+matches the manifest.
 
 ===============================  ===============================================
 File                             Contents
@@ -261,6 +267,18 @@ to every input arc. The two revisions' timing models differ only in the
 delays of the cells that revision B changed, because the model carries no
 clock uncertainty. Revision B's hold uncertainty and transition limit are
 in its SDC views.
+
+The GDS is written without timestamps, so a rebuild of the same layout
+gives the same file. The table gives the GDS checksums of release 1.0.1
+(run r18-release). The SPEF views carry their write date and differ
+between hand-offs.
+
+==========  ===================================================================
+Revision    trk_chip.gds, SHA-256
+==========  ===================================================================
+A           99b14ba33d030bae1d74c91fd2c84a4955b3cf07078950ad4c1c1f7f3dce7780
+B           491776579942c85533012c46ed903df759b6a73d64039796f89b6c1af856ed01
+==========  ===================================================================
 
 9. Open Items
 =============

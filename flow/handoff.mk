@@ -12,6 +12,8 @@ HANDOFF_REVS      = A B
 HANDOFF_REV      ?= A
 HANDOFF_RESULT_A ?= $(SIGNOFF_RESULT)
 HANDOFF_RESULT_B ?= build/trk/results/ihp-sg13g2/trk/revb
+# Derivative S, a layout of its own at revision B's targets (make s-eco)
+HANDOFF_RESULT_S ?= build/trk_s/results/ihp-sg13g2/trk_s/eco
 HANDOFF_ROOT     ?= build/trk/handoff
 
 # ----------------------------------------------------------------------------
@@ -29,6 +31,11 @@ HANDOFF_PARASITICS ?= extract
 HANDOFF_JOBS       ?= 4
 HANDOFF_THREADS    ?= 1
 
+# The constraints' revision (TRK_REV) of each layout
+HANDOFF_TIMING_A = A
+HANDOFF_TIMING_B = B
+HANDOFF_TIMING_S = B
+
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES   = func shift
 
@@ -36,7 +43,7 @@ HANDOFF_FILES = $(addprefix $(HANDOFF_OUT)/,trk_chip.gds trk_chip.lef trk_chip.v
 	$(foreach corner,$(HANDOFF_CORNERS),trk_chip_$(corner).spef trk_chip_$(corner).lib) \
 	$(foreach mode,$(HANDOFF_MODES),trk_chip_$(mode).sdc))
 
-HANDOFF_OPENROAD = TRK_REV=$(HANDOFF_REV) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_OUT=$(HANDOFF_OUT) \
+HANDOFF_OPENROAD = TRK_REV=$(HANDOFF_TIMING_$(HANDOFF_REV)) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_OUT=$(HANDOFF_OUT) \
 	HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) \
 	FLOW_HOME=$(FLOW_HOME) openroad -threads $(HANDOFF_THREADS) -no_init -exit
 

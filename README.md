@@ -23,19 +23,27 @@ red, the delay line brown and the sample capture magenta.
 
 ## Release 1.0
 
-Release 1.0 (git tag `release-1.0`) hands both revisions to chip
-integration, with their GDS and hand-off views (`make handoff`), the ECO
-script `flow/revb.tcl` with its equivalence proof (`runs/r16-revb.rst`)
-and the run records in `runs/`. Both revisions were built from one
-layout, made from an empty build folder by the committed flow (run
-r14-rebuild), and each passed every check of its whole sign-off run, DRC
-and LVS included, except the two items that stand open as faults of the
-`signoff` command (`tool:` rows in `signoff/pending`). Both verdicts are
-therefore **SIGNOFF OPEN, and neither revision is signed off**. Revision
-B keeps or improves revision A's setup slack in every mode and at every
-corner. The final databases are variant `eco` (round `eco3`) for revision
-A and variant `revb` (round `revb2`) for revision B, under
+Release 1.0 is commit 36bc4e1 (tagged `release-1.0` where the tag has been
+fetched). It hands both revisions to chip integration, with their GDS and
+hand-off views (`make handoff`), the ECO script `flow/revb.tcl` with its
+equivalence proof (`runs/r16-revb.rst`) and the run records in `runs/`.
+Both revisions were built from one layout, made from an empty build folder
+by the committed flow (run r14-rebuild), and each passed every check of its
+whole sign-off run, DRC and LVS included, except the two items that stand
+open as faults of the `signoff` command (`tool:` rows in `signoff/pending`).
+Both verdicts are therefore **SIGNOFF OPEN, and neither revision is signed
+off**. Revision B keeps or improves revision A's setup slack in every mode
+and at every corner. The final databases are variant `eco` (round `eco3`)
+for revision A and variant `revb` (round `revb2`) for revision B, under
 `build/trk/results/ihp-sg13g2/trk/`.
+
+Release 1.0.1 adds records and hand-off checks to release 1.0 and changes
+no RTL, constraint, flow stage of revisions A and B or layout (run
+r18-release): the worst paths of both signed layouts, a checksum manifest
+of each revision's views, a GDS written without timestamps, and a clean
+rebuild whose databases repeat those of another machine byte for byte.
+The release commit is named in `runs/r18-release.rst` and in the
+integration notes.
 
 ## Targets
 
@@ -101,7 +109,12 @@ shift) at three corners.
 - the project's own checks on both revisions: floorplan check, hold
   buffers, scan shift through all six chains, the revision B candidate
   list on revision A, and the four-state reset simulation;
-- the hand-off views of both revisions (`make handoff`, 22 files checked).
+- the hand-off views of both revisions (`make handoff`, 22 files checked,
+  with a checksum manifest per revision), the GDS written without
+  timestamps, and the worst paths of both signed layouts (r18-release);
+- a clean rebuild of release 1.0 whose databases equal another machine's
+  byte for byte, and whose placement and routed base are unchanged by
+  derivative S's settings in the shared scripts (r18-release).
 
 ## Open
 
@@ -183,9 +196,13 @@ rounds (`make revb`, 6 threads, variant `revb`). It then runs
 the project's own checks on each revision: the floorplan check, the
 hold-buffer area, the scan shift simulation (`make scan-sim`), the
 revision B candidate list on revision A, and the four-state reset
-simulation (`make xcheck`). On this machine (15 cores) it takes about 11 hours: the flow 1.5 h, the
-repair rounds 2.2 h, revision B's rounds about 1.2 h, and each whole
-sign-off run about 3.2 h, most of it in DRC. A stage is redone only when the
+simulation (`make xcheck`). On a 15-core machine with 47 GB a clean
+rebuild of release 1.0 took about 9 h 45 min in that order: the flow
+81 min, the repair rounds 73 min, revision B's rounds 70 min, revision A's
+whole run with its own checks 3 h 8 min and revision B's 2 h 51 min, most
+of each in DRC (run r18-release). Run side by side where they are
+independent (revision B's rounds beside revision A's sign-off) it took
+6 h 35 min. A stage is redone only when the
 content of its inputs changes. Do not run `make -n` on these targets:
 their recipes call make, so a dry run executes them.
 

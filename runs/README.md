@@ -30,6 +30,7 @@ with 5% OCV unless a row says otherwise.
 | f04-function | 9c01a13 | bench, coverage, mutants, gatesim | - | - | - | - | - | - | rst_samp restarts during loop jobs: control mutants 19 of 20; survivors 18, 27, 94 not reachable at the ports |
 | r16-revb | f1ffd19 on r14 | revision B stage (2 rounds, round 3 met), whole sign-off with --record | +0.066 (extracted) | 0 | +0.033 (60 ps, fast) | - | DRC 3 of 3 pass (958 uncounted Pad.fR); 0 router markers | 1,099,207 cells | SIGNOFF OPEN on the two tool rows; frozen 7 of 7, equiv and rtl proved; 343 added, 246 resized, 0 moved; worst core pin 0.724 ns |
 | r17-record | 8a9c3a5 (layout of 442a884) | whole sign-off of revision A with --record | +0.061 (extracted) | 0 | +0.053 (fast, extracted) | 0 | DRC 3 of 3 pass (958 uncounted Pad.fR); 0 router markers | 1,089,979 cells | SIGNOFF OPEN on the two tool rows alone; every figure equals r14's; runs/signoff.csv written |
+| r18-release | 36bc4e1 rebuilt; 360d9f4 base | flow, repair rounds, revision B rounds; sign-off slack, electrical and routing | +0.061 (A), +0.066 (B), extracted | 0 | +0.053 (A), +0.033 (B, 60 ps) | 0 | - | - | every database byte-identical to another machine's and to 360d9f4's base; worst paths of both layouts; GDS without timestamps |
 | d01-grt | 360d9f4, bands A and C 200.34 um | derivative S, global route | -0.01 (flow estimate) | -0.01 | met (flow estimate) | 0 | - | 2,254,370 design area | 70.05% starting utilization; transmit FIFO window 0.806 against the 0.75 cap |
 | d02-grt | 360d9f4 | derivative S, global route | -0.03 (flow estimate) | -0.06 | met (flow estimate) | 0 | - | 2,257,980 design area | bands by density (241.92, 436.44, 241.92 um); every window at or under 0.75; chosen |
 
@@ -39,6 +40,6 @@ Records: `f01-function.rst`, `m01-murphi.rst`, `p01-place.rst`,
 `r05-eco.rst`, `r06-route.rst`, `r07-margins.rst`, `r08-route.rst`,
 `r09-eco.rst`, `r10-eco.rst`, `r11-eco3.rst`, `r12-eco4.rst`,
 `r14-rebuild.rst`, `r15-revb-trial.rst`, `f04-function.rst`,
-`r16-revb.rst`, `r17-record.rst`, `d02-floorplan.rst` (d01 and d02). `signoff.csv` holds the figures that
+`r16-revb.rst`, `r17-record.rst`, `r18-release.rst`, `d02-floorplan.rst` (d01 and d02). `signoff.csv` holds the figures that
 sign-off recorded for revision A (r17-record, name `trk`) and revision B
 (r16-revb, name `trk_revb`).
