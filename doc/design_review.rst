@@ -290,8 +290,9 @@ record that shows it.
        its congestion map, and the region's height and density.
      - Run at global route. d01-grt (east region kept at 377 um) and
        d02-grt (bands by density, east region 294 um) both end with 0
-       overflow; d02 is chosen (``runs/d02-floorplan.rst``). Detailed
-       route and sign-off of S are open.
+       overflow; d02 is chosen (``runs/d02-floorplan.rst``). d02 routed
+       with 0 violations, and S's whole sign-off passed all but DRC,
+       which had not finished (d03-signoff).
    * - S2
      - A selector variable in scripts that revisions A and B share, or a
        shared build folder, would change or overwrite the released
@@ -312,8 +313,8 @@ record that shows it.
      - S's targets list the utilization (at least 68%, aimed at 70%) and
        the die cap, and its floorplan check takes 68 to 72%.
      - S's floorplan check at placement and on the routed database.
-     - Run at placement: 70.05% on d02-grt's global placement. The routed
-       database is not yet checked.
+     - Run: 70.05% on d02-grt's global placement, and the check passes
+       on S's routed and final databases (d03-signoff).
    * - S4
      - The revision B candidate list cannot measure hold room on a layout
        repaired to 0.8 ns at 60 ps, and S's bands are fuller than planned.
@@ -325,4 +326,5 @@ record that shows it.
        records.
      - Run on d02-grt: hold buffers 1.15% (758) after the tree and 1.50%
        (1,003) after global route; highest window 0.740 (transmit FIFO) at
-       global route. d01-grt reached 0.806 there.
+       global route. d01-grt reached 0.806 there. On S's final layout
+       (d03-signoff): 1,294 hold buffers (1.92%), highest window 0.749.

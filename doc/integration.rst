@@ -298,3 +298,72 @@ The items below are open on both revisions.
 - The engines and the loop unit are not held to the plan's bands.
 - Equivalence is proved in the functional mode only. Scan is covered by the
   shift simulation, and capture in test mode is neither timed nor simulated.
+
+10. Derivative S
+================
+
+Derivative S is the same chip in a die of 2,520 x 2,382 um (6,002,640
+um2), laid out anew at revision B's targets (specification, section 12).
+Its ports, clocks, modes, port budgets, scan chains and SRAM test pins are
+revision B's, and only the pad order of the east and north sides differs.
+It is not signed off (section 10.4).
+
+10.1 Pad order and bonding
+--------------------------
+
+The ring holds the same 70 pads, bond pads and corner cells as revision A.
+The east side holds the 19 link pads with IOVDD and IOVSS at 82.9 um
+pitch, the tightest of the ring, and the core VDD and VSS that revision A
+has there move north. The order is given below, from west to east and
+from south to north.
+
+=====  ==================================================================
+Side   Pads in order
+=====  ==================================================================
+South  as revision A
+West   as revision A
+East   lnk_rxd[0] to [7], lnk_rx_valid, lnk_rx_ready, IOVDD,
+       lnk_tx_valid, lnk_txd[0] to [2], IOVSS, lnk_txd[3] to [7]
+North  VDD, VSS, VDD, VSS, IOVDD, IOVSS, VDD, VSS, VDD, VSS, IOVDD, IOVSS,
+       VDD, VSS, VDD, VSS
+=====  ==================================================================
+
+10.2 Supplies and IR drop
+-------------------------
+
+The core ring is fed by ten VDD and ten VSS pads as in revision A, two
+each on the west and south sides and six each on the north side. The
+figures below were measured by sign-off on S's final layout (run
+d03-signoff).
+
+====================================  ==========================
+Figure                                Derivative S
+====================================  ==========================
+Power of the IR drop check            74.9 mW
+Static IR drop, VDD (limit 3%)        0.535% (6.42 mV)
+Static IR drop, VSS                   0.413% (4.95 mV)
+Setup slack, worst of modes, corners  +0.203 ns
+Hold slack, worst of modes, corners   +0.050 ns (60 ps)
+Worst core-pin transition, slow       0.719 ns (limit 0.8)
+Output pad transition into 10 pF      as revision A
+Clock pin transition, typical         76.3 ps
+====================================  ==========================
+
+10.3 Rebuilding S
+-----------------
+
+``make signoff-s`` runs S's flow to GDS (``flow/config_s.mk``, design
+``trk_s`` in ``build/trk_s``, 8 threads), the repair stage's rounds (12
+threads), ``signoff run signoff/trk_s.toml`` and the project's checks with
+S's ranges. Single stages run as ``make s-STAGE`` (``s-grt``, ``s-eco``).
+Its flow settings do not change revisions A and B, whose placement and
+routed base were rebuilt byte-identical with them (run r18-release).
+``make handoff HANDOFF_REVS=S`` writes S's views into
+``build/trk/handoff/revS`` with their manifest.
+
+10.4 Open items
+---------------
+
+S's whole sign-off run had passed every check but DRC, which was still
+running, and the two items of section 9, which stand for S too (rows
+``trk_s:electrical`` and ``trk_s:routing:top_layer``).

@@ -84,6 +84,34 @@ shift) at three corners.
 | LVS on GDS | clean | 25 of 25 | 25 of 25 | r17-record, r16-revb |
 | Router markers, antenna | none | 0, pass | 0, pass | r17-record, r16-revb |
 
+## Derivative S
+
+Derivative S is the same chip in a smaller die for die cost
+(specification, section 12): the frozen RTL, SRAMs, pads, clocks, modes
+and port budgets in 2,520 x 2,382 um, laid out anew to revision B's hold
+uncertainty and transition limit (`flow/config_s.mk`, `make signoff-s`).
+Its figures are from runs d02-grt (floorplan, commit 360d9f4) and
+d03-signoff (the layout and sign-off configuration of commit 360d9f4,
+with the pending rows of ed8d06b).
+**S is not signed off**: its whole run has passed every check but DRC,
+which had not finished, and the two `tool:` items of revisions A and B.
+Release 1.1 is not declared.
+
+| Target | Specification | Derivative S | Run |
+|---|---|---|---|
+| Die area (goal) | at most 6,130,000 um2 | 6,002,640 um2 | d02-grt |
+| Starting utilization | at least 68%, aimed at 70% | 70.05% | d02-grt (floorplan check) |
+| Core aspect | at most 1.2 | 1.085 | d02-grt |
+| Global-route overflow at the released reserves | none | 0 | d02-grt |
+| Setup, every mode and corner | met | +0.2031 ns (func slow), lowest shift 3.420 ns | d03-signoff |
+| Hold, every mode and corner | 60 ps uncertainty | +0.0500 ns (fast) | d03-signoff |
+| Max transition, core nets | 0.8 ns | worst 0.719 ns, none over | d03-signoff |
+| Hold buffers | under 10% of cell area | 1.15% after the tree, 1.92% (1,294) at the end | d03-signoff |
+| Density at SRAM data-out edges and FIFOs | at most 0.75 | highest 0.749 (transmit FIFO, final) | d03-signoff |
+| Static IR drop | under 3% per rail | 0.535% VDD, 0.413% VSS | d03-signoff |
+| LVS, equivalence | clean, proved | 25 of 25, every point proved | d03-signoff |
+| DRC on GDS | clean | running | d03-signoff |
+
 ## Closed
 
 - the specification (`doc/spec.rst`) with its floorplan, clocking, timing
@@ -118,6 +146,11 @@ shift) at three corners.
 
 ## Open
 
+- derivative S: DRC, the verdict and its `--record` rows (d03-signoff),
+  then its hand-off check and release 1.1; S's floorplan check at global
+  placement is not in CI, since S's synthesis, floorplan and global
+  placement took about 12 minutes in d02-grt, which would take CI from
+  about 16 to about 28 minutes;
 - the 16 output bond pads are judged for slew into the 10 pF board load
   (2.81 ns slow, 1.84 typical, 1.30 fast). Their pads are listed under
   [[timing.macro_pin]], but the command refuses the bond pad's pin, which
