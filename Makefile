@@ -123,8 +123,9 @@ s-%:
 	$(MAKE) --no-print-directory TRK_DESIGN=trk_s $*
 
 # Cell density within 100 um of each SRAM's data-out edge and around the
-# crossing FIFOs, which keeps room for hold fixes (specification 12.5)
+# crossing FIFOs, capped to keep room for hold fixes
 S_DENSITY_CAP = 0.75
+S_RESULTS     = build/trk_s/results/ihp-sg13g2/trk_s
 
 # The flow to GDS, the repair stage, the command and the own checks of S.
 # Hold buffers are counted after the clock tree's repair and at the end.
@@ -133,16 +134,16 @@ signoff-s:
 	status=0; \
 	$(SIGNOFF) run signoff/trk_s.toml -j $(SIGNOFF_JOBS) --out build/signoff/trk_s || status=1; \
 	$(MAKE) --no-print-directory TRK_DESIGN=trk_s check-floorplan || status=1; \
-	$(MAKE) --no-print-directory TRK_DESIGN=trk_s check-floorplan CHECK_RESULTS=build/trk_s/results/ihp-sg13g2/trk_s/eco \
-	  CHECK_STAGES="5_route 6_final" CHECK_PLACE_ODB=build/trk_s/results/ihp-sg13g2/trk_s/base/3_3_place_gp.odb || status=1; \
+	$(MAKE) --no-print-directory TRK_DESIGN=trk_s check-floorplan CHECK_RESULTS=$(S_RESULTS)/eco \
+	  CHECK_STAGES="5_route 6_final" CHECK_PLACE_ODB=$(S_RESULTS)/base/3_3_place_gp.odb || status=1; \
 	$(MAKE) --no-print-directory TRK_DESIGN=trk_s check-holdbuf HOLDBUF_STAGE=4_cts || status=1; \
-	$(MAKE) --no-print-directory TRK_DESIGN=trk_s check-holdbuf CHECK_RESULTS=build/trk_s/results/ihp-sg13g2/trk_s/eco || status=1; \
+	$(MAKE) --no-print-directory TRK_DESIGN=trk_s check-holdbuf CHECK_RESULTS=$(S_RESULTS)/eco || status=1; \
 	for stage in 3_place 4_cts; do \
 	  $(MAKE) --no-print-directory TRK_DESIGN=trk_s check-density DENSITY_STAGE=$$stage DENSITY_CAP=$(S_DENSITY_CAP) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory TRK_DESIGN=trk_s check-density CHECK_RESULTS=build/trk_s/results/ihp-sg13g2/trk_s/eco \
+	$(MAKE) --no-print-directory TRK_DESIGN=trk_s check-density CHECK_RESULTS=$(S_RESULTS)/eco \
 	  DENSITY_STAGE=6_final DENSITY_CAP=$(S_DENSITY_CAP) || status=1; \
-	$(MAKE) --no-print-directory TRK_DESIGN=trk_s scan-sim SCAN_ODB=build/trk_s/results/ihp-sg13g2/trk_s/eco/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory TRK_DESIGN=trk_s scan-sim SCAN_ODB=$(S_RESULTS)/eco/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
 

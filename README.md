@@ -249,14 +249,14 @@ run. `make model` runs the Murphi models of the delay line outside CI.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification (with floorplan, clocking and revision B), interface, design review, integration notes |
+| `doc/` | Specification (with floorplan, clocking, revision B and derivative S), interface, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Self-checking bench `trk_tb`, scan shift and four-state simulations |
 | `model/` | Python reference model, case generator, Murphi models |
 | `tests/cases/` | Bench vectors written by `model/gen_cases.py` |
 | `constraints/` | SDC for the modes func and shift and both revisions |
-| `flow/` | ORFS configuration, hooks, repair and revision B stages, hand-off, the project's layout checks |
-| `signoff/` | Sign-off configurations of both revisions, locked limits, open items |
+| `flow/` | ORFS configurations of `trk` and `trk_s`, hooks, repair and revision B stages, hand-off, the project's layout checks and readings |
+| `signoff/` | Sign-off configurations of both revisions and derivative S, locked limits, open items |
 | `runs/` | Run table, run records, recorded sign-off figures and the layout picture |
 
 `build/` is not part of the repository.
