@@ -359,7 +359,9 @@ S's ranges. Single stages run as ``make s-STAGE`` (``s-grt``, ``s-eco``).
 Its flow settings do not change revisions A and B, whose placement and
 routed base were rebuilt byte-identical with them (run r18-release).
 ``make handoff HANDOFF_REVS=S`` writes S's views into
-``build/trk/handoff/revS`` with their manifest.
+``build/trk/handoff/revS`` with their manifest, and the check passes on
+them. The GDS of run d03-signoff has SHA-256
+a13082fd03845a44c71ca9afe6a448ebccbef483ffc3de3f6fd18f63b868d92d.
 
 10.4 Open items
 ---------------
