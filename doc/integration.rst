@@ -19,8 +19,8 @@ as faults of the sign-off command, so neither is signed off.
 
 Release 1.0 is commit 36bc4e1. Release 1.0.1 keeps its RTL, constraints,
 flow stages and layouts, and adds the views' checksum manifests and a GDS
-written without timestamps (run r18-release). Its commit is given in
-section 8.
+written without timestamps (run r18-release). Release 1.0.1 is commit
+ed8d06b.
 
 2. Pad Ring and Bonding
 =======================

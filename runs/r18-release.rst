@@ -179,6 +179,9 @@ revision B GDS    491776579942c85533012c46ed903df759b6a73d64039796f89b6c1af856ed
 The SPEF views carry their write date (``*DATE``), so they alone of the
 views differ between two hand-offs of the same layout.
 
+These records, the manifests and the new GDS files make release 1.0.1,
+commit ed8d06b.
+
 Not run here: the whole sign-off of either revision, DRC and LVS on the
 new GDS files (they differ from the checked ones only in their time
 stamps, as shown above), and the project's own checks on the rebuilt

@@ -42,8 +42,8 @@ no RTL, constraint, flow stage of revisions A and B or layout (run
 r18-release): the worst paths of both signed layouts, a checksum manifest
 of each revision's views, a GDS written without timestamps, and a clean
 rebuild whose databases repeat those of another machine byte for byte.
-The release commit is named in `runs/r18-release.rst` and in the
-integration notes.
+Release 1.0.1 is commit ed8d06b. Later commits add derivative S and
+change nothing that revisions A and B build from.
 
 ## Targets
 
