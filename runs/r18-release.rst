@@ -38,6 +38,13 @@ revision B's round 3 found round 2 met (``met.rpt``: setup 0.06605 ns, hold 0.03
 netlist differs between checkouts only in its ``src`` attributes, which
 name the checkout's path, and the databases do not carry them.
 
+The second machine's whole runs passed 28 checks for revision A and 29
+for revision B, one more than r17-record and r16-revb, because the
+``record`` check there compared the committed ``runs/signoff.csv`` (16 of
+16 and 17 of 17 figures) where the recording runs had written it and
+marked the check N/A. Every other figure of those runs equals release
+1.0's, and one whole run's own process peaked at 11 GB.
+
 The flow took 74 minutes here and the repair rounds 87, both beside
 derivative S's own runs. On the second machine, with nothing beside them,
 the flow took 81 minutes, the repair rounds 73, revision B's rounds 70,
