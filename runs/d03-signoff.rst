@@ -145,6 +145,9 @@ needed no hold delay on the shared tail. Three of the five worst hold
 paths carry one delay cell each, two of them (H2, H5) on a scan-data
 input, which only the scan path uses.
 
+The picture ``runs/d03-layout.png`` shows S's final layout with cells
+coloured by unit and the wires on Metal4 to TopMetal1.
+
 ``make handoff HANDOFF_REVS=S`` wrote S's views and manifest, and its
 check passes (11 views); the GDS that sign-off reads has SHA-256
 a13082fd03845a44c71ca9afe6a448ebccbef483ffc3de3f6fd18f63b868d92d.
