@@ -58,8 +58,16 @@ electrical       13 of 19           the 16 output bond pads alone (``tool:`` row
 routing          5 of 6             top_layer alone (``tool:`` row)
 gatesim, bench   24 of 24, 17 of 17
 mutants          2 of 2
-drc              running
+drc              running          8 of 10 decks ended, see below
 ===============  =================  ===================================================
+
+Of the kit's DRC decks, which sign-off runs on the final GDS, eight had
+ended 28 minutes in: the back-end deck with the 958 Pad.fR markers
+inside the pad cells that sign-off does not count (as for revisions A and
+B), and the front-end, well, density and four of the extra decks with no
+marker. The density deck, the one that a smaller die could change, is
+clean. The two longest extra decks (revision A's took 2 h 56 min) were
+still running when this record was written.
 
 The project's own checks pass on S: the floorplan check at each base
 stage and on the routed and final databases (utilization 70.05% in the
@@ -98,7 +106,7 @@ Hold buffers (own check)              1,022 cells, 1.52%       1,294 cells, 1.92
 Wire length, um                       4,335,852                4,258,792
 Power, mW                             76.07                    74.89
 IR drop VDD / VSS                     0.387% / 0.299%          0.535% / 0.413%
-DRC counted markers                   0                        running
+DRC counted markers                   0                        0 in 8 of 10 decks
 LVS items                             25 of 25                 25 of 25
 Run time of the whole run             2 h 51 min               running
 ====================================  =======================  =======================

@@ -110,7 +110,7 @@ Release 1.1 is not declared.
 | Density at SRAM data-out edges and FIFOs | at most 0.75 | highest 0.749 (transmit FIFO, final) | d03-signoff |
 | Static IR drop | under 3% per rail | 0.535% VDD, 0.413% VSS | d03-signoff |
 | LVS, equivalence | clean, proved | 25 of 25, every point proved | d03-signoff |
-| DRC on GDS | clean | running | d03-signoff |
+| DRC on GDS | clean | 0 counted in 8 of 10 decks (958 uncounted Pad.fR), 2 decks running | d03-signoff |
 
 ## Closed
 
