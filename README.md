@@ -43,7 +43,13 @@ r18-release): the worst paths of both signed layouts, a checksum manifest
 of each revision's views, a GDS written without timestamps, and a clean
 rebuild whose databases repeat those of another machine byte for byte.
 Release 1.0.1 is commit ed8d06b. Later commits add derivative S and
-change nothing that revisions A and B build from.
+change nothing that revisions A and B build from. The hand-off GDS files
+of release 1.0.1 (run r18-release) have these SHA-256 checksums:
+
+| Revision | `trk_chip.gds`, SHA-256 |
+|---|---|
+| A | 99b14ba33d030bae1d74c91fd2c84a4955b3cf07078950ad4c1c1f7f3dce7780 |
+| B | 491776579942c85533012c46ed903df759b6a73d64039796f89b6c1af856ed01 |
 
 ## Targets
 
