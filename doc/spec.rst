@@ -763,9 +763,9 @@ fed by the same ten VDD and ten VSS pads.
 
 Cells fill 57% of the placeable core at global placement and 65% after the
 clock tree and its repair (run d02-grt), against 39% and 45% in revision
-A. The global placer's target density is set to 0.60, 5% above the
-average fill of the bands, so that the placer can spread a crowded region
-only a little beyond it.
+A. The global placer's target density is set to 0.60, about 5% above the
+average fill of 0.57 at global placement, so that no region is packed
+much beyond the average.
 
 Hold fixes crowd the SRAM data-out pins and the crossing FIFOs. The cell
 density within 100 um of each SRAM's data-out edge, and within 50 um of
