@@ -724,8 +724,10 @@ C      engines 2 and 3, banks 8 to 11                               255,141     
 The 943,985 um2 of cells over the 1,587,904 um2 of band area (the loop
 SRAM deducted) give one density of 0.595, and bands A and C take their
 share of it, rounded to 64 rows each. Band B takes the rest, which holds
-its cells and the loop SRAM at the same density. The spine (211.36 um wide
-between the bank rows) is left as reserve.
+its cells and the loop SRAM at the same density. The spine between the
+bank columns (211.36 um wide, 0.15 mm2 beside the bank rows) is not
+counted in the band area, so the cells that the placer puts there lower
+the bands' fill below that density.
 
 Band B's east region below the loop SRAM is 293.8 um high, against 373 um
 in revision A. The loop unit and the host link (245,873 um2) cannot fit in
