@@ -291,8 +291,8 @@ record that shows it.
      - Run at global route. d01-grt (east region kept at 377 um) and
        d02-grt (bands by density, east region 294 um) both end with 0
        overflow; d02 is chosen (``runs/d02-floorplan.rst``). d02 routed
-       with 0 violations, and S's whole sign-off passed all but DRC,
-       which had not finished (d03-signoff).
+       with 0 violations, and S's whole sign-off is OPEN on the two
+       ``tool:`` rows alone (d03-signoff).
    * - S2
      - A selector variable in scripts that revisions A and B share, or a
        shared build folder, would change or overwrite the released

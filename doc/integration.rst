@@ -306,7 +306,7 @@ Derivative S is the same chip in a die of 2,520 x 2,382 um (6,002,640
 um2), laid out anew at revision B's targets (specification, section 12).
 Its ports, clocks, modes, port budgets, scan chains and SRAM test pins are
 revision B's, and only the pad order of the east and north sides differs.
-It is not signed off (section 10.4).
+Like revisions A and B, it is not signed off (section 10.4).
 
 10.1 Pad order and bonding
 --------------------------
@@ -358,14 +358,13 @@ threads), ``signoff run signoff/trk_s.toml`` and the project's checks with
 S's ranges. Single stages run as ``make s-STAGE`` (``s-grt``, ``s-eco``).
 Its flow settings do not change revisions A and B, whose placement and
 routed base were rebuilt byte-identical with them (run r18-release).
-``make handoff HANDOFF_REVS=S`` writes S's views into
-``build/trk/handoff/revS`` with their manifest, and the check passes on
-them. The GDS of run d03-signoff has SHA-256
+``make handoff`` writes S's views into ``build/trk/handoff/revS`` with
+their manifest, beside revisions A and B, and the check passes on them. The GDS of run d03-signoff has SHA-256
 a13082fd03845a44c71ca9afe6a448ebccbef483ffc3de3f6fd18f63b868d92d.
 
 10.4 Open items
 ---------------
 
-S's whole sign-off run had passed every check but DRC, which was still
-running, and the two items of section 9, which stand for S too (rows
+S's whole sign-off run (d03-signoff) passed every check, DRC and LVS
+included, except the two items of section 9, which stand for S too (rows
 ``trk_s:electrical`` and ``trk_s:routing:top_layer``).

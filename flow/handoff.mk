@@ -8,7 +8,8 @@
 
 # Revision A is the signed-off layout (Makefile). Revision B is the hold and
 # transition ECO on it, timed with TRK_REV = B in constraints/trk.sdc.
-HANDOFF_REVS      = A B
+# Derivative S is a layout of its own at revision B's targets.
+HANDOFF_REVS      = A B S
 HANDOFF_REV      ?= A
 HANDOFF_RESULT_A ?= $(SIGNOFF_RESULT)
 HANDOFF_RESULT_B ?= build/trk/results/ihp-sg13g2/trk/revb

@@ -39,12 +39,20 @@ ns on the extraction; round 3 mended them with two buffers.
 Sign-off
 --------
 
-Every check of the whole run but DRC had ended when this record was
-written, and each passed, except electrical and routing, which fail only
-on the two ``tool:`` items that stand open for revisions A and B too
-(``signoff/pending``: the 16 output bond pads at 2.812 ns into 10 pF at
-the slow corner, and top_layer's count of the 42 ports on the bond pads'
-TopMetal2). DRC was still running, so the verdict is not yet given.
+The whole run ended with **SIGNOFF OPEN** on the two ``tool:`` items
+that stand open for revisions A and B too (``signoff/pending``: the 16
+output bond pads at 2.812 ns into 10 pF at the slow corner, and
+top_layer's count of the 42 ports on the bond pads' TopMetal2). Its 27
+other checks passed, the goals included (die area 6,002,640 um2 against
+6,130,000), and ``--record`` wrote S's 14 figures to ``runs/signoff.csv``.
+The run took 1 h 15 min 50 s on 8 jobs with the machine otherwise idle,
+and its own process peaked at 10.5 GB.
+
+::
+
+    PASS  drc          3 of 3 items passed, 4545 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF OPEN trk_s (not signed off): 27 passed; open: routing, electrical
 
 ===============  =================  ===================================================
 Check            Items              Figures
@@ -58,16 +66,14 @@ electrical       13 of 19           the 16 output bond pads alone (``tool:`` row
 routing          5 of 6             top_layer alone (``tool:`` row)
 gatesim, bench   24 of 24, 17 of 17
 mutants          2 of 2
-drc              running          8 of 10 decks ended, see below
+drc              3 of 3           0 counted (958 uncounted Pad.fR)
 ===============  =================  ===================================================
 
-Of the kit's DRC decks, which sign-off runs on the final GDS, eight had
-ended 28 minutes in: the back-end deck with the 958 Pad.fR markers
-inside the pad cells that sign-off does not count (as for revisions A and
-B), and the front-end, well, density and four of the extra decks with no
-marker. The density deck, the one that a smaller die could change, is
-clean. The two longest extra decks (revision A's took 2 h 56 min) were
-still running when this record was written.
+Every DRC deck ended without a counted marker. The back-end deck gives
+the 958 Pad.fR markers inside the pad cells that sign-off does not count,
+as for revisions A and B, and the density deck, the one that a smaller die
+could change, is clean. The longest deck took 76 minutes, against 170 in
+run r14-rebuild, which ran beside other work.
 
 The project's own checks pass on S: the floorplan check at each base
 stage and on the routed and final databases (utilization 70.05% in the
@@ -106,9 +112,9 @@ Hold buffers (own check)              1,022 cells, 1.52%       1,294 cells, 1.92
 Wire length, um                       4,335,852                4,258,792
 Power, mW                             76.07                    74.89
 IR drop VDD / VSS                     0.387% / 0.299%          0.535% / 0.413%
-DRC counted markers                   0                        0 in 8 of 10 decks
+DRC counted markers                   0                        0
 LVS items                             25 of 25                 25 of 25
-Run time of the whole run             2 h 51 min               running
+Run time of the whole run             2 h 51 min               1 h 16 min
 ====================================  =======================  =======================
 
 S meets setup with 0.14 ns more margin than revision B at the slow corner
@@ -160,4 +166,4 @@ coloured by unit and the wires on Metal4 to TopMetal1.
 check passes (11 views); the GDS that sign-off reads has SHA-256
 a13082fd03845a44c71ca9afe6a448ebccbef483ffc3de3f6fd18f63b868d92d.
 
-Not checked yet: DRC, and with it the verdict and the ``--record`` rows.
+Not run: the ``make signoff-s`` target as one command from a clean checkout. Its steps ran one by one here (``make s-finish``, ``make s-eco``, the sign-off command with ``--record``, and the own checks).

@@ -99,9 +99,10 @@ uncertainty and transition limit (`flow/config_s.mk`, `make signoff-s`).
 Its figures are from runs d02-grt (floorplan, commit 360d9f4) and
 d03-signoff (the layout and sign-off configuration of commit 360d9f4,
 with the pending rows of ed8d06b).
-**S is not signed off**: its whole run has passed every check but DRC,
-which had not finished, and the two `tool:` items of revisions A and B.
-Release 1.1 is not declared.
+Its whole run (`--record`) gives **SIGNOFF OPEN on the two `tool:` rows
+alone**, like revisions A and B, so S is not signed off either; every
+other check passes, DRC and LVS included. Release 1.1 adds S to releases
+1.0 and 1.0.1 (see below).
 
 | Target | Specification | Derivative S | Run |
 |---|---|---|---|
@@ -116,7 +117,8 @@ Release 1.1 is not declared.
 | Density at SRAM data-out edges and FIFOs | at most 0.75 | highest 0.749 (transmit FIFO, final) | d03-signoff |
 | Static IR drop | under 3% per rail | 0.535% VDD, 0.413% VSS | d03-signoff |
 | LVS, equivalence | clean, proved | 25 of 25, every point proved | d03-signoff |
-| DRC on GDS | clean | 0 counted in 8 of 10 decks (958 uncounted Pad.fR), 2 decks running | d03-signoff |
+| DRC on GDS | clean | 0 counted (958 uncounted Pad.fR) | d03-signoff |
+| Sign-off verdict | SIGNOFF PASS | OPEN on two `tool:` rows | d03-signoff |
 
 ## Closed
 
@@ -143,8 +145,12 @@ Release 1.1 is not declared.
 - the project's own checks on both revisions: floorplan check, hold
   buffers, scan shift through all six chains, the revision B candidate
   list on revision A, and the four-state reset simulation;
-- the hand-off views of both revisions (`make handoff`, 22 files checked,
-  with a checksum manifest per revision), the GDS written without
+- derivative S (`flow/config_s.mk`): outline of 6,002,640 um2 at 70.05%
+  chosen at global route (d02-grt), routed, repaired and through its whole
+  sign-off with every check passing but the two `tool:` rows
+  (d03-signoff), own checks passing, hand-off views written;
+- the hand-off views of both revisions (`make handoff`, with a checksum
+  manifest per revision), the GDS written without
   timestamps, and the worst paths of both signed layouts (r18-release);
 - a clean rebuild of release 1.0 whose databases equal another machine's
   byte for byte, and whose placement and routed base are unchanged by
@@ -152,9 +158,10 @@ Release 1.1 is not declared.
 
 ## Open
 
-- derivative S: DRC, the verdict and its `--record` rows (d03-signoff),
-  then its hand-off check and release 1.1; S's floorplan check at global
-  placement is not in CI, since S's synthesis, floorplan and global
+- derivative S stands SIGNOFF OPEN on the same two `tool:` rows
+  (`trk_s:electrical`, `trk_s:routing:top_layer`); `make signoff-s` has
+  not been run as one command from a clean checkout; S's floorplan check
+  at global placement is not in CI, since S's synthesis, floorplan and global
   placement took about 12 minutes in d02-grt, which would take CI from
   about 16 to about 28 minutes;
 - the 16 output bond pads are judged for slew into the 10 pF board load
@@ -245,9 +252,10 @@ independent (revision B's rounds beside revision A's sign-off) it took
 content of its inputs changes. Do not run `make -n` on these targets:
 their recipes call make, so a dry run executes them.
 
-`make handoff` writes both revisions' views (GDS, LEF, Liberty and SPEF
-per corner, netlist, SDC per mode) into `build/trk/handoff/revA` and
-`revB`, and checks them; `doc/integration.rst` holds the integration notes.
+`make handoff` writes the views of revisions A and B and derivative S (GDS,
+LEF, Liberty and SPEF per corner, netlist, SDC per mode) with a checksum
+manifest into `build/trk/handoff/revA`, `revB` and `revS`, and checks
+them (36 files); `doc/integration.rst` holds the integration notes.
 `make wdata-slack` reads the write-data paths into the SRAMs from a whole
 run. `make model` runs the Murphi models of the delay line outside CI.
 

@@ -33,7 +33,7 @@ with 5% OCV unless a row says otherwise.
 | r18-release | 36bc4e1 rebuilt; 360d9f4 base | flow, repair rounds, revision B rounds; sign-off slack, electrical and routing | +0.061 (A), +0.066 (B), extracted | 0 | +0.053 (A), +0.033 (B, 60 ps) | 0 | - | - | every database byte-identical to another machine's and to 360d9f4's base; worst paths of both layouts; GDS without timestamps |
 | d01-grt | 360d9f4, bands A and C 200.34 um | derivative S, global route | -0.01 (flow estimate) | -0.01 | met (flow estimate) | 0 | - | 2,254,370 design area | 70.05% starting utilization; transmit FIFO window 0.806 against the 0.75 cap |
 | d02-grt | 360d9f4 | derivative S, global route | -0.03 (flow estimate) | -0.06 | met (flow estimate) | 0 | - | 2,257,980 design area | bands by density (241.92, 436.44, 241.92 um); every window at or under 0.75; chosen |
-| d03-signoff | 360d9f4 (layout), ed8d06b (pending rows) | derivative S: route, 3 repair rounds (round 4 found round 3 met), whole sign-off with --record (DRC running) | +0.203 (extracted) | 0 | +0.050 (60 ps, fast) | - | 0 in 8 of 10 DRC decks (958 uncounted Pad.fR); 0 router markers | 1,098,523 cells | every other check passes but the two tool rows; LVS 25/25; hold buffers 1.92%; 6,002,640 um2 die |
+| d03-signoff | 360d9f4 (layout), ed8d06b (pending rows) | derivative S: route, 3 repair rounds (round 4 found round 3 met), whole sign-off with --record | +0.203 (extracted) | 0 | +0.050 (60 ps, fast) | - | DRC 3 of 3 pass (958 uncounted Pad.fR); 0 router markers | 1,098,523 cells | SIGNOFF OPEN on the two tool rows alone; LVS 25/25; hold buffers 1.92%; 6,002,640 um2 die |
 
 Records: `f01-function.rst`, `m01-murphi.rst`, `p01-place.rst`,
 `s01-synth.rst`, `p02-place.rst`, `f02-function.rst`, `r01-route.rst`,
