@@ -306,7 +306,8 @@ Derivative S is the same chip in a die of 2,520 x 2,382 um (6,002,640
 um2), laid out anew at revision B's targets (specification, section 12).
 Its ports, clocks, modes, port budgets, scan chains and SRAM test pins are
 revision B's, and only the pad order of the east and north sides differs.
-Like revisions A and B, it is not signed off (section 10.4).
+Like revisions A and B, it is not signed off (section 10.4). It ships in
+release 1.1, commit 929731f, with revisions A and B unchanged.
 
 10.1 Pad order and bonding
 --------------------------

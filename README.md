@@ -101,8 +101,8 @@ d03-signoff (the layout and sign-off configuration of commit 360d9f4,
 with the pending rows of ed8d06b).
 Its whole run (`--record`) gives **SIGNOFF OPEN on the two `tool:` rows
 alone**, like revisions A and B, so S is not signed off either; every
-other check passes, DRC and LVS included. Release 1.1 adds S to releases
-1.0 and 1.0.1 (see below).
+other check passes, DRC and LVS included. Release 1.1, commit 929731f,
+adds S to release 1.0.1 and leaves revisions A and B as they are.
 
 | Target | Specification | Derivative S | Run |
 |---|---|---|---|
