@@ -10,7 +10,8 @@ configuration and aiding in and per-segment reports out. The design is one
 flat level, `trk` (top `trk_chip` with the pad ring, core `trk_core`), at
 `LAGS` = 2. It ships in two revisions from one layout: revision A, and
 revision B, a hold and transition ECO on it for a fifteen-year
-continuous-operation qualification.
+continuous-operation qualification. Derivative S is the same chip laid out
+anew in a die 15% smaller, to revision B's targets.
 
 ![Routed chip, cells coloured by unit](runs/layout.png)
 
