@@ -13,8 +13,7 @@ HANDOFF_REVS      = A B S
 HANDOFF_REV      ?= A
 HANDOFF_RESULT_A ?= $(SIGNOFF_RESULT)
 HANDOFF_RESULT_B ?= build/trk/results/ihp-sg13g2/trk/revb
-# Derivative S, a layout of its own at revision B's targets (make s-eco)
-HANDOFF_RESULT_S ?= build/trk_s/results/ihp-sg13g2/trk_s/eco
+HANDOFF_RESULT_S ?= $(S_RESULTS)/eco
 HANDOFF_ROOT     ?= build/trk/handoff
 
 # ----------------------------------------------------------------------------
