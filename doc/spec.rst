@@ -351,13 +351,14 @@ Word    Bits          Field
 2m      63:32         Phase at the start of the next segment
 2m      31:0          Rate estimate without aiding (the integrator)
 2m + 1  63:32         Last aid applied, scaled to L2
+2m + 1  31:16         Integrator fraction, in 2^-48 cycle per sample
 2m + 1  3:0           Lock count (carrier loops only)
 ======  ============  ==================================================
 
 After ``rst_n`` the loop unit clears all 64 words before it builds any
 context. Writing ``CH_CAR_RATE`` or ``CH_CHIP_RATE`` starts that loop again:
-phase, last aid and lock count become 0 and the integrator takes the written
-rate.
+phase, last aid, fraction and lock count become 0 and the integrator takes
+the written rate.
 
 5.2 Context build
 -----------------
@@ -375,14 +376,48 @@ The aids used are stored as the last aid applied.
 ---------------
 
 After each pass, every enabled channel of that pass is updated from its sums.
-The carrier error is C's Q and the chip error is S(0)'s Q, sign-extended. For
-each loop, with error e and the shifts of ``LOOP_GAIN``,
+The carrier error is C's Q and the chip error is S(0)'s Q, sign-extended. A
+channel's carrier loop is updated before its chip loop, and each loop's update
+takes both shifts from ``LOOP_GAIN`` as it stands when that update starts. The
+carrier loop's update takes ``LOCK_THRESH`` at the same point. With error e,
+x = e x 2^16 and the loop's shifts kp and ki,
 
-* integrator = integrator + (e >> ki)
-* stored phase = end phase + (e >> kp)
+* integrator.fraction = integrator.fraction + (x >> ki)
+* stored phase = end phase + (x >> kp), modulo 2^32
 
-The proportional term is applied as a phase step, so together with the
-integrator the loop is of second order.
+The shifts are arithmetic. The integrator and its 16-bit fraction form one
+48-bit number in 2^-48 cycle per sample, whose top 32 bits set the rate. The
+proportional term is applied as a phase step, so together with the integrator
+the loop is of second order.
+
+For a sum of amplitude A in lock (the magnitude of C or S(0)), the error is
+about 2 pi A phi for a small phase error of phi cycles. Each update then
+removes the fraction alpha of the phase error and the fraction beta of the
+phase advance per segment:
+
+* alpha = 2 pi A x 2^-(16 + kp)
+* beta = 2 pi A x 20,460 x 2^-(32 + ki)
+
+The loop is stable while beta < 2 alpha and alpha < 2. For small beta, with
+T = 0.5 ms, the natural frequency is sqrt(beta) / T, the damping is
+(alpha - beta / 2) / (2 sqrt(beta)) and the noise bandwidth is
+B_L = (damping + 1 / (4 damping)) x sqrt(beta) / (2 T). Adding 1 to kp and 2 to
+ki halves the bandwidth at the same damping, and a sum four times as large
+needs 2 more on both shifts for the same loop. The table below gives the reset
+setting and the setting for the largest sum, that of samples +1+3j at every
+sample (C = (-204,600, +409,200), A = 457,500).
+
+=========  ==  ==  =========  =============  =======  ======
+Setting    kp  ki  A          sqrt(beta)     Damping  B_L
+=========  ==  ==  =========  =============  =======  ======
+Reset      5   14  512        0.00097        0.79     1.07 Hz
+Full sum   8   10  457,500    0.116          0.71     123 Hz
+=========  ==  ==  =========  =============  =======  ======
+
+The carrier wipe-off works in 45-degree steps, so a signal whose phase does
+not move against the NCO within a segment gives sums at a few angles only.
+The full-sum setting pulls samples of constant +1+3j in from 117 degrees to
+-10 degrees within 12 updates, and the lock count then rises.
 
 5.4 Lock detector
 -----------------
@@ -413,7 +448,7 @@ Registers are 32 bits wide. An address not listed reads 0 and ignores writes.
 Address    Name            Type  Reset           Fields
 =========  ==============  ====  ==============  ========================================================
 0x00       ID              RO    0x54524B00+L    31:8 0x54524B, 7:0 LAGS
-0x01       LOOP_GAIN       RW    0x10081008      4:0 carrier kp, 12:8 carrier ki,
+0x01       LOOP_GAIN       RW    0x0E050E05      4:0 carrier kp, 12:8 carrier ki,
                                                  20:16 chip kp, 28:24 chip ki
 0x02       LOCK_THRESH     RW    0x00000400      23:0 threshold
 0x03       STATUS          RO    0               15:0 tag being written, 31:16 tag of the last replay

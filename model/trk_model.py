@@ -68,7 +68,7 @@ REG_CH_CFG         = 0x10
 REG_CH_CAR_RATE    = 0x20
 REG_CH_CHIP_RATE   = 0x30
 
-LOOP_GAIN_RESET   = 0x10081008
+LOOP_GAIN_RESET   = 0x0E050E05
 LOCK_THRESH_RESET = 0x00000400
 LOOP_GAIN_MASK    = 0x1F1F1F1F
 LOCK_THRESH_MASK  = 0x00FFFFFF
@@ -254,16 +254,23 @@ class Loop:
     def __init__(self):
         self.phase = 0
         self.integrator = 0
+        self.fraction = 0
         self.last_aid = 0
 
     def start(self, rate):
         self.phase = 0
         self.integrator = rate & MASK32
+        self.fraction = 0
         self.last_aid = 0
 
     def update(self, end_phase, error, proportional_shift, integral_shift):
-        self.integrator = (self.integrator + (error >> integral_shift)) & MASK32
-        self.phase = (end_phase + (error >> proportional_shift)) & MASK32
+        # section 5.3: the error times 2^16, shifted right by ki into the
+        # integrator and its 16-bit fraction, and by kp into the phase
+        scaled = error << 16
+        integral = ((self.integrator << 16) | self.fraction) + (scaled >> integral_shift)
+        self.integrator = (integral >> 16) & MASK32
+        self.fraction = integral & 0xFFFF
+        self.phase = (end_phase + (scaled >> proportional_shift)) & MASK32
 
     def skip(self):
         self.phase = (self.phase + SEGMENT_SAMPLES * (self.integrator + self.last_aid)) & MASK32

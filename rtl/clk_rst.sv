@@ -23,6 +23,9 @@ module clk_rst (
   output logic       rst_samp_run_n,
   output logic       rst_samp_pointer_n,
 
+  // sample side running, in the pointer's reset domain
+  output logic       samp_run,
+
   // sample side out of reset, seen by the core
   output logic       samp_active,
 
@@ -40,6 +43,8 @@ module clk_rst (
   logic lnk_sync_n;
   logic samp_run_sync_n;
   logic samp_pointer_sync_n;
+  logic samp_run_catch_n;
+  logic samp_run_q;
 
   // The hold is a core register, so it asserts the sample-domain reset
   // asynchronously and releases it through the sample synchronizer. In test
@@ -74,6 +79,31 @@ module clk_rst (
     .d     (1'b1),
     .q     (samp_pointer_sync_n)
   );
+
+  // The packer and the FIFO's write side are reset by the chip reset alone
+  // and stop on this flag, which changes only on clk_samp edges, so no
+  // flip-flop that writes the FIFO sees the restart's asynchronous edge.
+  // The catch flip-flop holds a restart that comes while the clock is
+  // stopped; the flag takes it on the next edge, and is the one flip-flop
+  // that synchronizes it, with a whole clk_samp period to settle. Its
+  // release comes two edges after the request's, like rst_samp_run_n's.
+  always_ff @(posedge clk_samp or negedge samp_run_request_n) begin
+    if (!samp_run_request_n) begin
+      samp_run_catch_n <= 1'b0;
+    end else begin
+      samp_run_catch_n <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_samp or negedge rst_n) begin
+    if (!rst_n) begin
+      samp_run_q <= 1'b0;
+    end else begin
+      samp_run_q <= samp_run_catch_n;
+    end
+  end
+
+  assign samp_run = samp_run_q;
 
   // pins straight to the flip-flops in test mode
   assign rst_core_n = test_mode ? rst_n : core_sync_n;

@@ -158,12 +158,16 @@ module dl_ctrl
       end
       if (sample_state != SAMPLE_RUN) begin
         watchdog_armed <= 1'b0;
-      end else if (fifo_valid) begin
+      end else if (fifo_valid && !fifo_discard) begin
         watchdog_armed <= 1'b1;
       end
 
       case (sample_state)
+        // Words written after the restart's discard, the last word of the
+        // old epoch on the first edge of a clock that stopped, are discarded
+        // until the sample side is running, and once more as it starts.
         SAMPLE_WAIT: begin
+          fifo_discard <= 1'b1;
           if (samp_active) begin
             sample_state <= SAMPLE_RUN;
           end
@@ -229,7 +233,7 @@ module dl_ctrl
   logic [3:0]  epoch;
   logic        wr_segment_done;
 
-  assign write_take = slot == 3'd4 && fifo_valid && sample_state == SAMPLE_RUN && !restart;
+  assign write_take = slot == 3'd4 && fifo_valid && !fifo_discard && sample_state == SAMPLE_RUN && !restart;
   assign fifo_pop = write_take;
   assign wr_segment_done = wr_remaining <= 15'd16;
   assign wr_tag = {epoch, wr_number};

@@ -78,7 +78,7 @@ module lnk_proto
   localparam logic [9:0] TIMEOUT_LAST = 10'd1023;
 
   localparam logic [31:0] GAIN_MASK  = 32'h1F1F1F1F;
-  localparam logic [31:0] GAIN_RESET = 32'h10081008;
+  localparam logic [31:0] GAIN_RESET = 32'h0E050E05;
   localparam logic [23:0] LOCK_RESET = 24'h000400;
   localparam logic [14:0] LAGS_RESET = {3'd4, 3'd3, 3'd2, 3'd0, 3'd1};
 

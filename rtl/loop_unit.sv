@@ -110,6 +110,7 @@ module loop_unit
   logic [31:0] loop_phase;
   logic [31:0] loop_integrator;
   logic [31:0] loop_aid;
+  logic [15:0] loop_fraction;
   logic [3:0]  loop_lock;
   logic        skipping;
 
@@ -135,7 +136,7 @@ module loop_unit
     .en        (memory_enable),
     .we        (memory_write),
     .addr      (memory_address),
-    .wdata     (memory_high ? {loop_aid, 28'd0, loop_lock} : {loop_phase, loop_integrator}),
+    .wdata     (memory_high ? {loop_aid, loop_fraction, 12'd0, loop_lock} : {loop_phase, loop_integrator}),
     .rdata     (memory_rdata)
   );
 
@@ -212,8 +213,13 @@ module loop_unit
   logic [31:0] multiplier;
   logic        multiply_busy;
   logic [63:0] product;
+  logic [4:0]  gain_kp;
+  logic [4:0]  gain_ki;
+  logic [23:0] gain_lock_thresh;
   logic [4:0]  shift;
-  logic [31:0] shifted_error;
+  logic [47:0] shifted_error;
+  logic [16:0] fraction_sum;
+  logic        carry_in;
   logic [31:0] augend;
   logic [31:0] addend;
   logic [15:0] low_sum;
@@ -221,22 +227,37 @@ module loop_unit
   logic [31:0] sum;
   logic        sum_ready;
 
-  // loop gain shifts
-  always_comb begin
-    if (state == S_INTEGRATE) begin
-      shift = chip_loop ? loop_gain[28:24] : loop_gain[12:8];
-    end else begin
-      shift = chip_loop ? loop_gain[20:16] : loop_gain[4:0];
+  // Each loop's update takes its shifts, and the carrier loop's its lock
+  // threshold, from LOOP_GAIN and LOCK_THRESH as they stand in the first
+  // cycle of S_READ, so a register write never splits one update.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_kp <= '0;
+      gain_ki <= '0;
+      gain_lock_thresh <= '0;
+    end else if (state == S_READ && step == 3'd0) begin
+      gain_kp <= chip_loop ? loop_gain[20:16] : loop_gain[4:0];
+      gain_ki <= chip_loop ? loop_gain[28:24] : loop_gain[12:8];
+      gain_lock_thresh <= lock_thresh;
     end
   end
 
+  assign shift = state == S_INTEGRATE ? gain_ki : gain_kp;
+
+  // The error times 2^16, shifted right: bits 31:0 are the phase step in
+  // 2^-32 cycle, bits 47:16 the integrator step in 2^-32 cycle per sample
+  // and bits 15:0 its fraction.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shifted_error <= '0;
     end else begin
-      shifted_error <= $signed(dump_word) >>> shift;
+      shifted_error <= $signed({dump_word, 16'd0}) >>> shift;
     end
   end
+
+  // The integrator's fraction carries into its low bit.
+  assign fraction_sum = {1'b0, loop_fraction} + {1'b0, shifted_error[15:0]};
+  assign carry_in = state == S_INTEGRATE && fraction_sum[16];
 
   // shared adder operands
   always_comb begin
@@ -251,11 +272,11 @@ module loop_unit
         addend = product[31:0];
       end
       S_INTEGRATE: begin
-        addend = shifted_error;
+        addend = shifted_error[47:16];
       end
       S_STEP: begin
         augend = loop_phase;
-        addend = shifted_error;
+        addend = shifted_error[31:0];
       end
       default: begin
       end
@@ -270,7 +291,7 @@ module loop_unit
       low_carry <= 1'b0;
       low_sum <= '0;
     end else begin
-      {low_carry, low_sum} <= augend[15:0] + addend[15:0];
+      {low_carry, low_sum} <= augend[15:0] + addend[15:0] + 16'(carry_in);
     end
   end
 
@@ -321,7 +342,7 @@ module loop_unit
     if (!rst_n) begin
       lock_strong <= 1'b0;
     end else begin
-      lock_strong <= magnitude_i >= lock_thresh && {1'b0, magnitude_i} > {magnitude_q, 1'b0};
+      lock_strong <= magnitude_i >= gain_lock_thresh && {1'b0, magnitude_i} > {magnitude_q, 1'b0};
     end
   end
 
@@ -591,7 +612,7 @@ module loop_unit
               state <= S_STORE_AID;
             end
             OP_UPDATE: begin
-              state <= chip_loop ? S_FETCH : S_LOCK;
+              state <= chip_loop ? S_STORE_AID : S_LOCK;
             end
             default: begin
               chip_loop <= 1'b1;
@@ -623,6 +644,10 @@ module loop_unit
             OP_CONTEXT: begin
               chip_loop <= 1'b1;
               state <= chip_loop ? S_LOAD : S_READ;
+            end
+            OP_UPDATE: begin
+              chip_loop <= 1'b1;
+              state <= chip_loop ? S_FETCH : S_READ;
             end
             default: begin
               chip_loop <= 1'b1;
@@ -735,6 +760,18 @@ module loop_unit
       loop_aid <= read_word[63:32];
     end else if (state == S_SCALE) begin
       loop_aid <= product[55:24];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_fraction <= '0;
+    end else if (start_register) begin
+      loop_fraction <= '0;
+    end else if (load_second) begin
+      loop_fraction <= read_word[31:16];
+    end else if (state == S_INTEGRATE && sum_ready) begin
+      loop_fraction <= fraction_sum[15:0];
     end
   end
 

@@ -5,8 +5,8 @@
 module samp_capture (
   // sample clock domain
   input  logic        clk_samp,
-  input  logic        rst_samp_n,
   input  logic        rst_pointer_n,
+  input  logic        samp_run,
   input  logic [1:0]  samp_i,
   input  logic [1:0]  samp_q,
 
@@ -24,11 +24,18 @@ module samp_capture (
   // Input registers
   // =========================================================================
 
+  // Every flip-flop here is reset by the chip reset alone. A restart stops
+  // the packer through samp_run, which changes only on clk_samp edges, so
+  // the FIFO's write enable and word never change inside its flip-flops'
+  // setup and hold window.
   logic [3:0] sample;
   logic       sample_valid;
 
-  always_ff @(posedge clk_samp or negedge rst_samp_n) begin
-    if (!rst_samp_n) begin
+  always_ff @(posedge clk_samp or negedge rst_pointer_n) begin
+    if (!rst_pointer_n) begin
+      sample <= '0;
+      sample_valid <= 1'b0;
+    end else if (!samp_run) begin
       sample <= '0;
       sample_valid <= 1'b0;
     end else begin
@@ -48,10 +55,13 @@ module samp_capture (
   logic [3:0]  sample_count;
   logic        word_done;
 
-  assign word_done = sample_valid && sample_count == 4'd15;
+  assign word_done = samp_run && sample_valid && sample_count == 4'd15;
 
-  always_ff @(posedge clk_samp or negedge rst_samp_n) begin
-    if (!rst_samp_n) begin
+  always_ff @(posedge clk_samp or negedge rst_pointer_n) begin
+    if (!rst_pointer_n) begin
+      packed_samples <= '0;
+      sample_count <= '0;
+    end else if (!samp_run) begin
       packed_samples <= '0;
       sample_count <= '0;
     end else if (sample_valid) begin

@@ -32,6 +32,7 @@ module trk_core
   logic       rst_lnk_n;
   logic       rst_samp_run_n;
   logic       rst_samp_pointer_n;
+  logic       samp_run;
   logic       samp_active;
   logic       core_hold;
   logic [3:0] eng_clk_en;
@@ -53,6 +54,7 @@ module trk_core
     .rst_lnk_n          (rst_lnk_n),
     .rst_samp_run_n     (rst_samp_run_n),
     .rst_samp_pointer_n (rst_samp_pointer_n),
+    .samp_run           (samp_run),
     .samp_active        (samp_active),
     .clk_eng            (clk_eng),
     .clk_loop           (clk_loop)
@@ -70,8 +72,8 @@ module trk_core
 
   samp_capture u_samp_capture (
     .clk_samp       (clk_samp),
-    .rst_samp_n     (rst_samp_run_n),
     .rst_pointer_n  (rst_samp_pointer_n),
+    .samp_run       (samp_run),
     .samp_i         (samp_i),
     .samp_q         (samp_q),
     .clk            (clk_core),

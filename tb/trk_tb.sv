@@ -61,7 +61,7 @@ module trk_tb;
   localparam logic [7:0] REG_CH_CHIP_RATE   = 8'h30;
 
   localparam logic [31:0] ID_VALUE          = 32'h54524B00;
-  localparam logic [31:0] LOOP_GAIN_RESET   = 32'h10081008;
+  localparam logic [31:0] LOOP_GAIN_RESET   = 32'h0E050E05;
   localparam logic [31:0] LOCK_THRESH_RESET = 32'h00000400;
 
   // aiding scale factors
@@ -788,9 +788,11 @@ module trk_tb;
 
   logic [31:0] car_phase  [CHANNELS];
   logic [31:0] car_rate   [CHANNELS];
+  logic [15:0] car_frac   [CHANNELS];
   logic [31:0] car_aid    [CHANNELS];
   logic [31:0] chip_phase [CHANNELS];
   logic [31:0] chip_rate  [CHANNELS];
+  logic [15:0] chip_frac  [CHANNELS];
   logic [31:0] chip_aid   [CHANNELS];
   int          lock_count [CHANNELS];
   logic [31:0] ch_cfg     [CHANNELS];
@@ -904,9 +906,11 @@ module trk_tb;
     ch_cfg[channel] = config_value;
     car_phase[channel] = 0;
     car_rate[channel] = carrier;
+    car_frac[channel] = 0;
     car_aid[channel] = 0;
     chip_phase[channel] = 0;
     chip_rate[channel] = chip;
+    chip_frac[channel] = 0;
     chip_aid[channel] = 0;
     lock_count[channel] = 0;
   endfunction
@@ -962,7 +966,8 @@ module trk_tb;
     logic [31:0] carrier_step, chip_step, carrier_end, chip_end;
     logic [7:0] flags;
     bit skipped;
-    int carrier_integral, carrier_proportional, chip_integral, chip_proportional;
+    longint carrier_integral, carrier_proportional, chip_integral, chip_proportional;
+    logic [47:0] integral;
 
     tag = field(1, 2);
     channel = rx_packet[3];
@@ -1017,15 +1022,18 @@ module trk_tb;
       carrier_end = car_phase[channel] + SEGMENT_SAMPLES * carrier_step;
       chip_end = chip_phase[channel] + SEGMENT_SAMPLES * chip_step;
 
-      // loop update, with the shifts taken on signed values
-      carrier_integral = sum_q[0] >>> loop_gain[12:8];
-      carrier_proportional = sum_q[0] >>> loop_gain[4:0];
-      chip_integral = sum_q[1] >>> loop_gain[28:24];
-      chip_proportional = sum_q[1] >>> loop_gain[20:16];
-      car_rate[channel] += carrier_integral;
-      car_phase[channel] = carrier_end + carrier_proportional;
-      chip_rate[channel] += chip_integral;
-      chip_phase[channel] = chip_end + chip_proportional;
+      // loop update, the error times 2^16 shifted as a signed value, the
+      // integrator with its 16-bit fraction
+      carrier_integral = (longint'(sum_q[0]) <<< 16) >>> loop_gain[12:8];
+      carrier_proportional = (longint'(sum_q[0]) <<< 16) >>> loop_gain[4:0];
+      chip_integral = (longint'(sum_q[1]) <<< 16) >>> loop_gain[28:24];
+      chip_proportional = (longint'(sum_q[1]) <<< 16) >>> loop_gain[20:16];
+      integral = {car_rate[channel], car_frac[channel]} + carrier_integral[47:0];
+      {car_rate[channel], car_frac[channel]} = integral;
+      car_phase[channel] = carrier_end + carrier_proportional[31:0];
+      integral = {chip_rate[channel], chip_frac[channel]} + chip_integral[47:0];
+      {chip_rate[channel], chip_frac[channel]} = integral;
+      chip_phase[channel] = chip_end + chip_proportional[31:0];
 
       // lock detector
       if (magnitude(sum_i[0]) >= int'(lock_thresh[23:0]) &&
