@@ -76,7 +76,10 @@
       "+test=deadline",
       "+test=deadline_busy",
       "+test=epoch_wrap",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=loop_pull_in",
+      "+test=gain_write",
+      "+test=stop_on_word"
     ]
   },
   "spec": "doc/spec.rst",

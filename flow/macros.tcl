@@ -71,7 +71,7 @@ proc snap {offset} {
 set pair_gap $row_height
 
 # Band B is the control band and keeps the plan's share of the free height
-# (410 of 1,070 um). Bands A and C share the rest. A configuration may give
+# (508 of 1,332 um). Bands A and C share the rest. A configuration may give
 # bands A and C their own heights (TRK_BAND_A, TRK_BAND_C, in um), and band
 # B then takes the rest.
 set free   [expr {$core_top - $core_bottom - 6 * $bank_height - 2 * $pair_gap}]
