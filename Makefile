@@ -16,7 +16,7 @@ TRK_ODB_FINAL = $(SIGNOFF_RESULT)/6_final.odb
 # Revision B, the ECO on revision A's layout (flow/revb.mk, variant revb)
 REVB_FINAL = build/trk/results/ihp-sg13g2/trk/revb
 
-.PHONY: ci ci-function ci-layout model-test model cases signoff-function xcheck \
+.PHONY: ci ci-function ci-layout model-test model cases rdc signoff-function xcheck \
 	scan-sim early signoff signoff-a signoff-b signoff-run signoff-run-revb signoff-s
 
 # ---------------------------------------------------------------------------
@@ -25,7 +25,7 @@ REVB_FINAL = build/trk/results/ihp-sg13g2/trk/revb
 
 # The sources' sign-off and the flow through global placement run side by
 # side.
-ci: model-test
+ci: model-test rdc
 	$(MAKE) --no-print-directory -j2 ci-function ci-layout
 
 ci-function:
@@ -44,6 +44,10 @@ model-test:
 
 cases:
 	$(PYTHON) model/gen_cases.py
+
+# restart-domain crossings into the sample side's chip-reset logic
+rdc:
+	$(PYTHON) tests/rdc/rdc_check.py --rtl rtl --work build/rdc
 
 # protocol models, outside CI
 model:
