@@ -43,7 +43,6 @@ module clk_rst (
   logic lnk_sync_n;
   logic samp_run_sync_n;
   logic samp_pointer_sync_n;
-  logic samp_run_catch_n;
   logic samp_run_q;
 
   // The hold is a core register, so it asserts the sample-domain reset
@@ -81,25 +80,16 @@ module clk_rst (
   );
 
   // The packer and the FIFO's write side are reset by the chip reset alone
-  // and stop on this flag, which changes only on clk_samp edges, so no
-  // flip-flop that writes the FIFO sees the restart's asynchronous edge.
-  // The catch flip-flop holds a restart that comes while the clock is
-  // stopped; the flag takes it on the next edge, and is the one flip-flop
-  // that synchronizes it, with a whole clk_samp period to settle. Its
-  // release comes two edges after the request's, like rst_samp_run_n's.
-  always_ff @(posedge clk_samp or negedge samp_run_request_n) begin
-    if (!samp_run_request_n) begin
-      samp_run_catch_n <= 1'b0;
-    end else begin
-      samp_run_catch_n <= 1'b1;
-    end
-  end
-
+  // and run on this flag, which changes only on clk_samp edges, so no
+  // flip-flop that writes the FIFO sees the restart's asynchronous edge. The
+  // flag is the one flip-flop that takes the run reset as data, with a whole
+  // clk_samp period to settle. It rises one edge after the run reset's
+  // release, and the packer takes the sample register from then on.
   always_ff @(posedge clk_samp or negedge rst_n) begin
     if (!rst_n) begin
       samp_run_q <= 1'b0;
     end else begin
-      samp_run_q <= samp_run_catch_n;
+      samp_run_q <= samp_run_sync_n;
     end
   end
 

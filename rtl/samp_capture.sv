@@ -29,18 +29,12 @@ module samp_capture (
   // the FIFO's write enable and word never change inside its flip-flops'
   // setup and hold window.
   logic [3:0] sample;
-  logic       sample_valid;
 
   always_ff @(posedge clk_samp or negedge rst_pointer_n) begin
     if (!rst_pointer_n) begin
       sample <= '0;
-      sample_valid <= 1'b0;
-    end else if (!samp_run) begin
-      sample <= '0;
-      sample_valid <= 1'b0;
     end else begin
       sample <= {samp_i, samp_q};
-      sample_valid <= 1'b1;
     end
   end
 
@@ -55,7 +49,7 @@ module samp_capture (
   logic [3:0]  sample_count;
   logic        word_done;
 
-  assign word_done = samp_run && sample_valid && sample_count == 4'd15;
+  assign word_done = samp_run && sample_count == 4'd15;
 
   always_ff @(posedge clk_samp or negedge rst_pointer_n) begin
     if (!rst_pointer_n) begin
@@ -64,7 +58,7 @@ module samp_capture (
     end else if (!samp_run) begin
       packed_samples <= '0;
       sample_count <= '0;
-    end else if (sample_valid) begin
+    end else begin
       packed_samples <= {sample, packed_samples[59:4]};
       sample_count <= sample_count + 4'd1;
     end

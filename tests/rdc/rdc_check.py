@@ -19,12 +19,12 @@ SAMPLE_CLOCK = "clk_samp"
 RESTART_PORTS = ["rst_samp_n"]
 RESTART_REGISTERS = ["core_hold"]
 
-# samp_run_q is the sample side's run flag. It takes the catch flip-flop's
-# output with no logic between and has a whole clk_samp period to settle, so
+# samp_run_q is the sample side's run flag. It takes the run reset's second
+# stage with no logic between and has a whole clk_samp period to settle, so
 # the restart's asynchronous edge reaches the chip-reset logic only through
 # this one flip-flop, as a clean synchronous stop.
 SYNCHRONIZERS = {
-    "u_clk_rst.samp_run_q": "run flag, takes samp_run_catch_n directly",
+    "u_clk_rst.samp_run_q": "run flag, takes the run reset's second stage directly",
 }
 
 # Kit cells, elaborated as black boxes
