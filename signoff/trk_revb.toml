@@ -181,8 +181,8 @@ reason = "Gray-coded FIFO pointers of the sample FIFO and the two link byte FIFO
 [[crossing]]
 scheme = "reset"
 from = ["rst_samp_n"]
-to = ["u_core.u_clk_rst.u_samp_run_reset.q", "u_core.u_clk_rst.u_samp_run_reset.stage", "u_core.u_clk_rst.samp_run_catch_n"]
-reason = "the sample-domain reset pin, asserted asynchronously and released by the sample-domain synchronizer, and caught for the packer's clk_samp run flag"
+to = ["u_core.u_clk_rst.u_samp_run_reset.q", "u_core.u_clk_rst.u_samp_run_reset.stage"]
+reason = "the sample-domain reset pin, asserted asynchronously and released by the sample-domain synchronizer"
 
 [[crossing]]
 scheme = "reset"
