@@ -281,7 +281,7 @@ record that shows it.
        (clock slew 80.5 ps).
    * - S1
      - Derivative S with revision A's band shares at 434 rows leaves 211 um
-       below the loop SRAM (373 um in revision A), where the loop unit and
+       below the loop SRAM (366 um in revision A), where the loop unit and
        the host link sat and where runs r01 to r03 overflowed.
      - High
      - Band heights sized from each band's unit cell area at one density

@@ -67,15 +67,25 @@ listed below, or the order is free.
    * - ``CH_CFG`` written during a replay
      - Takes effect at the next context build of that channel. A pass
        already loaded keeps its lags and enable.
+   * - ``CH_CFG`` written during a skip
+     - Applies to the channels that the skip has not reached. The skip
+       takes them in the order 0 to 15.
    * - ``CH_CAR_RATE`` or ``CH_CHIP_RATE`` written while the channel is
        disabled
      - The loop restarts before the next context build.
    * - ``CH_CAR_RATE`` or ``CH_CHIP_RATE`` written while the channel is
-       enabled and its loop update is due
-     - The order is free. The restart and the update are each applied
-       whole, in either order.
+       enabled and its loop update or skip advance is due
+     - The order is free. The restart and the update or skip advance are
+       each applied whole, in either order.
    * - ``LOOP_GAIN`` or ``LOCK_THRESH`` written during a replay
      - Applies to the loop updates that start after the write.
+   * - Packets from the host
+     - Take effect in the order received, so a read after a write returns
+       the written value or a later one.
+   * - READ_REG or WRITE_REG of ``CH_CAR_RATE`` or ``CH_CHIP_RATE`` while
+       the loop unit has a job
+     - Waits for the job's end (up to 16 reports). Later packets wait
+       behind it, and ``lnk_rx_ready`` can be low meanwhile.
    * - Link bytes during ``rst_n``
      - Not taken, because ``lnk_rx_ready`` is low. A packet cut by the reset
        is lost, and the parser starts at a type byte after release.
@@ -85,8 +95,8 @@ listed below, or the order is free.
      - The replay runs to its end and reports. The segment being written is
        dropped, and an EVENT follows.
    * - Samples during a sample-domain restart
-     - Ignored until the sample side leaves reset. The first sample after
-       release is sample 0 of segment 0 of the new epoch.
+     - Ignored until the sample side leaves reset. Sample 0 of segment 0 of
+       the new epoch is placed as in the specification, section 3.6.
    * - REPORT, READ_DATA and EVENT ready together
      - Sent whole, one packet after another. The order between them is
        free.
@@ -99,11 +109,11 @@ any 500 us, which is the length of one segment.
 
 The limit protects the deadline of a segment whose first context build
 waits behind the update job of the previous segment's last pass
-(specification, section 3.5). Reports yield to read answers at packet
-boundaries, so each read answered during that job can hold it back by one
-``READ_DATA`` packet of 7 bytes, or 140 ns of link time. The table below
-compares the longest such delay with the head start that the job has over the
-next segment's last allowed commitment.
+(specification, section 3.5). Reports yield to read answers of registers
+0x00 to 0x1F at packet boundaries, so each read answered during that job can
+hold it back by one ``READ_DATA`` packet of 7 bytes, or 140 ns of link time.
+The table below compares the longest such delay with the head start that the
+job has over the next segment's last allowed commitment.
 
 ==============================================  ======================
 Item                                            Value

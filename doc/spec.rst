@@ -221,44 +221,69 @@ words have been written since the segment's first word, a margin of 8 words.
 At 52 cycles a word this is about 470 us after the segment ends. The count
 applies to the commitment to replay, which is made once the segment is
 complete and aided and no replay streams. The build of pass 0's contexts
-starts as soon as the segment is aided, the engines are free and the
-deadline has not passed, so it can end before the segment is complete. It
-takes 360 cycles (7 words), so a build that starts at the commitment still
-ends inside the margin. A
-next segment that is still not committed when the writer passes that count
-is skipped, and its channels report so (section 5.6).
+starts as soon as the segment is aided, the engines are free (no replay
+streams, or the running replay is in its last pass) and the deadline has not
+passed, so it can end before the segment is complete. It takes 360 cycles
+(7 words), so a build that starts at the commitment still ends inside the
+margin. A next segment that is still not committed when the writer passes
+that count is skipped, and its channels report so (section 5.6).
 
 A build can wait behind the loop unit's update job for the previous
 segment's last pass, which sends reports. Because the previous replay must
 itself have started by its own deadline, that job ends about 490 words
 before the next segment's last allowed commitment, so the wait normally
-costs nothing. Reports yield to register read answers at packet boundaries,
-so reads answered during that job delay it by one READ_DATA packet each. The
-host keeps its reads within the rate given in the Reedbuck-TRK Interface,
-section 3, which bounds that delay to less than a tenth of its head start.
+costs nothing. Reports yield to read answers of registers 0x00 to 0x1F at
+packet boundaries, so reads answered during that job delay it by one
+READ_DATA packet each. The host keeps its reads within the rate given in the
+Reedbuck-TRK Interface, section 3, which bounds that delay to less than a
+tenth of its head start.
 
 3.6 Sample-domain restart
 -------------------------
 
 A sample-domain restart is caused by ``rst_samp_n`` or by the core watchdog,
 which counts 104 core cycles without a FIFO word as a stopped sample clock.
-The sequence is the following.
+The watchdog is armed by the first word after ``rst_n`` and after each
+restart. The sequence is the following.
 
-1. The sample-side logic is reset asynchronously. It stops packing and
-   writing at once. The FIFO write pointer is not reset, so the Gray pointer
-   seen by the core never changes by more than one bit.
+1. The sample side's run reset is asserted at once. Its run flag takes the
+   reset on the next ``clk_samp`` edge, and packing and writing stop from the
+   edge after. The packer and the FIFO's write side are reset by
+   ``rst_n`` alone and stop on that flag, so their write enable and word
+   change only on ``clk_samp`` edges. The FIFO write pointer is not reset by
+   a restart, so the Gray pointer seen by the core never changes by more
+   than one bit.
 2. The core sees the request through a synchronizer, stops reading the FIFO,
    waits until the synchronized write pointer is stable, and discards the
-   FIFO's words by setting its read pointer equal to it.
-3. The segment being written is dropped. Complete segments that have not
-   started, and aiding not used by the running replay, are discarded. The epoch
-   increments and the segment number restarts at 0 with the next word written.
-   A running replay goes on to its end.
+   FIFO's words by setting its read pointer equal to it. It discards again
+   in every cycle until the sample side runs, which removes the old word
+   that a stopped clock writes on its first edge back.
+3. The segment being written is dropped. Complete segments whose replay has
+   not started, committed or not, and aiding not used by the running replay,
+   are discarded. The epoch increments and the segment number restarts at 0
+   with the next word written. A running replay, and a skip already decided,
+   go on to their end.
 4. The host gets an ``EVENT`` packet (section 4.5).
-5. The core releases its hold, and the sample side leaves reset two
-   ``clk_samp`` edges later, once ``rst_samp_n`` is high.
+5. The core releases its hold when the ``EVENT`` is queued, and the sample
+   side leaves reset two ``clk_samp`` edges later, once ``rst_samp_n`` is
+   high.
 
-While the sample side is held in reset, sample pins are ignored.
+Sample 0 of an epoch is the sample at the pins on the third ``clk_samp`` edge
+after the sample side's reset ends, that is after the later of ``rst_n`` or
+``rst_samp_n`` rising and the hold's release (``rst_samp_n`` released on a
+falling ``clk_samp`` edge makes the count exact). A host that keeps
+``rst_samp_n`` low until the ``EVENT`` has arrived places sample 0 by its
+rise. After a watchdog restart whose clock came back before the ``EVENT``,
+the host places sample 0 by a pulse of ``rst_samp_n``.
+
+A word enters the FIFO on the ``clk_samp`` edge after the one that takes its
+last sample, so the word whose last sample comes on the last edge before the
+clock stops never enters the epoch, and its segment is the one dropped. If
+``rst_samp_n`` is still low when ``rst_n`` ends, epoch 0 starts when it
+rises, and no ``EVENT`` is sent. A ``rst_samp_n`` pulse that comes before the
+sample side has left reset after a restart joins that restart, with no second
+``EVENT``, epoch step or count. While the sample side is held in reset,
+sample pins are ignored.
 
 4. Host Link
 ============
@@ -310,7 +335,14 @@ A packet with a wrong checksum, or whose type is not listed, is dropped and
 counted in ``LINK_ERRORS``. After an unknown type byte the parser discards
 bytes until none has arrived for 1,024 core cycles. A packet whose next byte
 has not arrived 1,024 core cycles after the previous one is truncated, dropped
-and counted.
+and counted. The gaps are counted only while the parser receives a packet,
+from the last byte it took, so a stall of the chip never truncates a packet.
+
+A host that abandons a packet waits at least 45 us before the next one. The
+bytes it sent can queue behind three accesses of ``CH_CAR_RATE`` or
+``CH_CHIP_RATE``, each served after a loop-unit job in turn. The update job
+of a segment's last pass, a skip and a context build take up to 33 us
+together at ``LAGS`` 5, and the 1,024 core cycles add 7.7 us.
 
 4.4 Aiding
 ----------
@@ -320,7 +352,8 @@ Doppler D as a 24-bit two's-complement number in units of 2^-32 cycle per
 sample. The loop unit holds aiding in two sets. An AIDING packet is dropped
 and counted when its tag is already held, when its tag is not pending, or
 when both sets are in use. A tag is pending when its epoch is the current one
-and its segment lies from the next segment to the segment being written.
+and its segment lies from the next segment to the segment being written, as
+``STATUS`` gives it.
 
 When a pass's context is built, the aiding is scaled to L2 in 64-bit
 arithmetic, with an arithmetic shift.
@@ -451,7 +484,9 @@ Address    Name            Type  Reset           Fields
 0x01       LOOP_GAIN       RW    0x0E050E05      4:0 carrier kp, 12:8 carrier ki,
                                                  20:16 chip kp, 28:24 chip ki
 0x02       LOCK_THRESH     RW    0x00000400      23:0 threshold
-0x03       STATUS          RO    0               15:0 tag being written, 31:16 tag of the last replay
+0x03       STATUS          RO    0               15:0 tag being written, the next segment's from the
+                                                 write of the previous segment's last word,
+                                                 31:16 tag of the last replay
 0x04       REPLAY_CYCLES   RO    0               cycles of the last complete replay
 0x05       REPLAY_BUBBLES  RO    0               invalid pairs of the last complete replay
 0x06       LINK_ERRORS     RO    0               7:0 checksum, 15:8 unknown type, 23:16 truncated,
@@ -559,25 +594,26 @@ and a 70 um seal-ring offset), and a 50 um gap holds the core ring.
 
 The banks stand in two columns flush with the west and east core edges, in
 six rows from south to north. Bank b is in row b / 2, column b mod 2 (west,
-east). Every pin edge faces a logic band.
+east). Every pin edge faces a logic band. Rows 2 and 3, and rows 4 and 5,
+stand back to back with one cell row (3.78 um) between them.
 
 =====  ======  ===========  ==============  =========
 Row    Banks   Orientation  Bottom, um      Pins face
 =====  ======  ===========  ==============  =========
 1      0, 1    MX           370.44          Band A
 2      2, 3    R0           901.24          Band A
-3      4, 5    MX           1,020.02        Band B
-4      6, 7    R0           1,654.62        Band B
+3      4, 5    MX           1,023.80        Band B
+4      6, 7    R0           1,650.84        Band B
 5      8, 9    MX           1,773.40        Band C
 6      10, 11  R0           2,304.20        Band C
 =====  ======  ===========  ==============  =========
 
-Band B keeps 38% of the free height (516 um) and bands A and C 412 um each.
+Band B keeps 38% of the free height (508 um) and bands A and C 412 um each.
 The loop-state SRAM is R0 and flush east in band B, with its pins facing
 bank 5. Its back lies 78.26 um below bank 7's pin edge, a strip that holds
 bank 7's registers and is held to 30% cell density by a partial
 placement blockage, so that the rest of band B's east half is one region
-373 um high. The placer places the units within the bands by
+366 um high. The placer places the units within the bands by
 connectivity. The plan's assignment of engines 0 and 1 to band A and 2 and
 3 to band C is not enforced, since the flat netlist names only the
 registers of each unit.
@@ -764,7 +800,7 @@ bank columns (211.36 um wide, 0.15 mm2 beside the bank rows) is not
 counted in the band area, so the cells that the placer puts there lower
 the bands' fill below that density.
 
-Band B's east region below the loop SRAM is 293.8 um high, against 373 um
+Band B's east region below the loop SRAM is 293.8 um high, against 366 um
 in revision A. The loop unit and the host link (245,873 um2) cannot fit in
 it at that density in either die, and in revision A they already spread
 into band A. In S they spread west across band B. A floorplan that kept
