@@ -76,10 +76,7 @@
       "+test=deadline",
       "+test=deadline_busy",
       "+test=epoch_wrap",
-      "+test=test_mode",
-      "+test=loop_pull_in",
-      "+test=gain_write",
-      "+test=stop_on_word"
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

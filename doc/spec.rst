@@ -444,13 +444,14 @@ sample (C = (-204,600, +409,200), A = 457,500).
 Setting    kp  ki  A          sqrt(beta)     Damping  B_L
 =========  ==  ==  =========  =============  =======  ======
 Reset      5   14  512        0.00097        0.79     1.07 Hz
-Full sum   8   10  457,500    0.116          0.71     123 Hz
+Full sum   8   11  457,500    0.082          1.03     104 Hz
 =========  ==  ==  =========  =============  =======  ======
 
 The carrier wipe-off works in 45-degree steps, so a signal whose phase does
 not move against the NCO within a segment gives sums at a few angles only.
 The full-sum setting pulls samples of constant +1+3j in from 117 degrees to
--10 degrees within 12 updates, and the lock count then rises.
+-9 degrees within 14 updates, and the lock count then rises to 15 and the
+channel stays locked.
 
 5.4 Lock detector
 -----------------

@@ -174,6 +174,9 @@ module trk_tb;
   int  stream_seed   = 0;
   real stream_tone   = 0.0131;
 
+  // A stream of this seed holds +1+3j at every sample.
+  localparam int CONSTANT_SEED = -2;
+
   function automatic logic [3:0] hash_nibble(input int seed, input int index, input int salt);
     logic [31:0] value;
     value = index * 32'h9E3779B1 + seed * 32'h85EBCA6B + salt * 32'hC2B2AE35;
@@ -198,6 +201,8 @@ module trk_tb;
     logic [3:0] first, second;
     if (index < 0)
       return 4'h0;
+    if (seed == CONSTANT_SEED)
+      return 4'b0001;
     if (seed < 0)
       return (index / WORD_SAMPLES < MAX_WORDS) ?
              case_words[index / WORD_SAMPLES][4 * (index % WORD_SAMPLES) +: 4] : 4'h0;
@@ -291,6 +296,7 @@ module trk_tb;
   logic [7:0] rx_packet [64];
   int         rx_fill   = 0;
   int         rx_length = 0;
+  real        rx_first_time = 0.0;
 
   function automatic int report_length();
     return 20 + 6 * lags;
@@ -344,6 +350,7 @@ module trk_tb;
 
   function automatic void receive_byte(input logic [7:0] value);
     if (rx_fill == 0) begin
+      rx_first_time = $realtime;
       case (value)
         REPORT:    rx_length = report_length();
         READ_DATA: rx_length = 7;
@@ -395,6 +402,8 @@ module trk_tb;
   int report_faults [int];
   int report_skips [int];
   real report_times [int];
+  real report_starts [int];
+  real event_starts [$];
   real answer_times [$];
   real aiding_time = 0.0;
 
@@ -421,6 +430,12 @@ module trk_tb;
   // checking modes
   bit model_mode = 1'b0;
   bit track_mode = 1'b0;
+  bit pull_mode  = 1'b0;
+  bit gain_mode  = 1'b0;
+
+  // epoch whose sample origin is found from its first report
+  int align_epoch = -1;
+  int align_limit = 0;
 
   // expected events in tracking mode
   logic [7:0]  event_codes [$];
@@ -476,6 +491,7 @@ module trk_tb;
       REPORT: begin
         received_reports++;
         report_times[field(1, 2) * CHANNELS + rx_packet[3]] = $realtime;
+        report_starts[field(1, 2) * CHANNELS + rx_packet[3]] = rx_first_time;
         if (rx_packet[4][1])
           report_skips[field(1, 2)] = 1;
         if (report_tags.exists(field(1, 2)))
@@ -484,11 +500,18 @@ module trk_tb;
           report_tags[field(1, 2)] = 1;
         if (model_mode)
           model_match();
+        if (track_mode && align_epoch >= 0)
+          align_report();
         if (track_mode)
           track_report();
+        if (pull_mode)
+          pull_report();
+        if (gain_mode)
+          gain_report();
       end
       EVENT: begin
         received_events++;
+        event_starts.push_back(rx_first_time);
         note(describe_received());
         if (model_mode)
           model_match();
@@ -801,6 +824,7 @@ module trk_tb;
 
   int          epoch = 0;
   int          epoch_seed [16];
+  int          epoch_shift [16];
   logic [23:0] aiding_table [int];
   int          segment_plan [int];
   int          segment_seen [int];
@@ -1017,7 +1041,7 @@ module trk_tb;
 
       // pass
       segment = tag[11:0];
-      load_segment(epoch_seed[tag[15:12]], segment, 0);
+      load_segment(epoch_seed[tag[15:12]], segment, epoch_shift[tag[15:12]]);
       correlate(car_phase[channel], carrier_step, chip_phase[channel], chip_step, ch_cfg[channel]);
       carrier_end = car_phase[channel] + SEGMENT_SAMPLES * carrier_step;
       chip_end = chip_phase[channel] + SEGMENT_SAMPLES * chip_step;
@@ -1061,7 +1085,7 @@ module trk_tb;
     for (int shift = -4; shift <= 4; shift++) begin
       if (shift == 0)
         continue;
-      load_segment(epoch_seed[tag[15:12]], tag[11:0], shift);
+      load_segment(epoch_seed[tag[15:12]], tag[11:0], epoch_shift[tag[15:12]] + shift);
       correlate(carrier_start, carrier_step, chip_start, chip_step, ch_cfg[channel]);
       if (sums_match())
         note($sformatf("the sums of channel %0d match samples shifted by %0d", channel, shift));
@@ -1346,7 +1370,7 @@ module trk_tb;
   // Finish
   // =========================================================================
 
-  task automatic finish_bench();
+  task automatic end_checks();
     if (rx_fill != 0)
       fail($sformatf("a packet of type %02h stopped after %0d bytes", rx_packet[0], rx_fill));
     if (model_mode)
@@ -1354,6 +1378,10 @@ module trk_tb;
     if (track_mode && event_codes.size() != 0)
       fail($sformatf("%0d expected events never arrived, first code %02h tag %04h",
                      event_codes.size(), event_codes[0], event_tags[0]));
+  endtask
+
+  task automatic finish_bench();
+    end_checks();
     $display("%t  test %s: %0d packets, %0d reports, %0d events, %0d errors", $realtime, test_name,
              received_packets, received_reports, received_events, error_count);
     if (error_count == 0)
@@ -2225,15 +2253,765 @@ module trk_tb;
     end
   endtask
 
+  // =========================================================================
+  // Timed host packets
+  // =========================================================================
+
+  function automatic void aiding_values_build(input logic [15:0] tag, input logic [23:0] values [CHANNELS]);
+    packet_begin(AIDING);
+    packet_add(tag, 2);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      packet_add(values[channel], 3);
+      aiding_table[tag * CHANNELS + channel] = values[channel];
+    end
+    packet_close();
+  endfunction
+
+  // The checksum byte is held until the epoch has taken a number of samples.
+  task automatic send_aiding_values(input logic [15:0] tag, input logic [23:0] values [CHANNELS],
+                                    input int samples);
+    wait_samples(samples - 4 * WORD_SAMPLES);
+    link_acquire();
+    aiding_values_build(tag, values);
+    packet_queue(packet_size - 1);
+    link_send_queue();
+    if (stream_taken >= samples)
+      fail($sformatf("aiding %04h: sample %0d passed before its last byte", tag, samples));
+    while (stream_taken < samples)
+      @(link_edge);
+    host_queue.push_back(packet_bytes[packet_size - 1]);
+    link_send_queue();
+    link_release();
+  endtask
+
+  // Two register writes back to back. The first one's last byte is held so
+  // that the chip takes the second one's last byte on the clk_lnk edge
+  // nearest a given time, seven edges after the first one's.
+  task automatic write_pair_at(input logic [7:0] first_address, input logic [31:0] first_data,
+                               input logic [7:0] second_address, input logic [31:0] second_data,
+                               input real when, output real first_taken, output real second_taken);
+    logic [7:0] second [7];
+    real first_when;
+    int target;
+
+    first_when = when - 7 * LINK_PERIOD;
+    while ($realtime < first_when - 2000.0)
+      @(link_edge);
+    link_acquire();
+    packet_begin(WRITE_REG);
+    packet_add(second_address, 1);
+    packet_add(second_data, 4);
+    packet_close();
+    for (int index = 0; index < 7; index++)
+      second[index] = packet_bytes[index];
+    packet_begin(WRITE_REG);
+    packet_add(first_address, 1);
+    packet_add(first_data, 4);
+    packet_close();
+    packet_queue(6);
+    link_send_queue();
+    if ($realtime >= first_when - 1.5 * LINK_PERIOD)
+      fail($sformatf("register writes meant for %0.1f ns start too late", when));
+    while ($realtime < first_when - 1.5 * LINK_PERIOD)
+      @(link_edge);
+
+    host_queue.push_back(packet_bytes[6]);
+    for (int index = 0; index < 7; index++)
+      host_queue.push_back(second[index]);
+    target = host_taken + 1;
+    while (host_taken < target)
+      @(link_edge);
+    first_taken = $realtime;
+    link_send_queue();
+    second_taken = $realtime;
+    link_release();
+  endtask
+
+  function automatic int sum_field(input int offset);
+    logic [23:0] value;
+    value = field(offset, 3);
+    return int'(signed'(value));
+  endfunction
+
+  // =========================================================================
+  // Loop pull-in
+  // =========================================================================
+
+  // Samples of constant +1+3j give the largest carrier sum, at 116.6 degrees
+  // with the NCO at rest. With the full-sum setting of LOOP_GAIN in both
+  // loops and zero aiding the test passes when all of the following hold:
+  //   every report of channel 0 equals the reference loops;
+  //   the report of segment 0 lies at 116.6 degrees;
+  //   the angle of C never rises from one report to the next;
+  //   from the report that follows 14 updates on, it lies within 11 degrees
+  //   of 0 (the specification gives -9 degrees);
+  //   the lock count then rises by one per report until the lock flag is
+  //   set, which happens before the last segment, and the flag stays set.
+  // The reference gives 116.6 degrees up to segment 4, 79.7 up to 8, 26.6 up
+  // to 13, -8.9 at 14 and -10.3 after it, and sets the lock flag at 21.
+  localparam logic [31:0] FULL_SUM_GAIN = 32'h0B080B08;
+  localparam int          PULL_SEGMENTS = 25;
+  localparam int          PULL_UPDATES  = 14;
+  localparam real         PULL_START    = 116.565;
+  localparam real         PULL_WINDOW   = 11.0;
+
+  real pull_angles [int];
+  int  pull_counts [int];
+  bit  pull_locked [int];
+
+  function automatic real angle_of(input int inphase, input int quadrature);
+    return $atan2(real'(quadrature), real'(inphase)) * 180.0 / 3.141592653589793;
+  endfunction
+
+  function automatic void pull_report();
+    int segment;
+    if (rx_packet[3] != 0 || field(1, 2) >= PULL_SEGMENTS)
+      return;
+    segment = field(1, 2);
+    pull_angles[segment] = angle_of(sum_field(13), sum_field(16));
+    pull_counts[segment] = rx_packet[4][7:4];
+    pull_locked[segment] = rx_packet[4][0];
+    note($sformatf("segment %04h: C (%0d, %0d) at %0.1f degrees, lock count %0d", segment, sum_field(13),
+                   sum_field(16), pull_angles[segment], pull_counts[segment]));
+  endfunction
+
+  task automatic test_loop_pull_in();
+    logic [23:0] zero [CHANNELS];
+    int locked_at;
+
+    track_mode = 1'b1;
+    pull_mode = 1'b1;
+    limit_us = $realtime / 1000.0 + 14000.0;
+    chip_reset(CONSTANT_SEED, -1);
+    read_id();
+    write_reg(REG_LOOP_GAIN, FULL_SUM_GAIN);
+    loop_gain = FULL_SUM_GAIN;
+    write_reg(REG_CH_CFG, 32'h00000001);
+    write_reg(REG_CH_CAR_RATE, 32'h0);
+    write_reg(REG_CH_CHIP_RATE, 32'h0);
+    configure_reference(0, 32'h00000001, 32'h0, 32'h0);
+
+    // zero aiding just after each segment's last sample
+    for (int channel = 0; channel < CHANNELS; channel++)
+      zero[channel] = 24'h0;
+    for (int segment = 0; segment < PULL_SEGMENTS; segment++) begin
+      segment_plan[tag_of(0, segment)] = PLAN_REPLAY;
+      send_aiding_values(tag_of(0, segment), zero, first_sample(segment + 1));
+    end
+    wait_reports(tag_of(0, PULL_SEGMENTS - 1), 1, 1000.0);
+    check_segments();
+
+    // angle of C
+    for (int segment = 0; segment < PULL_SEGMENTS; segment++)
+      if (!pull_angles.exists(segment)) begin
+        fail($sformatf("no REPORT of channel 0 for segment %04h", segment));
+        return;
+      end
+    if (pull_angles[0] < PULL_START - 0.05 || pull_angles[0] > PULL_START + 0.05)
+      fail($sformatf("segment 0000: carrier sum at %0.2f degrees, expected %0.2f", pull_angles[0], PULL_START));
+    for (int segment = 1; segment < PULL_SEGMENTS; segment++)
+      if (pull_angles[segment] > pull_angles[segment - 1] + 1.0e-6)
+        fail($sformatf("segment %04h: the carrier sum turns back from %0.1f to %0.1f degrees", segment,
+                       pull_angles[segment - 1], pull_angles[segment]));
+    for (int segment = PULL_UPDATES; segment < PULL_SEGMENTS; segment++)
+      if (pull_angles[segment] > PULL_WINDOW || pull_angles[segment] < -PULL_WINDOW)
+        fail($sformatf("segment %04h: after %0d loop updates the carrier sum lies at %0.1f degrees, not within %0.0f of 0, so the carrier loop has not pulled in",
+                       segment, segment, pull_angles[segment], PULL_WINDOW));
+
+    // lock count
+    locked_at = -1;
+    for (int segment = PULL_SEGMENTS - 1; segment >= 0; segment--)
+      if (pull_locked[segment])
+        locked_at = segment;
+    if (locked_at < 0 || locked_at >= PULL_SEGMENTS - 1) begin
+      fail($sformatf("the lock flag is not set before segment %04h, lock count %0d in its report",
+                     PULL_SEGMENTS - 1, pull_counts[PULL_SEGMENTS - 1]));
+    end else begin
+      note($sformatf("lock flag first set in the report of segment %04h", locked_at));
+      for (int segment = PULL_UPDATES; segment <= locked_at; segment++)
+        if (pull_counts[segment] != pull_counts[segment - 1] + 1)
+          fail($sformatf("segment %04h: lock count %0d after %0d, it must rise by one per report once pulled in",
+                         segment, pull_counts[segment], pull_counts[segment - 1]));
+      for (int segment = locked_at; segment < PULL_SEGMENTS; segment++)
+        if (!pull_locked[segment])
+          fail($sformatf("segment %04h: the lock flag fell after it was set, lock count %0d", segment,
+                         pull_counts[segment]));
+    end
+  endtask
+
+  // =========================================================================
+  // Register writes during loop updates
+  // =========================================================================
+
+  // From segment 1 on, one LOOP_GAIN write per segment is taken shortly
+  // before channel 0's REPORT, from 260 ns down to 70 ns ahead of its first
+  // byte in segments 1 to 20 and from 270 ns up to 440 ns in segments 21 to
+  // 38, so that the sweep crosses the start of both loop updates. A
+  // LOCK_THRESH write goes seven link cycles before it. Each loop update
+  // must take both shifts from one LOOP_GAIN value, the old or the new, the
+  // chip loop a value no older than the carrier loop's, and the carrier loop
+  // its threshold at the same moment as its shifts. The bench follows every
+  // course the updates could have taken and keeps those that the reports
+  // bear out, so a report that none explains names the torn update.
+  localparam int          GAIN_SEGMENTS = 40;
+  localparam int          GAIN_WRITES   = 38;
+  localparam int          GAIN_TURN     = 20;
+  localparam real         GAIN_FIRST_NS = 260.0;
+  localparam real         GAIN_STEP_NS  = 10.0;
+  localparam logic [31:0] GAIN_ODD      = 32'h06021709;
+  localparam logic [31:0] GAIN_EVEN     = 32'h07081D08;
+  localparam logic [31:0] THRESH_ODD    = 32'h00000000;
+  localparam logic [31:0] THRESH_EVEN   = 32'h00FFFFFF;
+
+  typedef struct {
+    logic [31:0] car_rate;
+    logic [15:0] car_frac;
+    logic [31:0] car_end;
+    int          car_error;
+    logic [31:0] chip_rate;
+    logic [15:0] chip_frac;
+    logic [31:0] chip_end;
+    int          chip_error;
+    int          lock;
+    int          thresh_new;
+  } gain_branch_t;
+
+  localparam int THRESH_EITHER = 2;
+
+  gain_branch_t gain_branches [$];
+  gain_branch_t gain_kept [$];
+  logic [31:0]  gain_after [int];
+  logic [31:0]  thresh_after [int];
+  real          gain_taken [int];
+  real          thresh_taken [int];
+  string        thresh_text [int];
+  int           gain_next = 0;
+  bit           gain_lost = 1'b0;
+  int           gain_old_count [3];
+  int           gain_new_count [3];
+  logic [31:0]  gain_car_end;
+  logic [31:0]  gain_chip_end;
+
+  function automatic logic [23:0] small_doppler(input int segment, input int channel);
+    int value;
+    value = (segment * 97 + channel * 61 + 7) * 131 % 41 - 20;
+    return value[23:0];
+  endfunction
+
+  // shift 0 carrier kp, 1 carrier ki, 2 chip kp, 3 chip ki
+  function automatic logic [4:0] shift_of(input logic [31:0] gain, input int index);
+    return gain[8 * index +: 5];
+  endfunction
+
+  // loop update of the specification, section 5.3
+  function automatic void loop_step(input logic [31:0] end_phase, input int error, input logic [4:0] kp,
+                                    input logic [4:0] ki, inout logic [31:0] rate, inout logic [15:0] fraction,
+                                    output logic [31:0] phase);
+    longint integral_step;
+    longint phase_step;
+    logic [47:0] integral;
+    integral_step = (longint'(error) <<< 16) >>> ki;
+    phase_step = (longint'(error) <<< 16) >>> kp;
+    integral = {rate, fraction} + integral_step[47:0];
+    {rate, fraction} = integral;
+    phase = end_phase + phase_step[31:0];
+  endfunction
+
+  // Apply the pending update with the given shifts and correlate the
+  // segment of the received report, which must agree in phases and sums.
+  function automatic bit gain_try(input gain_branch_t branch, input logic [4:0] shifts [4],
+                                  input logic [15:0] tag, output gain_branch_t result);
+    logic [31:0] rate, carrier_phase, chip_phase, carrier_step, chip_step;
+    logic [15:0] fraction;
+
+    result = branch;
+    rate = branch.car_rate;
+    fraction = branch.car_frac;
+    loop_step(branch.car_end, branch.car_error, shifts[0], shifts[1], rate, fraction, carrier_phase);
+    result.car_rate = rate;
+    result.car_frac = fraction;
+    rate = branch.chip_rate;
+    fraction = branch.chip_frac;
+    loop_step(branch.chip_end, branch.chip_error, shifts[2], shifts[3], rate, fraction, chip_phase);
+    result.chip_rate = rate;
+    result.chip_frac = fraction;
+
+    carrier_step = result.car_rate + scale_aid(aiding_table[tag * CHANNELS], CARRIER_SCALE);
+    chip_step = result.chip_rate + scale_aid(aiding_table[tag * CHANNELS], CHIP_SCALE);
+    correlate(carrier_phase, carrier_step, chip_phase, chip_step, ch_cfg[0]);
+    result.car_end = carrier_phase + SEGMENT_SAMPLES * carrier_step;
+    result.chip_end = chip_phase + SEGMENT_SAMPLES * chip_step;
+    result.car_error = sum_q[0];
+    result.chip_error = sum_q[1];
+    gain_car_end = result.car_end;
+    gain_chip_end = result.chip_end;
+    return field(5, 4) == result.car_end && field(9, 4) == result.chip_end && sums_match();
+  endfunction
+
+  function automatic int lock_after(input int count, input logic [31:0] thresh);
+    if (magnitude(sum_i[0]) >= int'(thresh[23:0]) && magnitude(sum_i[0]) > 2 * magnitude(sum_q[0]))
+      return count < 15 ? count + 1 : 15;
+    return count > 0 ? count - 1 : 0;
+  endfunction
+
+  function automatic void gain_keep(input gain_branch_t branch);
+    foreach (gain_kept[index])
+      if (gain_kept[index].car_rate == branch.car_rate && gain_kept[index].car_frac == branch.car_frac &&
+          gain_kept[index].car_end == branch.car_end && gain_kept[index].car_error == branch.car_error &&
+          gain_kept[index].chip_rate == branch.chip_rate && gain_kept[index].chip_frac == branch.chip_frac &&
+          gain_kept[index].chip_end == branch.chip_end && gain_kept[index].chip_error == branch.chip_error &&
+          gain_kept[index].lock == branch.lock) begin
+        if (gain_kept[index].thresh_new != branch.thresh_new)
+          gain_kept[index].thresh_new = THRESH_EITHER;
+        return;
+      end
+    gain_kept.push_back(branch);
+  endfunction
+
+  function automatic logic [31:0] gain_before(input int update);
+    return update > 0 ? gain_after[update - 1] : LOOP_GAIN_RESET;
+  endfunction
+
+  function automatic logic [31:0] thresh_before(input int update);
+    return update > 0 ? thresh_after[update - 1] : LOCK_THRESH_RESET;
+  endfunction
+
+  function automatic string value_text(input logic [31:0] value, input logic [31:0] old_value);
+    return value == old_value ? $sformatf("the old value %08h", value) : $sformatf("the new value %08h", value);
+  endfunction
+
+  // Name the way a report departs from every allowed course.
+  function automatic void gain_diagnose(input logic [15:0] tag, input int update);
+    logic [31:0] gain_old, gain_new;
+    logic [4:0] shifts [4];
+    gain_branch_t result;
+    string loops [2];
+    string text;
+
+    gain_old = gain_before(update);
+    gain_new = gain_after[update];
+    loops = '{"carrier", "chip"};
+    foreach (gain_branches[index])
+      for (int mixture = 0; mixture < 16; mixture++) begin
+        for (int shift = 0; shift < 4; shift++)
+          shifts[shift] = shift_of(mixture[shift] ? gain_new : gain_old, shift);
+        if (!gain_try(gain_branches[index], shifts, tag, result))
+          continue;
+        text = "";
+        for (int loop = 0; loop < 2; loop++)
+          if (mixture[2 * loop] != mixture[2 * loop + 1])
+            text = {text, $sformatf(" The %s loop update of segment %04h took ki from LOOP_GAIN %08h and kp from %08h.",
+                                    loops[loop], update, mixture[2 * loop + 1] ? gain_new : gain_old,
+                                    mixture[2 * loop] ? gain_new : gain_old)};
+        if (text != "")
+          text = {text, $sformatf(" The LOOP_GAIN write taken %0.0f ns before the REPORT of segment %04h tore it.",
+                                  report_starts[tag_of(0, update) * CHANNELS] - gain_taken[update], update)};
+        else if (mixture[0] && !mixture[2])
+          text = $sformatf(" The carrier loop of segment %04h took the new LOOP_GAIN and the chip loop after it the old one.",
+                           update);
+        else if (mixture[0] && gain_branches[index].thresh_new == 0)
+          text = $sformatf(" The carrier loop of segment %04h took the new LOOP_GAIN but the older LOCK_THRESH, written before it.",
+                           update);
+        else
+          text = $sformatf(" Its flags %02h fit no allowed lock decision of segment %04h (LOCK_THRESH %06h or %06h).",
+                           rx_packet[4], tag[11:0], thresh_before(tag[11:0]), thresh_after[tag[11:0]]);
+        fail($sformatf("%s:%s", describe_received(), text));
+        result.lock = rx_packet[4][7:4];
+        result.thresh_new = THRESH_EITHER;
+        gain_branches.delete();
+        gain_branches.push_back(result);
+        return;
+      end
+
+    for (int shift = 0; shift < 4; shift++)
+      shifts[shift] = shift_of(gain_old, shift);
+    void'(gain_try(gain_branches[0], shifts, tag, result));
+    fail($sformatf("%s matches no update of segment %04h with LOOP_GAIN %08h or %08h in both shifts:%s",
+                   describe_received(), update, gain_old, gain_new,
+                   report_mismatch(gain_car_end, gain_chip_end, rx_packet[4])));
+    note("the later reports of this test are not checked");
+    gain_lost = 1'b1;
+  endfunction
+
+  function automatic void gain_report();
+    logic [15:0] tag;
+    int segment;
+    int update;
+    logic [31:0] gain_old, gain_new, thresh_old, thresh_new;
+    logic [4:0] shifts [4];
+    gain_branch_t result;
+    bit carrier_took [2];
+    bit chip_took [2];
+    bit thresh_took [2];
+    string took [2];
+
+    tag = field(1, 2);
+    if (rx_packet[3] != 0 || tag[15:12] != 0 || tag[11:0] >= GAIN_SEGMENTS) begin
+      fail($sformatf("unexpected %s", describe_received()));
+      return;
+    end
+    segment = tag[11:0];
+    update = segment - 1;
+    if (segment != gain_next) begin
+      fail($sformatf("%s out of order, segment %04h was next", describe_received(), gain_next));
+      return;
+    end
+    gain_next++;
+    if (gain_lost)
+      return;
+    if (!aiding_table.exists(tag * CHANNELS)) begin
+      fail($sformatf("%s for a segment the bench sent no aiding for", describe_received()));
+      return;
+    end
+
+    // the pending update is that of the segment before
+    gain_old = gain_before(update);
+    gain_new = update >= 0 ? gain_after[update] : gain_old;
+    thresh_old = thresh_before(segment);
+    thresh_new = thresh_after[segment];
+    carrier_took = '{1'b0, 1'b0};
+    chip_took = '{1'b0, 1'b0};
+    thresh_took = '{1'b0, 1'b0};
+    gain_kept.delete();
+    load_segment(epoch_seed[0], segment, 0);
+    foreach (gain_branches[index])
+      for (int choice = 0; choice < 3; choice++) begin
+        bit carrier_new, chip_new;
+        carrier_new = choice == 2;
+        chip_new = choice >= 1;
+        if (choice > 0 && gain_old == gain_new)
+          continue;
+
+        // LOCK_THRESH is written first, so shifts from the new LOOP_GAIN
+        // come with the new threshold
+        if (carrier_new && gain_branches[index].thresh_new == 0)
+          continue;
+
+        for (int shift = 0; shift < 4; shift++)
+          shifts[shift] = shift_of((shift < 2 ? carrier_new : chip_new) ? gain_new : gain_old, shift);
+        if (!gain_try(gain_branches[index], shifts, tag, result))
+          continue;
+        for (int pick = 0; pick < 2; pick++) begin
+          gain_branch_t kept;
+          if (pick == 1 && thresh_old == thresh_new)
+            continue;
+          kept = result;
+          kept.lock = lock_after(gain_branches[index].lock, pick ? thresh_new : thresh_old);
+          if (flags_of(kept.lock, 1'b0) != rx_packet[4])
+            continue;
+          kept.thresh_new = thresh_old == thresh_new ? THRESH_EITHER : pick;
+          carrier_took[carrier_new] = 1'b1;
+          chip_took[chip_new] = 1'b1;
+          thresh_took[pick] = 1'b1;
+          gain_keep(kept);
+        end
+      end
+
+    if (gain_kept.size() == 0) begin
+      thresh_text[segment] = "a LOCK_THRESH not resolved";
+      gain_diagnose(tag, update);
+      return;
+    end
+    gain_branches = gain_kept;
+
+    // course taken
+    thresh_text[segment] = thresh_took[0] && thresh_took[1] ? "either LOCK_THRESH" :
+                           thresh_took[1] ? "the new LOCK_THRESH" : "the old LOCK_THRESH";
+    if (segment >= 1 && segment <= GAIN_WRITES && thresh_took[0] != thresh_took[1]) begin
+      if (thresh_took[0])
+        gain_old_count[2]++;
+      else
+        gain_new_count[2]++;
+    end
+    if (update >= 1 && update <= GAIN_WRITES) begin
+      for (int loop = 0; loop < 2; loop++) begin
+        bit old_taken, new_taken;
+        old_taken = loop ? chip_took[0] : carrier_took[0];
+        new_taken = loop ? chip_took[1] : carrier_took[1];
+        took[loop] = old_taken && new_taken ? "either" : new_taken ? "new" : "old";
+        if (old_taken && !new_taken)
+          gain_old_count[loop]++;
+        if (new_taken && !old_taken)
+          gain_new_count[loop]++;
+      end
+      note($sformatf("segment %04h: LOOP_GAIN %08h taken %0.0f ns and LOCK_THRESH %06h %0.0f ns before its REPORT; carrier loop %s, chip loop %s, lock decision with %s",
+                     update, gain_new, report_starts[tag_of(0, update) * CHANNELS] - gain_taken[update],
+                     thresh_after[update], report_starts[tag_of(0, update) * CHANNELS] - thresh_taken[update],
+                     took[0], took[1], thresh_text[update]));
+    end
+  endfunction
+
+  task automatic test_gain_write();
+    logic [23:0] dopplers [CHANNELS];
+    gain_branch_t start;
+    real predicted, offset, first_taken, second_taken;
+
+    gain_mode = 1'b1;
+    limit_us = $realtime / 1000.0 + 20600.0;
+    chip_reset(29, -1);
+    read_id();
+    write_reg(REG_CH_CFG, 32'h00000A01);
+    write_reg(REG_CH_CAR_RATE, 32'h01000000);
+    write_reg(REG_CH_CHIP_RATE, 32'h40000000);
+    ch_cfg[0] = 32'h00000A01;
+    start.car_rate = 32'h01000000;
+    start.car_frac = 0;
+    start.car_end = 0;
+    start.car_error = 0;
+    start.chip_rate = 32'h40000000;
+    start.chip_frac = 0;
+    start.chip_end = 0;
+    start.chip_error = 0;
+    start.lock = 0;
+    start.thresh_new = THRESH_EITHER;
+    gain_branches.push_back(start);
+    gain_old_count = '{0, 0, 0};
+    gain_new_count = '{0, 0, 0};
+
+    // register values after each segment's writes
+    gain_after[0] = LOOP_GAIN_RESET;
+    thresh_after[0] = LOCK_THRESH_RESET;
+    for (int segment = 1; segment < GAIN_SEGMENTS; segment++) begin
+      gain_after[segment] = segment > GAIN_WRITES ? gain_after[segment - 1] : segment % 2 ? GAIN_ODD : GAIN_EVEN;
+      thresh_after[segment] = segment > GAIN_WRITES ? thresh_after[segment - 1] :
+                              segment % 2 ? THRESH_ODD : THRESH_EVEN;
+    end
+
+    for (int segment = 0; segment < GAIN_SEGMENTS; segment++) begin
+      for (int channel = 0; channel < CHANNELS; channel++)
+        dopplers[channel] = small_doppler(segment, channel);
+      send_aiding_values(tag_of(0, segment), dopplers, first_sample(segment) + SEGMENT_SAMPLES / 2);
+      if (segment == 0 || segment > GAIN_WRITES)
+        continue;
+
+      // Each replay starts as its segment completes, so the REPORT moves on
+      // with the word that completes it.
+      if (!report_starts.exists(tag_of(0, segment - 1) * CHANNELS)) begin
+        fail($sformatf("no REPORT of segment %04h to time the writes of segment %04h by", segment - 1, segment));
+        finish_bench();
+      end
+      predicted = report_starts[tag_of(0, segment - 1) * CHANNELS] +
+                  WORD_SAMPLES * (last_word(segment) - last_word(segment - 1)) * SAMPLE_PERIOD;
+      offset = segment <= GAIN_TURN ? GAIN_FIRST_NS - GAIN_STEP_NS * (segment - 1) :
+                                      GAIN_FIRST_NS + GAIN_STEP_NS * (segment - GAIN_TURN);
+      write_pair_at(REG_LOCK_THRESH, thresh_after[segment], REG_LOOP_GAIN, gain_after[segment],
+                    predicted - offset, first_taken, second_taken);
+      thresh_taken[segment] = first_taken;
+      gain_taken[segment] = second_taken;
+    end
+    wait_reports(tag_of(0, GAIN_SEGMENTS - 1), 1, 1000.0);
+
+    // The sweep must meet each loop's update, and the lock decisions that
+    // the threshold decides, on both sides, or it proves nothing about the
+    // moment the values are taken.
+    note($sformatf("writes before the update starts: carrier loop %0d, chip loop %0d, lock decision %0d; after it: %0d, %0d, %0d",
+                   gain_new_count[0], gain_new_count[1], gain_new_count[2], gain_old_count[0], gain_old_count[1],
+                   gain_old_count[2]));
+    for (int loop = 0; loop < 3; loop++)
+      if (!gain_lost && (gain_old_count[loop] == 0 || gain_new_count[loop] == 0))
+        fail($sformatf("the register writes all fall on one side of the %s", loop == 2 ? "lock decisions" :
+                       loop ? "chip loop update" : "carrier loop update"));
+    expect_reg(REG_LINK_ERRORS, 0, "LINK_ERRORS after the register writes");
+  endtask
+
+  // =========================================================================
+  // Sample clock stopped on a complete word
+  // =========================================================================
+
+  // An epoch whose sample side left reset at a moment the ports do not show
+  // has its sample origin found from the sums of its first report.
+  function automatic void align_report();
+    logic [15:0] tag;
+    int channel;
+    logic [31:0] carrier_step, chip_step;
+
+    tag = field(1, 2);
+    channel = rx_packet[3];
+    if (tag[15:12] != align_epoch || channel >= CHANNELS || !aiding_table.exists(tag * CHANNELS + channel))
+      return;
+    align_epoch = -1;
+    carrier_step = car_rate[channel] + scale_aid(aiding_table[tag * CHANNELS + channel], CARRIER_SCALE);
+    chip_step = chip_rate[channel] + scale_aid(aiding_table[tag * CHANNELS + channel], CHIP_SCALE);
+    for (int shift = -RELEASE_EDGES; shift <= align_limit; shift++) begin
+      load_segment(epoch_seed[tag[15:12]], tag[11:0], shift);
+      correlate(car_phase[channel], carrier_step, chip_phase[channel], chip_step, ch_cfg[channel]);
+      if (sums_match()) begin
+        epoch_shift[tag[15:12]] = shift;
+        note($sformatf("epoch %0d starts at sample %0d of the stream counted from the clock's return",
+                       tag[15:12], shift));
+        return;
+      end
+    end
+    fail($sformatf("%s: no sample origin from %0d to %0d gives its sums", describe_received(), -RELEASE_EDGES,
+                   align_limit));
+  endfunction
+
+  // Stop clk_samp just after the edge that takes the sixteenth sample of the
+  // next word, which leaves the word complete but not yet in the FIFO. That
+  // word's segment is dropped.
+  task automatic stop_on_word(output real stopped);
+    int words;
+    logic [15:0] dropped;
+
+    words = stream_taken / WORD_SAMPLES + 1;
+    dropped = tag_of(epoch, (WORD_SAMPLES * words - 1) / SEGMENT_SAMPLES);
+    do begin
+      @(posedge clk_samp);
+      #0.5;
+    end while (stream_next < 0 || stream_taken < WORD_SAMPLES * words);
+    samp_running = 1'b0;
+    stopped = $realtime;
+    if (stream_taken != WORD_SAMPLES * words)
+      fail($sformatf("clk_samp stopped after sample %0d, not after word %0d", stream_taken, words));
+    stream_hold();
+    event_codes.push_back(EVENT_WATCHDOG);
+    event_tags.push_back(dropped);
+    note($sformatf("clk_samp stopped after the last sample of word %0d of epoch %0d", words - 1, epoch));
+  endtask
+
+  task automatic clock_return(input int seed);
+    epoch = (epoch + 1) % 16;
+    epoch_seed[epoch] = seed;
+    stream_release(seed, -1);
+    samp_running = 1'b1;
+  endtask
+
+  // The pulse starts just after the first edge of the returning clock, before
+  // the sample side leaves reset, so it joins the restart.
+  task automatic pulse_on_return(input real low, input int events, input int seed);
+    samp_running = 1'b1;
+    @(posedge clk_samp);
+    #2.0;
+    rst_samp_n = 1'b0;
+    wait_events(events, 20.0);
+    #(low);
+    @(posedge clk_samp);
+    #5.0;
+    rst_samp_n = 1'b1;
+    epoch = (epoch + 1) % 16;
+    epoch_seed[epoch] = seed;
+    stream_release(seed, -1);
+  endtask
+
+  task automatic epoch_start(input int set);
+    segment_plan[tag_of(epoch, 0)] = PLAN_REPLAY;
+    send_aiding(tag_of(epoch, 0), set, 1'b1);
+  endtask
+
+  task automatic epoch_end(input int number);
+    wait_reports(tag_of(number, 0), CHANNELS, 1200.0);
+    check_replay_cycles(tag_of(number, 0));
+  endtask
+
+  // The word completed on the last edge before the clock stops is written
+  // into the FIFO on the first edge after it returns, and must not reach the
+  // new epoch, whose first segment is checked against the reference. The
+  // clock comes back after the EVENT, alone and with a rst_samp_n pulse that
+  // joins the restart, and then before the EVENT, alone and with such a
+  // pulse.
+  task automatic test_stop_on_word();
+    real stopped;
+    real back;
+    logic [31:0] data;
+
+    track_mode = 1'b1;
+    limit_us = $realtime / 1000.0 + 4000.0;
+    chip_reset(91, -1);
+    read_id();
+    configure(16'hFFFF, 1'b1);
+
+    // after the EVENT
+    send_aiding(tag_of(0, 0), 3, 1'b0);
+    wait_samples(300 * WORD_SAMPLES);
+    stop_on_word(stopped);
+    wait_events(1, 20.0);
+    note($sformatf("EVENT begins %0.0f ns after clk_samp stopped", event_starts[0] - stopped));
+    #200.0;
+    clock_return(92);
+    wait_samples(8 * WORD_SAMPLES);
+    read_reg(REG_STATUS, data);
+    check_value("STATUS[15:0] after the watchdog", {16'h0, data[15:0]}, {16'h0, tag_of(1, 0)});
+    epoch_start(4);
+    epoch_end(1);
+
+    // after the EVENT, with a pulse
+    stop_on_word(stopped);
+    wait_events(2, 20.0);
+    #200.0;
+    pulse_on_return(1000.0, 2, 93);
+    wait_link_cycles(250);
+    if (received_events != 2)
+      fail("a rst_samp_n pulse before the sample side left reset gave an EVENT of its own");
+    epoch_start(5);
+
+    // Before the EVENT. Each stop falls in the update job that sends the
+    // reports of pass 0, and the EVENT waits for that job. The watchdog has
+    // fired and the FIFO has been discarded 104 core cycles, and at most 24
+    // more for the crossing, the write slot and the settling, after the last
+    // word that entered the FIFO 15 edges before the stop.
+    for (int round = 0; round < 2; round++) begin
+      wait_reports(tag_of(epoch, 0), 1, 1200.0);
+      stop_on_word(stopped);
+      back = (104 + 24) * core_period - 15 * SAMPLE_PERIOD + 100.0 + 200.0 * round;
+      #(back);
+      if (event_starts.size() != 2 + round || rx_fill != 0 && rx_packet[0] == EVENT)
+        fail($sformatf("the EVENT began before the clock came back %0.0f ns after the stop", back));
+      note($sformatf("clk_samp back %0.0f ns after the stop", back));
+      if (round == 0) begin
+        // sample origin found from the first report
+        clock_return(94 + round);
+        wait_events(3, 20.0);
+        align_epoch = epoch;
+        align_limit = stream_taken;
+        note($sformatf("EVENT complete %0d samples after the clock came back", stream_taken));
+      end else begin
+        // the host places sample 0
+        pulse_on_return(500.0, 4, 94 + round);
+      end
+      epoch_end(epoch - 1);
+      epoch_start(6 + round);
+    end
+    epoch_end(epoch);
+
+    check_segments();
+    expect_reg(REG_SEG_COUNTS, 32'h00040000, "SEG_COUNTS after four restarts");
+    expect_reg(REG_LINK_ERRORS, 0, "LINK_ERRORS after the restarts");
+  endtask
+
 
   // =========================================================================
   // Main
   // =========================================================================
 
+  // The bench has twelve runs, so the later tests follow an earlier one in
+  // its run, from a cleared bench state and a chip reset of their own.
+  task automatic next_test();
+    end_checks();
+    model_mode = 1'b0;
+    track_mode = 1'b0;
+    pull_mode = 1'b0;
+    gain_mode = 1'b0;
+    test_mode = 1'b0;
+    alignment_tried = 1'b0;
+    align_epoch = -1;
+    align_limit = 0;
+    received_packets = 0;
+    received_reports = 0;
+    received_events = 0;
+    report_starts.delete();
+    event_starts.delete();
+    report_times.delete();
+    clear_reference();
+    for (int number = 0; number < 16; number++)
+      epoch_shift[number] = 0;
+  endtask
+
   initial begin
     $timeformat(-6, 3, " us", 14);
     for (int channel = 0; channel < CHANNELS; channel++)
       ch_cfg[channel] = 0;
+    for (int number = 0; number < 16; number++)
+      epoch_shift[number] = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     note($sformatf("test %s, clk_core %0.3f ns", test_name, core_period));
@@ -2242,23 +3020,29 @@ module trk_tb;
       "rst_core":    test_rst_core();
       "rst_judge":   test_rst_judge();
       "rst_samp":    test_rst_samp();
-      "samp_stop":   test_samp_stop();
-      "aiding":      test_aiding();
-      "lags":        test_lags();
+      "samp_stop":   begin test_samp_stop(); next_test(); test_stop_on_word(); end
+      "aiding":      begin test_aiding(); next_test(); test_loop_pull_in(); end
+      "lags":        begin test_lags(); next_test(); test_gain_write(); end
       "link_errors": test_link_errors();
       "deadline":    test_deadline();
       "deadline_busy": test_deadline_busy();
       "epoch_wrap":  test_epoch_wrap();
       "test_mode":   test_test_mode();
+      "loop_pull_in": test_loop_pull_in();
+      "gain_write":  test_gain_write();
+      "stop_on_word": test_stop_on_word();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
   end
 
-  // watchdog
+  // watchdog, checked every microsecond, since a later test of the same run
+  // moves the limit
   initial begin
     void'($value$plusargs("limit_us=%f", limit_us));
-    #(limit_us * 1000.0);
+    #1.0;
+    while ($realtime < limit_us * 1000.0)
+      #1000.0;
     fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, limit_us));
     finish_bench();
   end
