@@ -2346,7 +2346,9 @@ module trk_tb;
   //   from the report that follows 14 updates on, it lies within 11 degrees
   //   of 0 (the specification gives -9 degrees);
   //   the lock count then rises by one per report until the lock flag is
-  //   set, which happens before the last segment, and the flag stays set.
+  //   set, which happens before the last segment, and the flag stays set;
+  //   a LOCK_THRESH written 4,096 above abs(C I) after that segment's report
+  //   makes the count fall by one per report in the next four.
   // The reference gives 116.6 degrees up to segment 4, 79.7 up to 8, 26.6 up
   // to 13, -8.9 at 14 and -10.3 after it, and sets the lock flag at 21.
   localparam logic [31:0] FULL_SUM_GAIN = 32'h0B080B08;
@@ -2354,10 +2356,12 @@ module trk_tb;
   localparam int          PULL_UPDATES  = 14;
   localparam real         PULL_START    = 116.565;
   localparam real         PULL_WINDOW   = 11.0;
+  localparam int          PULL_LOWER    = 4;
 
   real pull_angles [int];
   int  pull_counts [int];
   bit  pull_locked [int];
+  int  pull_inphase [int];
 
   function automatic real angle_of(input int inphase, input int quadrature);
     return $atan2(real'(quadrature), real'(inphase)) * 180.0 / 3.141592653589793;
@@ -2365,12 +2369,13 @@ module trk_tb;
 
   function automatic void pull_report();
     int segment;
-    if (rx_packet[3] != 0 || field(1, 2) >= PULL_SEGMENTS)
+    if (rx_packet[3] != 0 || field(1, 2) >= PULL_SEGMENTS + PULL_LOWER)
       return;
     segment = field(1, 2);
     pull_angles[segment] = angle_of(sum_field(13), sum_field(16));
     pull_counts[segment] = rx_packet[4][7:4];
     pull_locked[segment] = rx_packet[4][0];
+    pull_inphase[segment] = sum_field(13);
     note($sformatf("segment %04h: C (%0d, %0d) at %0.1f degrees, lock count %0d", segment, sum_field(13),
                    sum_field(16), pull_angles[segment], pull_counts[segment]));
   endfunction
@@ -2378,10 +2383,11 @@ module trk_tb;
   task automatic test_loop_pull_in();
     logic [23:0] zero [CHANNELS];
     int locked_at;
+    int threshold;
 
     track_mode = 1'b1;
     pull_mode = 1'b1;
-    limit_us = $realtime / 1000.0 + 14000.0;
+    limit_us = $realtime / 1000.0 + 16500.0;
     chip_reset(CONSTANT_SEED, -1);
     read_id();
     write_reg(REG_LOOP_GAIN, FULL_SUM_GAIN);
@@ -2399,6 +2405,17 @@ module trk_tb;
       send_aiding_values(tag_of(0, segment), zero, first_sample(segment + 1));
     end
     wait_reports(tag_of(0, PULL_SEGMENTS - 1), 1, 1000.0);
+
+    // a threshold just above abs(C I), with bits that abs(C I) lacks
+    threshold = pull_inphase[PULL_SEGMENTS - 1];
+    threshold = (threshold < 0 ? -threshold : threshold) + 4096;
+    write_reg(REG_LOCK_THRESH, threshold);
+    lock_thresh = threshold;
+    for (int segment = PULL_SEGMENTS; segment < PULL_SEGMENTS + PULL_LOWER; segment++) begin
+      segment_plan[tag_of(0, segment)] = PLAN_REPLAY;
+      send_aiding_values(tag_of(0, segment), zero, first_sample(segment + 1));
+    end
+    wait_reports(tag_of(0, PULL_SEGMENTS + PULL_LOWER - 1), 1, 1000.0);
     check_segments();
 
     // angle of C
@@ -2437,6 +2454,10 @@ module trk_tb;
           fail($sformatf("segment %04h: the lock flag fell after it was set, lock count %0d", segment,
                          pull_counts[segment]));
     end
+    for (int segment = PULL_SEGMENTS; segment < PULL_SEGMENTS + PULL_LOWER; segment++)
+      if (!pull_counts.exists(segment) || pull_counts[segment] != pull_counts[segment - 1] - 1)
+        fail($sformatf("segment %04h: the lock count does not fall by one under LOCK_THRESH %06h",
+                       segment, threshold));
   endtask
 
   // =========================================================================
