@@ -108,14 +108,16 @@ signoff-b:
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(REVB_FINAL)/6_final.odb SCAN_WORK=build/trk/scan_sim_revb || status=1; \
 	exit $$status
 
-# Checks run side by side; DRC and LVS take most of the time.
-SIGNOFF_JOBS ?= 8
+# Checks run side by side; DRC and LVS take most of the time. A whole run
+# after a change that moves the figures is made with SIGNOFF_FLAGS=--record.
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
 
 signoff-run:
-	$(SIGNOFF) run signoff/trk.toml -j $(SIGNOFF_JOBS) --out build/signoff/trk
+	$(SIGNOFF) run signoff/trk.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/trk
 
 signoff-run-revb:
-	$(SIGNOFF) run signoff/trk_revb.toml -j $(SIGNOFF_JOBS) --out build/signoff/trk_revb
+	$(SIGNOFF) run signoff/trk_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/trk_revb
 
 # ---------------------------------------------------------------------------
 # Derivative S
@@ -136,7 +138,7 @@ S_RESULTS     = build/trk_s/results/ihp-sg13g2/trk_s
 signoff-s:
 	$(MAKE) --no-print-directory TRK_DESIGN=trk_s eco
 	status=0; \
-	$(SIGNOFF) run signoff/trk_s.toml -j $(SIGNOFF_JOBS) --out build/signoff/trk_s || status=1; \
+	$(SIGNOFF) run signoff/trk_s.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/trk_s || status=1; \
 	$(MAKE) --no-print-directory TRK_DESIGN=trk_s check-floorplan || status=1; \
 	$(MAKE) --no-print-directory TRK_DESIGN=trk_s check-floorplan CHECK_RESULTS=$(S_RESULTS)/eco \
 	  CHECK_STAGES="5_route 6_final" CHECK_PLACE_ODB=$(S_RESULTS)/base/3_3_place_gp.odb || status=1; \
