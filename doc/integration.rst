@@ -22,6 +22,13 @@ flow stages and layouts, and adds the views' checksum manifests and a GDS
 written without timestamps (run r18-release). Release 1.0.1 is commit
 ed8d06b.
 
+Commits after release 1.1 change the RTL: the loop update's scaling and
+``LOOP_GAIN`` reset value, the capture of the gains per loop update, and
+the sample side's restart (specification, sections 3.6 and 5.3). Layouts
+of this RTL are in progress (run r19-relayout), and the figures,
+checksums and views in these notes are those of releases 1.0.1 and 1.1
+until they are replaced.
+
 2. Pad Ring and Bonding
 =======================
 

@@ -22,6 +22,40 @@ strip, with the wires on Metal4 to TopMetal1. Engines are orange (0, 1) and
 blue (2, 3), the loop unit purple, the host link green, the replay path
 red, the delay line brown and the sample capture magenta.
 
+## After release 1.1
+
+Three faults of the frozen RTL were mended after release 1.1, at commits
+9fdbf68 and 7ad5ed3 (run f05-function):
+
+- the loop update could not close a tracking loop, since its phase step was
+  at most 1/512 cycle and its integral-to-proportional ratio was fixed by
+  the units; the error is now taken times 2^16 before the shifts, the
+  integrator has a 16-bit fraction and `LOOP_GAIN` resets to 0x0E050E05
+  (specification, section 5.3);
+- a `LOOP_GAIN` or `LOCK_THRESH` write between the two shifts of one loop
+  update split it across two values; both shifts now come from a copy taken
+  as each loop's update starts;
+- a sample-domain restart within a few hundred picoseconds of a FIFO write
+  edge could tear the sample FIFO's write pointer; the packer and the
+  FIFO's write side now stop on a `clk_samp` flag (section 3.6).
+
+Each fault has a bench test that fails on the RTL before the fix
+(`loop_pull_in`, `gain_write`, and the reset-crossing check `make rdc`,
+which `make ci` runs), and `stop_on_word` guards the new discard of a
+stopped clock's last word. The bench keeps twelve runs, its coverage is
+98.97% of lines and 98.62% of branches, and 28 of 30 mutants are caught.
+
+The RTL change needs new layouts of revisions A and B and of derivative S
+(run r19-relayout, the layout inputs of commit 7ad5ed3). Revision A's flow
+and repair stage are done: sign-off's extraction gives setup +0.1914 ns and
+hold +0.0345 ns, with every core net within its limits, after two repair
+rounds. Its whole sign-off run had passed 25 checks, LVS included, with only the
+two `tool:` rows open, and was still in DRC when this commit was made. Revision B's ECO rounds on that layout and
+S's repair rounds were still running when this commit was made, so neither
+has a layout of the present RTL through sign-off yet, and the figures of
+B and S below are those of releases 1.0.1 and 1.1, whose RTL is that
+before the fixes. No release has been cut from the present RTL.
+
 ## Release 1.0
 
 Release 1.0 is commit 36bc4e1 (tagged `release-1.0` where the tag has been
@@ -55,7 +89,8 @@ of release 1.0.1 (run r18-release) have these SHA-256 checksums:
 ## Targets
 
 The table gives the specification's targets against the measured figures
-of both revisions. Revision A's layout figures are from run r14-rebuild
+of both revisions of release 1.0.1, whose layouts carry the RTL from before
+the fixes above. Revision A's layout figures are from run r14-rebuild
 (layout of commit 442a884) and its recorded whole run r17-record;
 revision B's are from run r16-revb (stage of commit f1ffd19). Both whole
 runs were made at commit 8a9c3a5. Its flow stages, constraints, RTL and
@@ -68,9 +103,9 @@ shift) at three corners.
 | Target | Specification | Revision A | Revision B | Run |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | OPEN on two `tool:` rows | OPEN on two `tool:` rows | r17-record, r16-revb |
-| Replay of four passes | 40,920 cycles | 40,920 | same RTL | r17-record, f04-function (9c01a13) |
-| Bench coverage | 90% lines and branches | 99.19% lines, 98.77% branches | same RTL | f04-function, 9c01a13 |
-| Mutants caught | 85% overall, 70% control | 93.3% (28 of 30), 95% (19 of 20) | same RTL | f04-function, 9c01a13 |
+| Replay of four passes | 40,920 cycles | 40,920 (also on the present RTL) | same RTL | r17-record, f05-function |
+| Bench coverage | 90% lines and branches | 99.19% lines, 98.77% branches; present RTL 98.97%, 98.62% | same RTL | f04-function (9c01a13), f05-function (cd9de82) |
+| Mutants caught | 85% overall, 70% control | 93.3% (28 of 30), 95% (19 of 20); present RTL the same | same RTL | f04-function (9c01a13), f05-function (cd9de82) |
 | Cell count (estimate) | about 31,000 | 47,529 at `LAGS` 2, the nearest of 2, 3, 4 | - | s01-synth, 95d537e |
 | Starting utilization | 56% | 55.96% | - | r14-rebuild (floorplan check), 442a884 |
 | Core aspect | at most 1.2 | 1.15 | - | outline, 87a0d87 |
@@ -94,10 +129,11 @@ shift) at three corners.
 ## Derivative S
 
 Derivative S is the same chip in a smaller die for die cost
-(specification, section 12): the frozen RTL, SRAMs, pads, clocks, modes
-and port budgets in 2,520 x 2,382 um, laid out anew to revision B's hold
+(specification, section 12): the RTL, SRAMs, pads, clocks, modes and port
+budgets in 2,520 x 2,382 um, laid out anew to revision B's hold
 uncertainty and transition limit (`flow/config_s.mk`, `make signoff-s`).
-Its figures are from runs d02-grt (floorplan, commit 360d9f4) and
+Its figures below are those of release 1.1, laid out from the RTL before
+the fixes above, and are from runs d02-grt (floorplan, commit 360d9f4) and
 d03-signoff (the layout and sign-off configuration of commit 360d9f4,
 with the pending rows of ed8d06b).
 Its whole run (`--record`) gives **SIGNOFF OPEN on the two `tool:` rows
@@ -131,6 +167,12 @@ adds S to release 1.0.1 and leaves revisions A and B as they are.
   line (`runs/m01-murphi.rst`);
 - the RTL at `LAGS` = 2, frozen, with its twelve-run bench, coverage and
   mutants passing (f04-function), and the four-state reset simulation;
+- after release 1.1, the loop update's scaling, the gain copy per loop
+  update and the sample side's synchronous run flag, each with a test that
+  fails on the RTL before it, the reset-crossing check in CI, and the
+  specification, model and interface brought to them (f05-function);
+  revision A laid out again from them through its repair stage
+  (r19-relayout);
 - the committed flow to a routed GDS with seal ring and fill, rebuilt
   from an empty build folder (r14-rebuild; its routed base is
   byte-identical to r08's), and the repair stage as one rule, which closed
@@ -159,6 +201,16 @@ adds S to release 1.0.1 and leaves revisions A and B as they are.
 
 ## Open
 
+- revision B's ECO and derivative S's repair rounds on the present RTL were
+  running when this commit was made, and their whole sign-off runs have not
+  been made (r19-relayout); until they are, the released GDS of B and S
+  carry the RTL from before the fixes, and no release has been cut from
+  the present RTL. `make handoff` has not been run on the new layouts;
+- the RTL's S_STORE_AID default branch became unreachable with the
+  loop-update fix (f05-function); it is left for the next RTL change;
+- the bench's aiding case abandons a `READ_REG` and sends the next packet
+  12 us later, which the 45 us rule of specification 4.3 no longer allows;
+  it passes because the loop unit has no job at that point;
 - derivative S stands SIGNOFF OPEN on the same two `tool:` rows
   (`trk_s:electrical`, `trk_s:routing:top_layer`); `make signoff-s` has
   not been run as one command from a clean checkout; S's floorplan check
@@ -182,7 +234,7 @@ adds S to release 1.0.1 and leaves revisions A and B as they are.
   inside the pad black boxes, which sign-off does not count: the I/O cells
   carry their pad metal 3 um from the bond pad, where 7 um is recommended;
 - three surviving mutants that no port-level test in the functional mode
-  can catch (f04-function): a test-mode pin held at 0 on one clock gate
+  can catch (f04-function, the same three in f05-function): a test-mode pin held at 0 on one clock gate
   (scan only), a handshake flag without reset (equivalent in effect) and a
   valid bit held at 1 (needs a replay gap that the specification
   excludes);
@@ -194,15 +246,16 @@ adds S to release 1.0.1 and leaves revisions A and B as they are.
   `test_mode` at 0, scan outputs not compared); scan is covered by the scan
   shift simulation, and capture in test mode is neither timed nor
   simulated;
-- both whole runs used the bench before f04-function's new case; the bench,
-  coverage, mutants and gate-level checks were run again with it
-  (f04-function), but not a whole run;
+- the whole runs of release 1.0 used the bench before f04-function's new
+  case; the bench, coverage, mutants and gate-level checks were run again
+  with it (f04-function), but not a whole run;
 - the cell count is 47,529 at `LAGS` = 2, the nearest of 2, 3 and 4 to the
   specification's estimate of about 31,000 (s01-synth); the locked limit
   `cells` = 62,000 is twice that estimate.
 
 RTL freeze is declared at commit e1c528e; later RTL changes need a reason
-from a report, a review or a failing test. The outline is fixed at commit
+from a report, a review or a failing test. The changes of 9fdbf68 and
+7ad5ed3 each answer a failing test (f05-function). The outline is fixed at commit
 87a0d87: die 2,520 x 2,794 um (7,040,880 um2), core 1,780.32 x 2,052.54 um
 at (370.08, 370.44).
 
@@ -220,14 +273,19 @@ Python 3 with NumPy, and `rumur` for the protocol models.
 make ci
 ```
 
-This runs the model's self-test, then side by side
+This runs the model's self-test and the reset-crossing check of the
+sample side (`make rdc`, `tests/rdc/rdc_check.py`), then side by side
 `signoff run signoff/trk.toml --only lock,design,bench,coverage,mutants` and
 the flow through global placement, followed by the floorplan check
 (`flow/check_floorplan.tcl`) and `signoff run --early` on the placed
 database. The floorplan check fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply.
-It took 16.5 minutes from a clean clone of 9c01a13 with an empty home
-folder, the flow being the longer branch.
+The reset-crossing check fails when a flip-flop that the chip reset alone
+resets takes data or an enable from logic that the sample-domain restart
+clears asynchronously, other than through the run flag. `make ci` took
+20 minutes from a clean clone of 115744b with an empty home folder, beside
+the layout runs of r19-relayout (16.5 minutes at 9c01a13 on an idle
+machine).
 
 ## Building and signing off
 
