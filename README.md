@@ -50,10 +50,14 @@ The RTL change needs new layouts of revisions A and B and of derivative S
 and repair stage are done: sign-off's extraction gives setup +0.1914 ns and
 hold +0.0345 ns, with every core net within its limits, after two repair
 rounds. Its whole sign-off run had passed 25 checks, LVS included, with only the
-two `tool:` rows open, and was still in DRC when this commit was made. Revision B's ECO rounds on that layout and
-S's repair rounds were still running when this commit was made, so neither
-has a layout of the present RTL through sign-off yet, and the figures of
-B and S below are those of releases 1.0.1 and 1.1, whose RTL is that
+two `tool:` rows open, and was still in DRC when this commit was made.
+Revision B's three ECO rounds on that layout are done (0.96% of cells
+added or resized, none moved), and sign-off's slack, electrical and frozen
+checks give setup +0.374 ns and hold +0.031 ns with 60 ps, frozen 7 of 7,
+and only the bond pads over their slew limit; its whole run has not been
+made. S's repair rounds were still running. So no layout of the present
+RTL has a sign-off verdict yet, and the figures of A, B and S in the
+tables below are those of releases 1.0.1 and 1.1, whose RTL is that
 before the fixes. No release has been cut from the present RTL.
 
 ## Release 1.0
@@ -201,9 +205,9 @@ adds S to release 1.0.1 and leaves revisions A and B as they are.
 
 ## Open
 
-- revision B's ECO and derivative S's repair rounds on the present RTL were
-  running when this commit was made, and their whole sign-off runs have not
-  been made (r19-relayout); until they are, the released GDS of B and S
+- on the present RTL, revision A's whole sign-off run has no verdict (it
+  was in DRC), revision B's whole run has not been made, and derivative
+  S's repair rounds were running with no sign-off (r19-relayout); until they are, the released GDS of B and S
   carry the RTL from before the fixes, and no release has been cut from
   the present RTL. `make handoff` has not been run on the new layouts;
 - the RTL's S_STORE_AID default branch became unreachable with the
