@@ -36,6 +36,13 @@ ECO_STAMP    = $(ECO_RESULT)/inputs.sha256
 # r13).
 ECO_THREADS ?= 12
 
+# S's rounds load the global routes before the stage, since its third round
+# crashed the sizer without them (run r19-relayout). Revision A's rounds,
+# built before that, run the stage alone.
+ECO_SCRIPT_trk   = flow/eco.tcl
+ECO_SCRIPT_trk_s = flow/eco_routes.tcl
+ECO_SCRIPT = $(ECO_SCRIPT_$(TRK_DESIGN))
+
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/$(TRK_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(TRK_BUILD) \
@@ -74,7 +81,7 @@ eco-rc:
 # The routed round, or its met.rpt, unless its inputs are unchanged
 eco-route:
 	@mkdir -p $(ECO_RESULT)
-	@sha256sum flow/eco.tcl flow/eco_procs.tcl $(ECO_SOURCE)/5_route.odb $(ECO_SOURCE)/5_route.sdc | sed 's| build/| |' > $(ECO_STAMP).new
+	@sha256sum $(sort flow/eco.tcl flow/eco_procs.tcl $(ECO_SCRIPT)) $(ECO_SOURCE)/5_route.odb $(ECO_SOURCE)/5_route.sdc | sed 's| build/| |' > $(ECO_STAMP).new
 	@if { [ -f $(ECO_RESULT)/5_route.odb ] || [ -f $(ECO_RESULT)/met.rpt ]; } && cmp -s $(ECO_STAMP).new $(ECO_STAMP); then \
 	  echo "$(ECO_VARIANT) inputs unchanged: keeping its results"; \
 	else \
@@ -84,7 +91,7 @@ eco-route:
 	  cp $(ECO_SOURCE)/5_route.sdc $(ECO_RESULT)/5_4_eco_in.sdc && \
 	  TRK_ECO_SPEF_SLOW=$(CURDIR)/$(ECO_RC)/parasitics/slow_1p08V_125C.spef \
 	  TRK_ECO_SPEF_FAST=$(CURDIR)/$(ECO_RC)/parasitics/fast_1p32V_m40C.spef \
-	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco && \
 	  { test -f $(ECO_RESULT)/5_route.odb || test -f $(ECO_RESULT)/met.rpt; } && \
 	  mv $(ECO_STAMP).new $(ECO_STAMP); \
 	fi
