@@ -696,7 +696,7 @@ applies to core nets. The output pad pins that face the 10 pF board load
 are judged against their delay tables, as in revision A.
 
 The budget counts revision A's placed standard cells, fill aside.
-Revision A's final layout (run r14-rebuild) has 61,592, so at most 1,847
+Revision A's final layout (run r19-relayout) has 61,205, so at most 1,836
 cells may be added or resized.
 
 11.2 Changes
@@ -707,6 +707,13 @@ resize a cell within its family, which keeps its function, and insert
 buffers and delay cells on data nets. No cell of revision A is removed,
 and a cell is moved only to be legalized. Every such move must be listed
 with its reason in the sign-off configuration.
+
+The detailed router also reroutes some untouched neighbours of the changed
+nets, including clock wires, so a path can lose a few picoseconds that no
+change of its own explains. After the hold and transition repair, cells on
+a path whose setup falls below revision A's figure for its mode and corner
+are therefore sized up in place, and a neighbour steps aside by the
+added width where the row has room.
 
 Revision B is proved equivalent to the unchanged RTL, and its final
 netlist to revision A's synthesized netlist.

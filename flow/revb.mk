@@ -23,6 +23,18 @@ REVB_RESULT   = $(REVB_RESULTS)/$(REVB_VARIANT)
 REVB_RC       = build/signoff/revb-rc-$(REVB_VARIANT)
 REVB_STAMP    = $(REVB_RESULT)/inputs.sha256
 
+# The rounds run flow/revb.tcl in the flow's own timing mode. After them,
+# one round a mode (flow/revb_ports.tcl) sizes up cells on paths whose
+# setup falls below revision A's in func or shift, the goals of
+# signoff/trk_revb.toml; the rerouted neighbours of r19-relayout's rounds
+# had taken 5 ps from a scan output at the fast corner.
+REVB_SCRIPT     ?= flow/revb.tcl
+REVB_MODE       ?=
+REVB_PORT_MODES  = func shift
+REVB_GOALS       = signoff/trk_revb.toml
+REVB_STAMP_FILES = $(REVB_SCRIPT) flow/eco_procs.tcl constraints/trk.sdc
+REVB_STAMP_GOALS = $(if $(REVB_MODE),grep -A1 '^figure = "setup_slack' $(REVB_GOALS);)
+
 # Pinned, so that the rounds repeat exactly
 REVB_THREADS ?= 6
 
@@ -31,7 +43,7 @@ REVB_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(abspath $(REVB_BUILD)) \
 	FLOW_VARIANT=$(REVB_VARIANT) \
 	NUM_CORES=$(REVB_THREADS) \
-	TRK_REV=B
+	TRK_REV=B $(if $(REVB_MODE),TRK_MODE=$(REVB_MODE))
 
 .PHONY: revb revb-rc revb-route revb-final revb-finish
 
@@ -56,6 +68,18 @@ revb:
 	  from=$(REVB_NAME)$$round; \
 	  round=$$((round + 1)); \
 	done; \
+	for mode in $(REVB_PORT_MODES); do \
+	  variant=$(REVB_NAME)_$$mode; \
+	  $(MAKE) --no-print-directory revb-route REVB_VARIANT=$$variant REVB_FROM=$$from \
+	    REVB_SCRIPT=flow/revb_ports.tcl REVB_MODE=$$mode || exit 1; \
+	  if [ -f $(REVB_RESULTS)/$$variant/met.rpt ]; then \
+	    echo "revision B, $$mode: $$from holds revision A's setup"; \
+	    continue; \
+	  fi; \
+	  $(MAKE) --no-print-directory revb-finish REVB_VARIANT=$$variant REVB_FROM=$$from \
+	    REVB_SCRIPT=flow/revb_ports.tcl REVB_MODE=$$mode || exit 1; \
+	  from=$$variant; \
+	done; \
 	rm -f $(REVB_RESULTS)/$(REVB_NAME) && ln -s $$from $(REVB_RESULTS)/$(REVB_NAME) && \
 	echo "revision B: $$from (variant $(REVB_NAME))"
 
@@ -74,7 +98,7 @@ revb-rc:
 # every round counts its changes.
 revb-route:
 	@mkdir -p $(REVB_RESULT)
-	@sha256sum flow/revb.tcl flow/eco_procs.tcl constraints/trk.sdc $(REVB_SOURCE)/5_route.odb $(REVB_SOURCE)/5_route.sdc \
+	@{ sha256sum $(REVB_STAMP_FILES) $(REVB_SOURCE)/5_route.odb $(REVB_SOURCE)/5_route.sdc; $(REVB_STAMP_GOALS) } \
 	  | sed 's| $(REVB_BUILD)/| |' > $(REVB_STAMP).new
 	@if { [ -f $(REVB_RESULT)/5_route.odb ] || [ -f $(REVB_RESULT)/met.rpt ]; } && cmp -s $(REVB_STAMP).new $(REVB_STAMP); then \
 	  echo "$(REVB_VARIANT) inputs unchanged: keeping its results"; \
@@ -86,7 +110,8 @@ revb-route:
 	  if [ -f $(REVB_SOURCE)/revb_start.txt ]; then cp $(REVB_SOURCE)/revb_start.txt $(REVB_RESULT)/; fi && \
 	  TRK_REVB_SPEF_SLOW=$(abspath $(REVB_RC))/parasitics/slow_1p08V_125C.spef \
 	  TRK_REVB_SPEF_FAST=$(abspath $(REVB_RC))/parasitics/fast_1p32V_m40C.spef \
-	    $(REVB_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/revb.tcl RUN_LOG_NAME_STEM=5_5_revb && \
+	  TRK_REVB_GOALS=$(CURDIR)/$(REVB_GOALS) \
+	    $(REVB_ORFS) run RUN_SCRIPT=$(CURDIR)/$(REVB_SCRIPT) RUN_LOG_NAME_STEM=5_5_revb && \
 	  { test -f $(REVB_RESULT)/5_route.odb || test -f $(REVB_RESULT)/met.rpt; } && \
 	  mv $(REVB_STAMP).new $(REVB_STAMP); \
 	fi

@@ -31,38 +31,38 @@ gds   = "$build/results/ihp-sg13g2/trk/$variant/6_finished.gds"
 [frozen]
 start  = "$build/results/ihp-sg13g2/trk/$source/6_final.odb"
 keep   = ["clock_tree", "logic", "ports", "pins", "pin_order", "outline", "placement"]
-except = []
-reason = "revision B only resizes cells in place and adds buffers on revision A's signed-off layout, whose clock tree, macros, pads, placement and logic stand"
+except = ["_62445_"]
+reason = "revision B only resizes cells in place and adds buffers on revision A's signed-off layout, whose clock tree, macros, pads, placement and logic stand; the inverter _62445_ steps one site east, to legalize the register beside it that flow/revb_ports.tcl sizes up to hold scan_out[5]'s shift-mode setup at the fast corner to revision A's"
 
 # ----------------------------------------------------------------------------
 # Goals
 # ----------------------------------------------------------------------------
 
 # Setup no worse than revision A's in any mode and at any corner: run
-# r14-rebuild's figures, rounded down to 0.1 ps.
+# r19-relayout's figures, rounded down to 0.1 ps.
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0609
+min = 0.1913
 
 [[goal]]
 figure = "setup_slack_func_typ_1p20V_25C_ns"
-min = 2.9125
+min = 3.0038
 
 [[goal]]
 figure = "setup_slack_func_fast_1p32V_m40C_ns"
-min = 4.4757
+min = 4.5334
 
 [[goal]]
 figure = "setup_slack_shift_slow_1p08V_125C_ns"
-min = 3.6088
+min = 3.7230
 
 [[goal]]
 figure = "setup_slack_shift_typ_1p20V_25C_ns"
-min = 6.5749
+min = 6.7797
 
 [[goal]]
 figure = "setup_slack_shift_fast_1p32V_m40C_ns"
-min = 8.0899
+min = 8.1955
 
 # Cells added or resized, in percent of revision A's placed cells
 [[goal]]
