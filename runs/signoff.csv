@@ -1,18 +1,18 @@
 name,figure,value
 trk,bench_replay_cycles,40920
-trk,cell_area_um2,1.08998e+06
+trk,cell_area_um2,1.09098e+06
 trk,core_area_um2,3.65418e+06
 trk,die_area_um2,7.04088e+06
-trk,excepted_endpoints,18478
+trk,excepted_endpoints,18646
 trk,exceptions,9
-trk,hold_slack_ns,0.052946
+trk,hold_slack_ns,0.034543
 trk,max_delays_ns,57.5
 trk,period_ns,7.5
-trk,power_mw,76.0316
-trk,setup_slack_ns,0.060963
-trk,synth_cells,45240
-trk,timed_endpoints,50875
-trk,wire_length_um,4.34059e+06
+trk,power_mw,75.7217
+trk,setup_slack_ns,0.191362
+trk,synth_cells,45518
+trk,timed_endpoints,51290
+trk,wire_length_um,4.30237e+06
 trk_revb,bench_replay_cycles,40920
 trk_revb,cell_area_um2,1.09921e+06
 trk_revb,core_area_um2,3.65418e+06
