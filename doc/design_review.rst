@@ -14,7 +14,9 @@ who had the requirements and the plan only. A second reading of the plan
 added findings 10 to 13, and the work since added the rest. Each row gives the failing case, its severity, the
 fix and the test or run that covers it. The status column says whether that
 test or run has been run on the design as it stands, and names the run
-record that shows it.
+record that shows it. Runs before r19-relayout were made on layouts of the
+RTL before the fixes of commits 9fdbf68 and 7ad5ed3; run r20-signoff
+repeated sign-off and the project's checks on the present layouts.
 
 .. list-table::
    :header-rows: 1
@@ -83,10 +85,10 @@ record that shows it.
      - Clock tree of r02 for the SRAM clock lead and input hold, and the
        revision B candidate list (``make revb-candidates``) on the final
        database of each routed run.
-     - Run on r14-rebuild's final database. Revision B candidates are 0.29%
-       of instances (177 nets) with no hold endpoint under 0.02 ns, and hold
-       buffers 1.52% of cell area. Revision B then added or resized 0.96% of
-       instances (r16-revb). r02's tree led the SRAM clock by 0.94 ns at the slow corner,
+     - Run on revision A's final database in r20-signoff. Revision B
+       candidates are 0.24% of instances (one hold endpoint, 144 nets), and
+       hold buffers 1.55% of cell area. Revision B then added or resized
+       0.96% of instances (r20-signoff). r02's tree led the SRAM clock by 0.94 ns at the slow corner,
        and SRAM input hold was met with no buffers (+0.41 ns slow, +0.18 ns
        fast).
    * - 7
@@ -97,7 +99,7 @@ record that shows it.
      - Utilization of the first placement, floorplan check.
      - Run. 55.96% at global placement in the fixed outline, with every
        floorplan check item passing (r02-route). The floorplan check passes on
-       r14-rebuild's base and final databases.
+       revision A's base and final databases in r20-signoff.
    * - 8
      - The east column and the loop SRAM did not fit the band heights.
      - Medium
@@ -105,7 +107,7 @@ record that shows it.
      - Overflow at global placement and global routing, and band density.
      - Run in part. Global placement overflow was 4.29% of tiles (r02-route),
        and global routing has had no overflow since r04-route, including r08
-       and r14-rebuild, whose routed databases are byte-identical. A congestion map and the band density were not
+       and r14-rebuild, whose routed databases are byte-identical, and r19-relayout. A congestion map and the band density were not
        run.
    * - 9
      - The east side had room for exactly 21 pads, leaving none for the
@@ -115,9 +117,9 @@ record that shows it.
      - Pad ring of the first floorplan; link port budgets at the first timed
        run.
      - Run. The floorplan check passed the pad sides (p02-place) and passes on
-       r14-rebuild's routed and final databases. Link outputs had +5.65 ns and
+       revision A's routed and final databases in r20-signoff. Link outputs had +5.65 ns and
        sample inputs +12.5 ns at the first timed run (p01-place), and
-       r14-rebuild's extracted timing meets setup and hold in both modes.
+       r20-signoff's extracted timing meets setup and hold in both modes.
    * - 10
      - The loop-state SRAM has no reset. After power-up, ``rst_n`` or a
        channel reassignment, a random or stale rate estimate is added to the
@@ -129,7 +131,7 @@ record that shows it.
      - Bench run ``rst_core``; gate simulation from random memory contents.
      - Run in part. Bench run ``rst_core`` passes on the frozen RTL
        (f03-function). Gate simulation from random memory contents was not run.
-       Sign-off's gatesim check passes on r14-rebuild, but no record shows it starting
+       Sign-off's gatesim check passes on r20-signoff, but no record shows it starting
        from random memory.
    * - 11
      - A skipped segment left the NCO phases at the end of the segment
@@ -150,7 +152,7 @@ record that shows it.
        FIFO by moving its read pointer after it has stopped reading.
      - Bench run ``rst_samp`` at every pointer phase; crossing check.
      - Run. Bench run ``rst_samp`` passes on the frozen RTL (f03-function), and
-       sign-off's crossings check passes on r14-rebuild.
+       sign-off's crossings check passes on r20-signoff.
    * - 13
      - After a restart, aiding held for an old segment number matched the
        new segment of the same number.
@@ -184,7 +186,7 @@ record that shows it.
      - Floorplan check at global placement.
      - Run in the fixed outline. 55.96% at global placement, with every
        floorplan check item passing (r02-route). The floorplan check passes on
-       r14-rebuild's base and final databases.
+       revision A's base and final databases in r20-signoff.
    * - 16
      - The bank select decode and a 64-way enable fanout to the write-data
        pin registers fell in one cycle (WNS -1.02 ns at placement).
@@ -192,7 +194,7 @@ record that shows it.
      - The write-data pin registers load every cycle.
      - Placed timing of run r02.
      - Run on r02's placement, setup WNS -0.23 ns with ideal clocks against
-       -1.02 ns in p02-place. Extracted setup is met on r14-rebuild (+0.061 ns).
+       -1.02 ns in p02-place. Extracted setup is met on r20-signoff (+0.191 ns).
    * - 17
      - In test mode the core's restart hold, itself a scan flip-flop,
        reset the sample-domain synchronizer while data shifted, so the
@@ -200,9 +202,9 @@ record that shows it.
      - High
      - The hold is masked in test mode.
      - Scan shift simulation (``make scan-sim``) on the final netlist.
-     - Run on r14-rebuild's final database. Scan shift passes through all six
-       chains, as it did on r02's globally routed netlist and on r03, r06, r10
-       and r12.
+     - Run on the final databases of all three layouts in r20-signoff. Scan
+       shift passes through all six chains, as it did on r02's globally
+       routed netlist and on r03, r06, r10, r12 and r14-rebuild.
    * - 18
      - A context build now takes 360 cycles after the loop-unit pipelining,
        against a deadline margin of 8 words (about 417 cycles). The first
@@ -249,7 +251,7 @@ record that shows it.
        r08, and the repair rounds of r09 to r12 and r14-rebuild.
      - Run. r04 routed with no global-route overflow and no router marker, r06
        and r08 repeat it, and no router marker is left after any repair round
-       up to r14-rebuild's.
+       up to those of r20-signoff.
    * - 20
      - Loaded every cycle from the same band register, the write-data pin
        registers of a band's four banks are equal, and flat synthesis keeps
@@ -259,11 +261,11 @@ record that shows it.
      - None yet. Timing holds in run r02 (SRAM input setup +4.05 ns, hold
        +0.41 ns slow and +0.18 ns fast).
      - Extracted timing of a routed run.
-     - Open, with no fix. On run r14-rebuild's extraction (``make
+     - Open, with no fix. On revision A's extraction in r20-signoff (``make
        wdata-slack``, functional mode) the worst write-data path into an
-       SRAM data pin has setup slack +3.580 ns at the slow corner and
-       +5.790 ns at the fast corner, and hold slack +0.825 ns and
-       +0.375 ns. The worst setup path runs from bank 8's register to bank
+       SRAM data pin has setup slack +3.287 ns at the slow corner and
+       +5.683 ns at the fast corner, and hold slack +0.862 ns and
+       +0.404 ns. The worst setup path runs from bank 8's register to bank
        11's pins. Every core pin meets its slew limit (r04 had slew misses on
        these nets).
    * - 21
@@ -277,8 +279,8 @@ record that shows it.
        before the tree is built.
      - Clock arrivals of runs r02 and r03, estimated and routed.
      - Run. r03's trees move 0.15 to 0.18 ns from estimate to route, against
-       0.5 ns for r02's register tree. The clocks check passes on r14-rebuild
-       (clock slew 80.5 ps).
+       0.5 ns for r02's register tree. The clocks check passes on r20-signoff
+       (clock slew 75.8 ps on revision A).
    * - S1
      - Derivative S with revision A's band shares at 434 rows leaves 211 um
        below the loop SRAM (366 um in revision A), where the loop unit and
@@ -292,7 +294,9 @@ record that shows it.
        d02-grt (bands by density, east region 294 um) both end with 0
        overflow; d02 is chosen (``runs/d02-floorplan.rst``). d02 routed
        with 0 violations, and S's whole sign-off is OPEN on the two
-       ``tool:`` rows alone (d03-signoff).
+       ``tool:`` rows alone (d03-signoff). The present RTL's layout of S
+       routed clean too, and its whole run also fails the clocks check on
+       one clock pin (r20-signoff).
    * - S2
      - A selector variable in scripts that revisions A and B share, or a
        shared build folder, would change or overwrite the released
@@ -313,8 +317,9 @@ record that shows it.
      - S's targets list the utilization (at least 68%, aimed at 70%) and
        the die cap, and its floorplan check takes 68 to 72%.
      - S's floorplan check at placement and on the routed database.
-     - Run: 70.05% on d02-grt's global placement, and the check passes
-       on S's routed and final databases (d03-signoff).
+     - Run: 70.05% on d02-grt's global placement and 70.25% on the present
+       RTL's, and the check passes on S's routed and final databases
+       (d03-signoff, r20-signoff).
    * - S4
      - The revision B candidate list cannot measure hold room on a layout
        repaired to 0.8 ns at 60 ps, and S's bands are fuller than planned.
@@ -327,4 +332,6 @@ record that shows it.
      - Run on d02-grt: hold buffers 1.15% (758) after the tree and 1.50%
        (1,003) after global route; highest window 0.740 (transmit FIFO) at
        global route. d01-grt reached 0.806 there. On S's final layout
-       (d03-signoff): 1,294 hold buffers (1.92%), highest window 0.749.
+       (d03-signoff): 1,294 hold buffers (1.92%), highest window 0.749. On
+       the present RTL's (r20-signoff): 1.01% (676) after the tree, 1.52%
+       (1,027) at the end, highest window 0.737.

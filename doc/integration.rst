@@ -13,21 +13,18 @@ Reedbuck-TRK Integration Notes
 pad ring, bond pads, seal ring and density fill. Its function and packets
 are given in the specification and its ports in the interface document. Two
 revisions ship from one layout: revision A, and revision B, a hold and
-transition ECO on it. Both passed every check of their whole sign-off runs
-(r17-record and r16-revb) except the two items of section 9 that stand open
-as faults of the sign-off command, so neither is signed off.
+transition ECO on it. Revision A passed every check of its whole sign-off
+run (r20-signoff) except the two items of section 9 that stand open as
+faults of the sign-off command. Revision B's whole run had passed every
+check but those two items and DRC, which was still running when these
+notes were written. Neither is signed off.
 
-Release 1.0 is commit 36bc4e1. Release 1.0.1 keeps its RTL, constraints,
-flow stages and layouts, and adds the views' checksum manifests and a GDS
-written without timestamps (run r18-release). Release 1.0.1 is commit
-ed8d06b.
-
-Commits after release 1.1 change the RTL: the loop update's scaling and
-``LOOP_GAIN`` reset value, the capture of the gains per loop update, and
-the sample side's restart (specification, sections 3.6 and 5.3). Layouts
-of this RTL are in progress (run r19-relayout), and the figures,
-checksums and views in these notes are those of releases 1.0.1 and 1.1
-until they are replaced.
+These notes describe the layouts of the present RTL (runs r19-relayout
+and r20-signoff), which mends the loop update's scaling and ``LOOP_GAIN``
+reset value, the capture of the gains per loop update, and the sample
+side's restart (specification, sections 3.6 and 5.3). Releases 1.0
+(commit 36bc4e1), 1.0.1 (ed8d06b) and 1.1 (929731f) carry the RTL from
+before those fixes and are superseded.
 
 2. Pad Ring and Bonding
 =======================
@@ -155,22 +152,24 @@ IOVDD, IOVSS   4 each       3.0 to 3.6    Pad ring, by abutment
 5.2 Figures of both revisions
 ------------------------------
 
-The figures below were measured by sign-off on revision A's layout (runs
-r14-rebuild and r17-record) and revision B's (run r16-revb).
+The figures below were measured by sign-off on revision A's and revision
+B's layouts (run r20-signoff). Revision B's power was not read, since its
+whole run had not ended.
 
 ====================================  ====================  ====================
 Figure                                Revision A            Revision B
 ====================================  ====================  ====================
-Power of the IR drop check            76.0 mW               76.1 mW
-Static IR drop, VDD (limit 3%)        0.386% (4.63 mV)      0.387% (4.64 mV)
-Setup slack, worst of modes, corners  +0.061 ns             +0.066 ns
-Hold slack, worst of modes, corners   +0.053 ns (40 ps)     +0.033 ns (60 ps)
-Worst core-pin transition, slow       1.077 ns (limit 1.2)  0.724 ns (limit 0.8)
+Power of the IR drop check            75.7 mW               not read
+Static IR drop, VDD (limit 3%)        0.415% (4.98 mV)      0.415% (4.98 mV)
+Static IR drop, VSS                   0.335% (4.02 mV)      0.337% (4.04 mV)
+Setup slack, worst of modes, corners  +0.191 ns             +0.374 ns
+Hold slack, worst of modes, corners   +0.035 ns (40 ps)     +0.031 ns (60 ps)
+Core-pin transition, slow             none over 1.2 ns      none over 0.8 ns
 Output pad transition into 10 pF      2.81 ns slow, 1.84    as revision A
                                       typical, 1.30 fast
-Clock pin transition, typical         80.5 ps               78.0 ps
-Placed cells                          61,592 (1,089,979     62,014 (1,099,207
-                                      um2)                  um2)
+Clock pin transition, typical         75.8 ps               within 150 ps
+Placed cells                          61,803 (1,090,977     62,128
+                                      um2)
 ====================================  ====================  ====================
 
 6. Scan and Test Mode
@@ -193,7 +192,7 @@ nor written. The chains are listed below.
 ======  ==========  ================================  ===============
 Chain   Clock       Ports                             Flip-flops
 ======  ==========  ================================  ===============
-0 to 3  clk_core    scan_in[0:3], scan_out[0:3]       1,965 or 1,966
+0 to 3  clk_core    scan_in[0:3], scan_out[0:3]       1,982 or 1,983
 4       clk_samp    scan_in[4], scan_out[4]           334
 5       clk_lnk     scan_in[5], scan_out[5]           117
 ======  ==========  ================================  ===============
@@ -246,8 +245,10 @@ Revision B is a hold and transition ECO made by ``flow/revb.tcl`` on
 revision A's routed database. Its constraints differ only in a hold
 uncertainty of 0.06 ns and a transition limit of 0.8 ns (``TRK_REV`` = B in
 ``constraints/trk.sdc``), and its changes must stay within 3% of revision
-A's placed cells. The equivalence proof of the ECO is kept in revision B's
-run record (``runs/r16-revb.rst``).
+A's placed cells. After its rounds, ``flow/revb_ports.tcl`` sizes up cells
+on any path whose setup fell below revision A's in a mode. Sign-off's
+equivalence check proves the ECO's netlist against the RTL and revision
+A's synthesized netlist in each whole run (``runs/r20-signoff.rst``).
 
 ``make handoff`` writes both revisions' views from their final databases
 into ``build/trk/handoff/revA`` and ``revB``, as listed below, with a
@@ -276,15 +277,16 @@ clock uncertainty. Revision B's hold uncertainty and transition limit are
 in its SDC views.
 
 The GDS is written without timestamps, so a rebuild of the same layout
-gives the same file. The table gives the GDS checksums of release 1.0.1
-(run r18-release). The SPEF views carry their write date and differ
-between hand-offs.
+gives the same file. The table gives the GDS checksums of the present
+layouts (run r20-signoff). The SPEF views carry their write date and
+differ between hand-offs.
 
 ==========  ===================================================================
 Revision    trk_chip.gds, SHA-256
 ==========  ===================================================================
-A           99b14ba33d030bae1d74c91fd2c84a4955b3cf07078950ad4c1c1f7f3dce7780
-B           491776579942c85533012c46ed903df759b6a73d64039796f89b6c1af856ed01
+A           4cc0d49c979e4487b23e71b79942fc78bb954ab71691fe375ef73ef0cead725a
+B           1cfaadebf1885d2d91e2e7b7f65af7120f7a0e46ed9f844654fb733f733d63bd
+S           f15f5dd2606bdfdc7403e0dfe7304453a638bfc175967a77da8be86a60db4555
 ==========  ===================================================================
 
 9. Open Items
@@ -313,8 +315,7 @@ Derivative S is the same chip in a die of 2,520 x 2,382 um (6,002,640
 um2), laid out anew at revision B's targets (specification, section 12).
 Its ports, clocks, modes, port budgets, scan chains and SRAM test pins are
 revision B's, and only the pad order of the east and north sides differs.
-Like revisions A and B, it is not signed off (section 10.4). It ships in
-release 1.1, commit 929731f, with revisions A and B unchanged.
+Like revisions A and B, it is not signed off (section 10.4).
 
 10.1 Pad order and bonding
 --------------------------
@@ -342,19 +343,19 @@ North  VDD, VSS, VDD, VSS, IOVDD, IOVSS, VDD, VSS, VDD, VSS, IOVDD, IOVSS,
 The core ring is fed by ten VDD and ten VSS pads as in revision A, two
 each on the west and south sides and six each on the north side. The
 figures below were measured by sign-off on S's final layout (run
-d03-signoff).
+r20-signoff).
 
 ====================================  ==========================
 Figure                                Derivative S
 ====================================  ==========================
-Power of the IR drop check            74.9 mW
-Static IR drop, VDD (limit 3%)        0.535% (6.42 mV)
-Static IR drop, VSS                   0.413% (4.95 mV)
-Setup slack, worst of modes, corners  +0.203 ns
-Hold slack, worst of modes, corners   +0.050 ns (60 ps)
-Worst core-pin transition, slow       0.719 ns (limit 0.8)
+Power of the IR drop check            76.1 mW
+Static IR drop, VDD (limit 3%)        0.555% (6.66 mV)
+Static IR drop, VSS                   0.386% (4.63 mV)
+Setup slack, worst of modes, corners  +0.114 ns
+Hold slack, worst of modes, corners   +0.053 ns (60 ps)
+Core-pin transition, slow             none over 0.8 ns
 Output pad transition into 10 pF      as revision A
-Clock pin transition, typical         76.3 ps
+Clock pin transition, typical         201.95 ps on one pin (limit 150)
 ====================================  ==========================
 
 10.3 Rebuilding S
@@ -362,17 +363,22 @@ Clock pin transition, typical         76.3 ps
 
 ``make signoff-s`` runs S's flow to GDS (``flow/config_s.mk``, design
 ``trk_s`` in ``build/trk_s``, 8 threads), the repair stage's rounds (12
-threads), ``signoff run signoff/trk_s.toml`` and the project's checks with
-S's ranges. Single stages run as ``make s-STAGE`` (``s-grt``, ``s-eco``).
+threads, with the global routes loaded first by ``flow/eco_routes.tcl``),
+``signoff run signoff/trk_s.toml`` and the project's checks with S's
+ranges. Single stages run as ``make s-STAGE`` (``s-grt``, ``s-eco``).
 Its flow settings do not change revisions A and B, whose placement and
 routed base were rebuilt byte-identical with them (run r18-release).
 ``make handoff`` writes S's views into ``build/trk/handoff/revS`` with
-their manifest, beside revisions A and B, and the check passes on them. The GDS of run d03-signoff has SHA-256
-a13082fd03845a44c71ca9afe6a448ebccbef483ffc3de3f6fd18f63b868d92d.
+their manifest, beside revisions A and B, and the check passes on them.
+Section 8 gives the GDS checksum.
 
 10.4 Open items
 ---------------
 
-S's whole sign-off run (d03-signoff) passed every check, DRC and LVS
+S's whole sign-off run (r20-signoff) passed every check, DRC and LVS
 included, except the two items of section 9, which stand for S too (rows
-``trk_s:electrical`` and ``trk_s:routing:top_layer``).
+``trk_s:electrical`` and ``trk_s:routing:top_layer``), and the clocks
+check. One register of engine 1 (``next_car_rate[21]``) sits on a trunk
+net of its gated clock, and its clock pin reaches 201.95 ps at the typical
+corner against the 150 ps limit (row ``trk_s:clocks``). The next layout
+of S must buffer it.

@@ -63,7 +63,7 @@ took the slew misses from 118 core nets to one, and the second round
 repaired hold. The stage took 82 minutes beside S's routing.
 
 The final database (variant ``eco``, round ``eco2``) and its GDS have
-these SHA-256 checksums; the picture is ``runs/r19-layout.png``
+these SHA-256 checksums; the picture is ``runs/layout.png``
 (``make layout-image``), in the colours of the README's picture.
 
 =========================  ==========================================================================
@@ -143,3 +143,6 @@ Not done
 - ``runs/signoff.csv`` holds revision A's recorded figures of this run
   only if its whole run finished (above); B's and S's rows are those of
   r16-revb and d03-signoff.
+
+Revision A's whole run, S's repair stage and whole run, revision B's
+sizing round and whole run, and the hand-off followed in r20-signoff.
