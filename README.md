@@ -238,10 +238,10 @@ database. The floorplan check fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply.
 The reset-crossing check fails when a flip-flop that the chip reset alone
 resets takes data or an enable from logic that the sample-domain restart
-clears asynchronously, other than through the run flag. `make ci` took
-20 minutes from a clean clone of 115744b with an empty home folder, beside
-the layout runs of r19-relayout (16.5 minutes at 9c01a13 on an idle
-machine).
+clears asynchronously, other than through the run flag. `.ci/run` passed
+in 19 minutes from a clean clone of bafa4cf with an empty home folder,
+beside revision B's whole run of r20-signoff (16.5 minutes at 9c01a13 on
+an idle machine).
 
 ## Building and signing off
 
