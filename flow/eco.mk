@@ -11,10 +11,11 @@
 # 6_final.odb and GDS, and flow/finish_gds.py its seal ring and fill.
 #
 # Rule that ends the stage: a round first times its source on the
-# extraction, and when setup and hold are met at every corner and no core
-# pin breaks a slew or capacitance limit, it writes met.rpt and no layout,
-# and the stage ends with its source. Otherwise it repairs, and the next
-# round follows, up to ECO_ROUNDS. The last round's layout is linked as
+# extraction, and when setup and hold are met at every corner, no core pin
+# breaks a slew or capacitance limit and no clock pin is past sign-off's
+# clock-pin slew limit, it writes met.rpt and no layout, and the stage
+# ends with its source. Otherwise it repairs, and the next round follows,
+# up to ECO_ROUNDS. The last round's layout is linked as
 # variant "eco", which sign-off and the hand-off read.
 #
 # A round reruns when the content of its inputs changes (its source's

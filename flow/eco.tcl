@@ -6,19 +6,21 @@
 # its final layout, and repairs what the flow's own wire estimate hid:
 # slew and capacitance on long nets with small drivers, setup paths through
 # them, clock-pin slew on registers that the tree builder hung far from
-# their buffer, and hold. Run r05 showed that a repair which adds buffers
-# misjudges their new nets, which carry no extraction (buf_1 cells on 237
-# to 434 fF); so design rules and setup are repaired here by resizing,
-# which keeps every net and its extraction, and buffers go in only for far
-# clock sinks, for nets past their family's largest drive, and for hold.
+# their buffer or on a trunk net, and hold. Run r05 showed that a repair
+# which adds buffers misjudges their new nets, which carry no extraction
+# (buf_1 cells on 237 to 434 fF); so design rules and setup are repaired
+# here by resizing, which keeps every net and its extraction, and buffers
+# go in only for clock sinks, for nets past their family's largest drive,
+# and for hold.
 # Only new and resized cells are legalized; the nets they touch are routed
 # again (global route, detailed route of the nets without wires, antenna
 # repair). The result is written as the round's 5_route.odb, on which the
 # stock finishing steps run.
 #
-# A layout that already meets setup, hold and every core pin's slew and
-# capacitance limit on the extraction is left as it is: the round writes
-# met.rpt instead, and the stage ends (flow/eco.mk).
+# A layout that already meets setup, hold, every core pin's slew and
+# capacitance limit and sign-off's clock-pin slew limit on the extraction
+# is left as it is: the round writes met.rpt instead, and the stage ends
+# (flow/eco.mk).
 #
 # SRAM read paths whose setup slack is negative are pulled to their pin
 # first (run r04's bank 7; none on run r06's layout).
@@ -59,6 +61,7 @@ foreach entry $::trk_eco::pulled_cells {
   ::trk_eco::log "pulled [$inst getName] to [::trk_eco::um $x] [::trk_eco::um $y], legal at [::trk_eco::um $lx] [::trk_eco::um $ly]"
 }
 ::trk_eco::far_clock_sinks
+::trk_eco::slow_clock_sinks
 ::trk_eco::legalize
 ::trk_eco::report_state "after moves (stale parasitics on moved nets)"
 

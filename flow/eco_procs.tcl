@@ -212,68 +212,138 @@ proc pull_read_paths {} {
 # Far clock sinks
 # ----------------------------------------------------------------------------
 
+# Register and clock-gate clock pins of a clock net, with their driver's
+# pin: {driver {iterm x y} ...}. The tree's buffers, antenna diodes and the
+# SRAMs, whose clock branch is drawn on purpose (cts_post.tcl), are left out.
+proc clock_sinks {net} {
+  set driver ""
+  foreach it [$net getITerms] {
+    if {[$it isOutputSignal]} { set driver $it }
+  }
+  if {$driver eq ""} { return {} }
+  set sinks {}
+  foreach it [$net getITerms] {
+    if {[$it isOutputSignal]} continue
+    set master [[$it getInst] getMaster]
+    if {[$master isBlock] || [regexp {^sg13g2_(buf|inv|antenna)} [$master getName]]} continue
+    lappend sinks [list $it {*}[pin_centre $it]]
+  }
+  list $driver $sinks
+}
+
+# Greedy groups of a clock net's sinks, each on a new buffer at its centre.
+# A group takes the sinks within group_um of its first one, nearest first,
+# up to Liberty's fanout limit of 8. Buffers and nets are named PREFIXbuf_N
+# and PREFIXnet_N; returns the number of buffers.
+proc buffer_clock_sinks {net sinks prefix} {
+  variable group_um
+  variable clock_buffer
+  set reach [ord::microns_to_dbu $group_um]
+  set added 0
+  while {[llength $sinks]} {
+    lassign [lindex $sinks 0] first fx fy
+    set group {}
+    set rest {}
+    set near {}
+    foreach entry $sinks {
+      lassign $entry it x y
+      lappend near [list [expr {abs($x - $fx) + abs($y - $fy)}] $entry]
+    }
+    foreach pair [lsort -integer -index 0 $near] {
+      lassign $pair distance entry
+      if {$distance <= $reach && [llength $group] < 8} { lappend group $entry } else { lappend rest $entry }
+    }
+    set sinks $rest
+    set sx 0; set sy 0; set loads {}
+    foreach entry $group {
+      lassign $entry it x y
+      incr sx $x; incr sy $y
+      lappend loads [get_pins [[$it getInst] getName]/[[$it getMTerm] getName]]
+    }
+    set n [llength $group]
+    set cx [ord::dbu_to_microns [expr {$sx / $n}]]
+    set cy [ord::dbu_to_microns [expr {$sy / $n}]]
+    variable buffer_count
+    incr buffer_count($prefix)
+    set number $buffer_count($prefix)
+    insert_buffer -buffer_cell $clock_buffer -net [get_nets [$net getName]] -load_pins $loads \
+      -location [list $cx $cy] -buffer_name ${prefix}buf_$number -net_name ${prefix}net_$number
+    # The buffer's output net is the one its loads are on now.
+    [[lindex $group 0 0] getNet] setSigType CLOCK
+    incr added
+  }
+  return $added
+}
+
+variable buffer_count
+array set buffer_count {}
+
 proc far_clock_sinks {} {
   variable block
   variable far_sink_um
-  variable group_um
-  variable clock_buffer
   set limit [ord::microns_to_dbu $far_sink_um]
-  set reach [ord::microns_to_dbu $group_um]
   set added 0
   set count 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    set far {}
-    foreach it [$net getITerms] {
-      if {[$it isOutputSignal]} { set driver $it }
-    }
+    lassign [clock_sinks $net] driver sinks
     if {$driver eq ""} continue
     lassign [pin_centre $driver] dx dy
-    foreach it [$net getITerms] {
-      if {[$it isOutputSignal]} continue
-      set inst [$it getInst]
-      # Registers and clock gates: not the tree's buffers, antenna diodes
-      # or the SRAMs, whose clock branch is drawn on purpose (cts_post.tcl)
-      set master [$inst getMaster]
-      if {[$master isBlock] || [regexp {^sg13g2_(buf|inv|antenna)} [$master getName]]} continue
-      lassign [pin_centre $it] x y
-      if {abs($x - $dx) + abs($y - $dy) > $limit} { lappend far [list $it $x $y] }
+    set far {}
+    foreach entry $sinks {
+      lassign $entry it x y
+      if {abs($x - $dx) + abs($y - $dy) > $limit} { lappend far $entry }
     }
-    # Greedy groups: each group takes the far sinks near its first one.
-    while {[llength $far]} {
-      lassign [lindex $far 0] first fx fy
-      set group {}
-      set rest {}
-      # The nearest, up to Liberty's fanout limit of 8
-      set near {}
-      foreach entry $far {
-        lassign $entry it x y
-        lappend near [list [expr {abs($x - $fx) + abs($y - $fy)}] $entry]
-      }
-      foreach pair [lsort -integer -index 0 $near] {
-        lassign $pair distance entry
-        if {$distance <= $reach && [llength $group] < 8} { lappend group $entry } else { lappend rest $entry }
-      }
-      set far $rest
-      set sx 0; set sy 0; set loads {}
-      foreach entry $group {
-        lassign $entry it x y
-        incr sx $x; incr sy $y
-        lappend loads [get_pins [[$it getInst] getName]/[[$it getMTerm] getName]]
-      }
-      set n [llength $group]
-      set cx [ord::dbu_to_microns [expr {$sx / $n}]]
-      set cy [ord::dbu_to_microns [expr {$sy / $n}]]
-      incr added
-      incr count $n
-      insert_buffer -buffer_cell $clock_buffer -net [get_nets [$net getName]] -load_pins $loads \
-        -location [list $cx $cy] -buffer_name eco_clkbuf_$added -net_name eco_clknet_$added
-      # The buffer's output net is the one its loads are on now.
-      [[lindex $group 0 0] getNet] setSigType CLOCK
-    }
+    incr added [buffer_clock_sinks $net $far eco_clk]
+    incr count [llength $far]
   }
   log "clock buffers for far sinks: $added, sinks moved onto them: $count"
+}
+
+# ----------------------------------------------------------------------------
+# Clock pins past sign-off's slew limit
+# ----------------------------------------------------------------------------
+#
+# The tree builder can hang a register on a trunk net whose wire runs on to
+# leaf buffers hundreds of um away; such a pin can break sign-off's
+# clock-pin limit (150 ps at the typical corner) well within far_sink_um
+# (run r20-signoff: 202 ps, 85 um from its buffer). The stage times the
+# slow and fast corners only, so it holds the pins to that figure at the
+# slow corner, whose slews are the longer.
+variable clock_pin_slew_ns 0.15
+
+# {net {iterm x y} ...} for each clock net with sinks past the limit
+proc slow_clock_pins {} {
+  variable block
+  variable clock_pin_slew_ns
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    lassign [clock_sinks $net] driver sinks
+    set slow {}
+    foreach entry $sinks {
+      set it [lindex $entry 0]
+      set pin [get_pins [[$it getInst] getName]/[[$it getMTerm] getName]]
+      if {[get_property $pin slew_max] > $clock_pin_slew_ns} { lappend slow $entry }
+    }
+    if {[llength $slow]} { lappend found $net $slow }
+  }
+  return $found
+}
+
+proc slow_clock_sinks {} {
+  set added 0
+  set count 0
+  foreach {net sinks} [slow_clock_pins] {
+    foreach entry $sinks {
+      set it [lindex $entry 0]
+      set pin [get_pins [[$it getInst] getName]/[[$it getMTerm] getName]]
+      log "clock pin [get_full_name $pin] at [format %.4f [get_property $pin slew_max]] ns on [$net getName]"
+    }
+    incr added [buffer_clock_sinks $net $sinks eco_clkpin]
+    incr count [llength $sinks]
+  }
+  log "clock buffers for clock pins past [set ::trk_eco::clock_pin_slew_ns] ns: $added, sinks moved onto them: $count"
 }
 
 # ----------------------------------------------------------------------------
@@ -507,8 +577,8 @@ proc worst_slack {delay} {
   return $worst
 }
 
-# Setup and hold met at every corner, and no core pin past a slew or
-# capacitance limit. The bond pads' slew into the board load is not the
+# Setup and hold met at every corner, no core pin past a slew or
+# capacitance limit, and no clock pin past clock_pin_slew_ns. The bond pads' slew into the board load is not the
 # core's and does not count. Writes the figures to met.rpt when met.
 proc targets_met {} {
   set setup [worst_slack max]
@@ -517,12 +587,15 @@ proc targets_met {} {
   foreach drv [rule_drivers] {
     if {![[[db_inst_of $drv] getMaster] isPad]} { incr rules }
   }
-  log "targets: setup [format %.4f $setup] ns, hold [format %.4f $hold] ns, core nets past a slew or capacitance limit: $rules"
-  if {$setup < 0 || $hold < 0 || $rules} { return 0 }
+  set clock_pins 0
+  foreach {net sinks} [slow_clock_pins] { incr clock_pins [llength $sinks] }
+  log "targets: setup [format %.4f $setup] ns, hold [format %.4f $hold] ns, core nets past a slew or capacitance limit: $rules, clock pins past $::trk_eco::clock_pin_slew_ns ns: $clock_pins"
+  if {$setup < 0 || $hold < 0 || $rules || $clock_pins} { return 0 }
   set f [open $::env(RESULTS_DIR)/met.rpt w]
   puts $f "setup_slack_ns $setup"
   puts $f "hold_slack_ns  $hold"
   puts $f "rule_nets      $rules"
+  puts $f "clock_pins     $clock_pins"
   close $f
   return 1
 }
