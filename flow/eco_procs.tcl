@@ -213,8 +213,9 @@ proc pull_read_paths {} {
 # ----------------------------------------------------------------------------
 
 # Register and clock-gate clock pins of a clock net, with their driver's
-# pin: {driver {iterm x y} ...}. The tree's buffers, antenna diodes and the
-# SRAMs, whose clock branch is drawn on purpose (cts_post.tcl), are left out.
+# pin: {driver {iterm x y} ...}. Only core cells count: not the bond and
+# I/O pads, nor the SRAMs, whose clock branch is drawn on purpose
+# (cts_post.tcl), nor the tree's buffers and antenna diodes.
 proc clock_sinks {net} {
   set driver ""
   foreach it [$net getITerms] {
@@ -225,7 +226,7 @@ proc clock_sinks {net} {
   foreach it [$net getITerms] {
     if {[$it isOutputSignal]} continue
     set master [[$it getInst] getMaster]
-    if {[$master isBlock] || [regexp {^sg13g2_(buf|inv|antenna)} [$master getName]]} continue
+    if {![$master isCore] || [regexp {^sg13g2_(buf|inv|antenna)} [$master getName]]} continue
     lappend sinks [list $it {*}[pin_centre $it]]
   }
   list $driver $sinks
