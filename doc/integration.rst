@@ -380,5 +380,7 @@ included, except the two items of section 9, which stand for S too (rows
 ``trk_s:electrical`` and ``trk_s:routing:top_layer``), and the clocks
 check. One register of engine 1 (``next_car_rate[21]``) sits on a trunk
 net of its gated clock, and its clock pin reaches 201.95 ps at the typical
-corner against the 150 ps limit (row ``trk_s:clocks``). The next layout
-of S must buffer it.
+corner against the 150 ps limit (row ``trk_s:clocks``). The repair stage
+now puts every register and clock-gate clock pin past 150 ps at the slow
+corner on a buffer of its own; S's repair rounds have not yet run with
+that step.

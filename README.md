@@ -56,7 +56,10 @@ miss of its layout that now stands in `signoff/pending` as `trk_s:clocks`.
 So none is signed off. Every other check that ran passes, DRC and LVS
 included, and every own check passes on all three.
 Revision B's slack check shows its setup at or above revision A's in every
-mode and at every corner. The figures below are from those runs; `runs/signoff.csv` holds
+mode and at every corner. Run r21-rebuild built the layouts again from an
+empty folder on another machine: every database that it finished is
+byte-identical to r19-relayout's, but on that slower machine no whole run
+or revision B stage was reached. The figures below are from those runs; `runs/signoff.csv` holds
 the recorded ones.
 
 The layouts of the earlier RTL were released as 1.0 (commit 36bc4e1),
@@ -165,12 +168,14 @@ The present RTL's layout of S is from runs r19-relayout and r20-signoff.
     bond pads' TopMetal2, as nets above TopMetal1. The floorplan check's
     routing-layers item stands in for it and passes on every layout;
 - derivative S's layout misses the clock-pin slew limit on one register
-  (201.95 ps at typical against 150 ps, row `trk_s:clocks`): the tree
-  builder hung it on a level-5 trunk net of engine 1's gated clock, and
-  the repair stage buffers only sinks beyond 150 um from their driver and
-  judges clock pins against the 0.8 ns transition limit. A typical-corner
-  clock-pin target in the repair stage, then S's rounds and whole run
-  again, are the next work;
+  (201.95 ps at typical against 150 ps, r20-signoff, row `trk_s:clocks`):
+  the tree builder hung it on a level-5 trunk net of engine 1's gated
+  clock, and the repair stage then buffered only sinks beyond 150 um from
+  their driver. The stage now also holds every register and clock-gate
+  clock pin to 150 ps at the slow corner and buffers those past it
+  (commits ef20ff4 and 4ecda1f, run r21-rebuild). S's rounds and whole
+  run have not yet run with it, and it is not yet shown that revision A's
+  rounds, which it joins, end on r19-relayout's database;
 - S's repair rounds load the global routes before the stage
   (`flow/eco_routes.tcl`), since without them its third round crashed
   OpenROAD in the sizer; revision A's rounds run `flow/eco.tcl` alone, as
