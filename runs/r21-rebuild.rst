@@ -10,8 +10,8 @@ S were built again from an empty folder with the committed flow (commit
 3068ced's layout inputs): ``make revb`` for revision A at 10 threads and
 ``make s-finish`` for S at 8, side by side on a machine of 15 cores
 (2.0 GHz) and 47 GB. The repair stage gained a clock-pin step for S's
-open clocks item. No whole sign-off ran, and revision B's stage and S's
-repair rounds had not started when this record was written.
+open clocks item. No whole sign-off ran, and revision B's stage had not started when this
+record was written.
 
 Repeat on a new machine
 -----------------------
@@ -24,13 +24,12 @@ File                       SHA-256, equal to r19-relayout's
 A, base/3_3_place_gp.odb   c22b06d2e1d3c5b2ea3136cd07fb04efde3f8efcefb3747cdfbd16623148181f
 A, base/5_route.odb        b1ab68e87ef4ec0b6565e1328705e8addd98b9dacab36b217f5b1a3861a7ce58
 S, base/3_3_place_gp.odb   7bc185f04ce91c5fe9824b828181265286b18ea893e685aa1df3d63a1d3ff02a
+S, base/5_route.odb        d777f3ad648bd5056b521830208ac799db60eaa33d633c014b0b5b37cd65fa50
 =========================  ==========================================================================
 
 This machine is slower. Revision A's detailed route took 2 h 39 min (global
 placement 16 min, global route 12 min), against 97 minutes for the whole
-flow in r19-relayout. S's detailed route reached 0 violations and was in its
-antenna rounds, with iterations of about 22 minutes, four hours after the
-start. A whole chain from an empty folder (revision A's flow, repair stage,
+flow in r19-relayout. S's detailed route, antenna rounds included, took 4 h 13 min. A whole chain from an empty folder (revision A's flow, repair stage,
 revision B's rounds and its sign-off with DRC) no longer fits in one
 working day here.
 
@@ -69,6 +68,21 @@ far-sink grouping is now one procedure for both steps; on a three-cell test
 netlist it placed and named the far-sink buffers and nets exactly as the
 earlier code did.
 
+S's first repair round with the step, on its routed base layout (the
+table above), reads::
+
+    [ECO] targets: setup -0.4886 ns, hold -0.0634 ns, core nets past a slew or capacitance limit: 157, clock pins past 0.15 ns: 38
+    [ECO] clock buffers for far sinks: 74, sinks moved onto them: 123
+    [ECO] clock pin u_core.bank[7].u_bank.rdata[14]$_DFF_PN0_/CLK at 0.2515 ns on clknet_7_99_0_clk_core_pad_regs
+    [ECO] clock pin u_core.u_loop_unit.dump_word[19]$_DFF_PN0_/CLK at 0.1574 ns on clknet_6_47_0_u_core.clk_loop
+    [ECO] clock pin u_core.engine[1].u_engine.next_car_rate[21]$_DFFE_PN0P_/CLK at 0.2471 ns on clknet_5_31_0_u_core.engine\[1\].u_engine.clk
+    [ECO] clock buffers for clock pins past 0.15 ns: 3, sinks moved onto them: 3
+
+The register that failed sign-off's clocks item (201.95 ps at typical) reads
+247.1 ps at the slow corner here, so the slow corner's 150 ps leaves that
+pin about 120 ps at typical. Two more pins go onto buffers of their own.
+The round was still routing at the end of the session.
+
 Tool rows
 ---------
 
@@ -80,8 +94,9 @@ above TopMetal1``), so the ``tool:`` rows stand.
 Not run
 -------
 
-Revision A's repair rounds 2 and 3, revision B's rounds, S's antenna rounds
-and repair stage, every whole sign-off run and ``make handoff`` had not run
-to their end. So the clock-pin step has not yet been seen on S's layout,
-and it is not yet shown that revision A's final database equals
-r19-relayout's with the step in place; S's clocks item stays pending.
+Revision A's repair rounds 2 and 3, revision B's rounds, S's repair
+stage past its first round's repairs, every whole sign-off run and ``make
+handoff`` did not run to their end. So no layout with the clock-pin step
+has been through sign-off, and it is not yet shown that revision A's final
+database equals r19-relayout's with the step in place; S's clocks item
+stays pending.
