@@ -175,8 +175,9 @@ The present RTL's layout of S is from runs r19-relayout and r20-signoff.
   clock pin to 150 ps at the slow corner and buffers those past it
   (commits ef20ff4 and 4ecda1f). In run r21-rebuild, S's first round
   found that pin at 247.1 ps at the slow corner and buffered it, but S's
-  rounds and whole run have not yet run to their end, and it is not yet shown that revision A's
-  rounds, which it joins, end on r19-relayout's database;
+  rounds and whole run have not yet run to their end, and it is not yet
+  shown that revision A's rounds, which the step joins, still end on
+  r19-relayout's database;
 - S's repair rounds load the global routes before the stage
   (`flow/eco_routes.tcl`), since without them its third round crashed
   OpenROAD in the sizer; revision A's rounds run `flow/eco.tcl` alone, as
