@@ -239,6 +239,7 @@ proc clock_sinks {net} {
 proc buffer_clock_sinks {net sinks prefix} {
   variable group_um
   variable clock_buffer
+  variable buffer_count
   set reach [ord::microns_to_dbu $group_um]
   set added 0
   while {[llength $sinks]} {
@@ -264,7 +265,6 @@ proc buffer_clock_sinks {net sinks prefix} {
     set n [llength $group]
     set cx [ord::dbu_to_microns [expr {$sx / $n}]]
     set cy [ord::dbu_to_microns [expr {$sy / $n}]]
-    variable buffer_count
     incr buffer_count($prefix)
     set number $buffer_count($prefix)
     insert_buffer -buffer_cell $clock_buffer -net [get_nets [$net getName]] -load_pins $loads \
@@ -333,6 +333,7 @@ proc slow_clock_pins {} {
 }
 
 proc slow_clock_sinks {} {
+  variable clock_pin_slew_ns
   set added 0
   set count 0
   foreach {net sinks} [slow_clock_pins] {
@@ -344,7 +345,7 @@ proc slow_clock_sinks {} {
     incr added [buffer_clock_sinks $net $sinks eco_clkpin]
     incr count [llength $sinks]
   }
-  log "clock buffers for clock pins past [set ::trk_eco::clock_pin_slew_ns] ns: $added, sinks moved onto them: $count"
+  log "clock buffers for clock pins past $clock_pin_slew_ns ns: $added, sinks moved onto them: $count"
 }
 
 # ----------------------------------------------------------------------------
@@ -579,8 +580,9 @@ proc worst_slack {delay} {
 }
 
 # Setup and hold met at every corner, no core pin past a slew or
-# capacitance limit, and no clock pin past clock_pin_slew_ns. The bond pads' slew into the board load is not the
-# core's and does not count. Writes the figures to met.rpt when met.
+# capacitance limit, and no clock pin past clock_pin_slew_ns. The bond
+# pads' slew into the board load is not the core's and does not count.
+# Writes the figures to met.rpt when met.
 proc targets_met {} {
   set setup [worst_slack max]
   set hold [worst_slack min]
