@@ -100,3 +100,7 @@ handoff`` did not run to their end. So no layout with the clock-pin step
 has been through sign-off, and it is not yet shown that revision A's final
 database equals r19-relayout's with the step in place; S's clocks item
 stays pending.
+
+``.ci/run`` passed from a clean clone of commit 534d0ef with an empty home
+folder in 21 min 39 s, with the machine otherwise idle. The layout runs
+above were stopped for it.

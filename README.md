@@ -246,9 +246,11 @@ constraint that matches nothing, an illegal macro or an unconnected supply.
 The reset-crossing check fails when a flip-flop that the chip reset alone
 resets takes data or an enable from logic that the sample-domain restart
 clears asynchronously, other than through the run flag. `.ci/run` passed
-in 19 minutes from a clean clone of bafa4cf with an empty home folder,
-beside revision B's whole run of r20-signoff (16.5 minutes at 9c01a13 on
-an idle machine).
+in 21 min 39 s from a clean clone of 534d0ef with an empty home folder,
+alone on the 2.0 GHz machine of r21-rebuild (19 minutes at bafa4cf beside
+a whole sign-off run, and 16.5 minutes at 9c01a13 on an idle machine,
+both on the earlier machine), so it is slightly over its 20-minute aim
+here.
 
 ## Building and signing off
 
