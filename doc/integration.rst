@@ -15,7 +15,8 @@ are given in the specification and its ports in the interface document. Two
 revisions ship from one layout: revision A, and revision B, a hold and
 transition ECO on it. Revision A passed every check of its whole sign-off
 run (r20-signoff) except the two items of section 9 that stand open as
-faults of the sign-off command. Revision B's whole run had passed every
+faults of the sign-off command. The present flow rebuilds that layout
+byte for byte (run r22-signoff). Revision B's whole run had passed every
 check but those two items and DRC, which was still running when these
 notes were written. Neither is signed off.
 
@@ -278,15 +279,15 @@ in its SDC views.
 
 The GDS is written without timestamps, so a rebuild of the same layout
 gives the same file. The table gives the GDS checksums of the present
-layouts (run r20-signoff). The SPEF views carry their write date and
-differ between hand-offs.
+layouts (runs r20-signoff and r22-signoff). The SPEF views carry their
+write date and differ between hand-offs.
 
 ==========  ===================================================================
 Revision    trk_chip.gds, SHA-256
 ==========  ===================================================================
 A           4cc0d49c979e4487b23e71b79942fc78bb954ab71691fe375ef73ef0cead725a
 B           1cfaadebf1885d2d91e2e7b7f65af7120f7a0e46ed9f844654fb733f733d63bd
-S           f15f5dd2606bdfdc7403e0dfe7304453a638bfc175967a77da8be86a60db4555
+S           6c9b6b6c3b1a73a9719312d3575eb271a8fe1e046848bef0cdeb5f61e90d6cfd
 ==========  ===================================================================
 
 9. Open Items
@@ -343,19 +344,19 @@ North  VDD, VSS, VDD, VSS, IOVDD, IOVSS, VDD, VSS, VDD, VSS, IOVDD, IOVSS,
 The core ring is fed by ten VDD and ten VSS pads as in revision A, two
 each on the west and south sides and six each on the north side. The
 figures below were measured by sign-off on S's final layout (run
-r20-signoff).
+r22-signoff).
 
 ====================================  ==========================
 Figure                                Derivative S
 ====================================  ==========================
-Power of the IR drop check            76.1 mW
-Static IR drop, VDD (limit 3%)        0.555% (6.66 mV)
-Static IR drop, VSS                   0.386% (4.63 mV)
-Setup slack, worst of modes, corners  +0.114 ns
-Hold slack, worst of modes, corners   +0.053 ns (60 ps)
+Power of the IR drop check            75.8 mW
+Static IR drop, VDD (limit 3%)        0.56% (6.67 mV)
+Static IR drop, VSS                   0.39% (4.63 mV)
+Setup slack, worst of modes, corners  +0.108 ns
+Hold slack, worst of modes, corners   +0.044 ns (60 ps)
 Core-pin transition, slow             none over 0.8 ns
 Output pad transition into 10 pF      as revision A
-Clock pin transition, typical         201.95 ps on one pin (limit 150)
+Clock pin transition, typical         within 150 ps
 ====================================  ==========================
 
 10.3 Rebuilding S
@@ -375,12 +376,9 @@ Section 8 gives the GDS checksum.
 10.4 Open items
 ---------------
 
-S's whole sign-off run (r20-signoff) passed every check, DRC and LVS
-included, except the two items of section 9, which stand for S too (rows
-``trk_s:electrical`` and ``trk_s:routing:top_layer``), and the clocks
-check. One register of engine 1 (``next_car_rate[21]``) sits on a trunk
-net of its gated clock, and its clock pin reaches 201.95 ps at the typical
-corner against the 150 ps limit (row ``trk_s:clocks``). The repair stage
-now puts every register and clock-gate clock pin past 150 ps at the slow
-corner on a buffer of its own; S's repair rounds have not yet run with
-that step.
+S's whole sign-off run on its present layout (r22-signoff) had passed
+every check that had ended, clocks and LVS included, except the two items
+of section 9, which stand for S too (rows ``trk_s:electrical`` and
+``trk_s:routing:top_layer``). Its DRC had not ended when these notes were
+written. The repair stage puts every register and clock-gate clock pin
+past 150 ps at the slow corner on a buffer of its own.

@@ -47,20 +47,20 @@ whole sign-off runs with `--record` and the project's own checks (run
 r20-signoff, with the layout inputs and sign-off configurations of commit
 4aa2451). Revision A ends **SIGNOFF OPEN on the two `tool:` rows alone**,
 the output bond pads' slew into the board load and the count of ports on
-the bond pads' TopMetal2. Revision B's run had passed 26 checks, LVS,
-frozen, equivalence and slack among them, with only those two rows open,
-and was still in DRC when this commit was made, so it has no verdict.
-Derivative S ends SIGNOFF FAIL: besides the two rows, its clocks check
-fails on one register's clock pin (201.95 ps at typical against 150 ps), a
-miss of its layout that now stands in `signoff/pending` as `trk_s:clocks`.
-So none is signed off. Every other check that ran passes, DRC and LVS
-included, and every own check passes on all three.
-Revision B's slack check shows its setup at or above revision A's in every
-mode and at every corner. Run r21-rebuild built the layouts again from an
-empty folder on another machine: every database that it finished is
-byte-identical to r19-relayout's, but on that slower machine no whole run
-or revision B stage was reached. The figures below are from those runs; `runs/signoff.csv` holds
-the recorded ones.
+the bond pads' TopMetal2. The repair stage has since gained a step that
+buffers clock pins past 150 ps (commits ef20ff4 and 4ecda1f); with it,
+revision A's final database and GDS are byte-identical to r19-relayout's
+(run r22-signoff), so that verdict stands. Revision B's run of r20-signoff
+had passed 26 checks, LVS, frozen, equivalence and slack among them, with
+only those two rows open, and was still in DRC when its record was
+committed, so it has no verdict. Derivative S, laid out again with the
+new step (run r22-signoff), passes the clocks check that failed in
+r20-signoff (22 of 22), and its whole run had passed every other check
+that had ended, LVS included, with only the two `tool:` rows open, while
+its DRC was still running. So none is signed off, and every own check
+that ran passes. Revision B's slack check shows its setup at or above
+revision A's in every mode and at every corner. The figures below are
+from those runs; `runs/signoff.csv` holds the recorded ones.
 
 The layouts of the earlier RTL were released as 1.0 (commit 36bc4e1),
 1.0.1 (ed8d06b, the same layouts with hand-off checks) and 1.1 (929731f,
@@ -106,23 +106,25 @@ Derivative S is the same chip in a smaller die for die cost
 budgets in 2,520 x 2,382 um, laid out anew to revision B's hold
 uncertainty and transition limit (`flow/config_s.mk`, `make signoff-s`).
 Its outline was chosen at global route in run d02-grt (commit 360d9f4).
-The present RTL's layout of S is from runs r19-relayout and r20-signoff.
+The present layout of S is from run r22-signoff (S's base layout from
+r19-relayout, repair stage with the clock-pin step); figures marked
+r20-signoff are of the layout before that stage.
 
 | Target | Specification | Derivative S | Run |
 |---|---|---|---|
 | Die area (goal) | at most 6,130,000 um2 | 6,002,640 um2 | d02-grt, r20-signoff |
 | Starting utilization | at least 68%, aimed at 70% | 70.25% | r20-signoff (floorplan check) |
 | Core aspect | at most 1.2 | 1.085 | d02-grt |
-| Setup, every mode and corner | met | +0.1140 ns (func slow), lowest shift 2.977 ns | r20-signoff |
-| Hold, every mode and corner | 60 ps uncertainty | +0.0530 ns (fast) | r20-signoff |
-| Max transition, core nets | 0.8 ns | none over | r20-signoff |
-| Clock-pin slew | 150 ps at typical | 201.95 ps on one pin, the rest within (`trk_s:clocks`) | r20-signoff |
-| Hold buffers | under 10% of cell area | 1.01% after the tree, 1.52% (1,027) at the end | r20-signoff |
-| Density at SRAM data-out edges and FIFOs | at most 0.75 | highest 0.737 (bank 1, final) | r20-signoff |
-| Static IR drop | under 3% per rail | 0.555% VDD (6.66 mV), 0.386% VSS | r20-signoff |
-| LVS, equivalence | clean, proved | 25 of 25, every point proved | r20-signoff |
-| DRC on GDS | clean | 0 counted (958 uncounted Pad.fR) | r20-signoff |
-| Sign-off verdict | SIGNOFF PASS | FAIL on clocks (one pin, now row `trk_s:clocks`); open on the two `tool:` rows | r20-signoff |
+| Setup, every mode and corner | met | +0.1083 ns (func slow), lowest shift 2.997 ns | r22-signoff |
+| Hold, every mode and corner | 60 ps uncertainty | +0.0436 ns (fast) | r22-signoff |
+| Max transition, core nets | 0.8 ns | none over | r22-signoff |
+| Clock-pin slew | 150 ps at typical | within 150 ps (clocks 22 of 22) | r22-signoff |
+| Hold buffers | under 10% of cell area | 1.01% after the tree (r20-signoff), 1.53% (1,033) at the end | r22-signoff |
+| Density at SRAM data-out edges and FIFOs | at most 0.75 | highest 0.737 (bank 1, final) | r22-signoff |
+| Static IR drop | under 3% per rail | 0.56% VDD (6.67 mV), 0.39% VSS (4.63 mV) | r22-signoff |
+| LVS, equivalence | clean, proved | 25 of 25, every point proved | r22-signoff |
+| DRC on GDS | clean | running (r20-signoff's layout: 0 counted, 958 uncounted Pad.fR) | r22-signoff |
+| Sign-off verdict | SIGNOFF PASS | no verdict yet: every check that ended passes but the two `tool:` rows, DRC running | r22-signoff |
 
 ## Closed
 
@@ -137,8 +139,8 @@ The present RTL's layout of S is from runs r19-relayout and r20-signoff.
   reset-crossing check in CI, and the four-state reset simulation
   (f05-function);
 - the committed flow to a routed GDS with seal ring and fill and the
-  repair stage as one rule (r19-relayout: two rounds for revision A,
-  three for S);
+  repair stage as one rule (r22-signoff: two rounds for revision A and
+  for S, a third finding the second met);
 - revision B as an ECO on revision A's final layout (`flow/revb.tcl`,
   `make revb`): hold met with 60 ps, every core pin within 0.8 ns, and
   setup held to revision A's in every mode and corner by a sizing round
@@ -158,7 +160,7 @@ The present RTL's layout of S is from runs r19-relayout and r20-signoff.
   `runs/signoff.csv` holds r16-revb's figures under `trk_revb`;
 - none of the three layouts is signed off. Each fails two items that
   stand in `signoff/pending` as faults of the command, tried again with
-  signoff 1.6d in r20-signoff, and S fails the clocks check as well (below):
+  signoff 1.6d in r20-signoff and r21-rebuild:
   - the 16 output bond pads are judged for slew into the 10 pF board load
     (2.81 ns slow, 1.84 typical, 1.30 fast). Their pads are listed under
     [[timing.macro_pin]], but the command refuses the bond pad's pin,
@@ -167,17 +169,16 @@ The present RTL's layout of S is from runs r19-relayout and r20-signoff.
   - sign-off's routing item counts the 42 signal ports, which lie on the
     bond pads' TopMetal2, as nets above TopMetal1. The floorplan check's
     routing-layers item stands in for it and passes on every layout;
-- derivative S's layout misses the clock-pin slew limit on one register
-  (201.95 ps at typical against 150 ps, r20-signoff, row `trk_s:clocks`):
-  the tree builder hung it on a level-5 trunk net of engine 1's gated
-  clock, and the repair stage then buffered only sinks beyond 150 um from
-  their driver. The stage now also holds every register and clock-gate
-  clock pin to 150 ps at the slow corner and buffers those past it
-  (commits ef20ff4 and 4ecda1f). In run r21-rebuild, S's first round
-  found that pin at 247.1 ps at the slow corner and buffered it, but S's
-  rounds and whole run have not yet run to their end, and it is not yet
-  shown that revision A's rounds, which the step joins, still end on
-  r19-relayout's database;
+- derivative S's whole run on its new layout (r22-signoff) was still in
+  DRC when this commit was made, so its verdict, its own checks after the
+  run and its recorded figures are still to come; `runs/signoff.csv` holds
+  r20-signoff's figures under `trk_s`, and S's hand-off views are still
+  those of r20-signoff's layout;
+- the repair stage's clock-pin step judges clock pins at the slow corner
+  against the clocks check's typical-corner limit, which is stricter than
+  sign-off, and it repairs in the stage what the tree builder causes by
+  hanging registers on trunk nets (a fix in `flow/cts_post.tcl` would
+  change every base layout);
 - S's repair rounds load the global routes before the stage
   (`flow/eco_routes.tcl`), since without them its third round crashed
   OpenROAD in the sizer; revision A's rounds run `flow/eco.tcl` alone, as
@@ -246,11 +247,11 @@ constraint that matches nothing, an illegal macro or an unconnected supply.
 The reset-crossing check fails when a flip-flop that the chip reset alone
 resets takes data or an enable from logic that the sample-domain restart
 clears asynchronously, other than through the run flag. `.ci/run` passed
-in 21 min 39 s from a clean clone of 534d0ef with an empty home folder,
-alone on the 2.0 GHz machine of r21-rebuild (19 minutes at bafa4cf beside
-a whole sign-off run, and 16.5 minutes at 9c01a13 on an idle machine,
-both on the earlier machine), so it is slightly over its 20-minute aim
-here.
+in 29 min 20 s from a clean clone of c2c8561 with an empty home folder,
+beside S's whole sign-off run and revision B's stage on the 2.0 GHz
+machine of r21-rebuild, and in 21 min 39 s from 534d0ef alone on that
+machine (16.5 minutes at 9c01a13 on an idle, faster machine), so it is
+over its 20-minute aim here.
 
 ## Building and signing off
 
