@@ -15,10 +15,10 @@ are given in the specification and its ports in the interface document. Two
 revisions ship from one layout: revision A, and revision B, a hold and
 transition ECO on it. Revision A passed every check of its whole sign-off
 run (r20-signoff) except the two items of section 9 that stand open as
-faults of the sign-off command. The present flow rebuilds that layout
-byte for byte (run r22-signoff). Revision B's whole run had passed every
+faults of the sign-off command. Revision B's whole run had passed every
 check but those two items and DRC, which was still running when these
-notes were written. Neither is signed off.
+notes were written. Neither is signed off. The present flow rebuilds both
+layouts byte for byte (run r22-signoff).
 
 These notes describe the layouts of the present RTL (runs r19-relayout
 and r20-signoff), which mends the loop update's scaling and ``LOOP_GAIN``

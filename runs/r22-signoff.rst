@@ -111,12 +111,33 @@ S, eco2/6_finished.gds     6c9b6b6c3b1a73a9719312d3575eb271a8fe1e046848bef0cdeb5
 Revision B
 ----------
 
-Revision B's stage started on the final database above. Its rounds were
-still running when this record was committed.
+Revision B's stage ran on revision A's final database: three rounds of
+``flow/revb.tcl`` and one sizing round a mode (``revb_func``,
+``revb_shift``). Its final database and GDS are byte-identical to
+r20-signoff's:
+
+=============================  ==========================================================================
+File                           SHA-256, equal to r20-signoff's
+=============================  ==========================================================================
+B, revb_shift/6_final.odb      cca521bed609c288fee8c3cf5c9018cdae7bb2ca8a6536888b5a175daa3adf55
+B, revb_shift/6_finished.gds   1cfaadebf1885d2d91e2e7b7f65af7120f7a0e46ed9f844654fb733f733d63bd
+=============================  ==========================================================================
+
+So the checks of r20-signoff's unfinished run of revision B (26 passed,
+the two ``tool:`` rows open) are of this layout. Its whole run was not
+started again here, since its DRC alone would not have ended within the
+session on this machine.
+
+Hand-off
+--------
+
+``make handoff`` (4 jobs, beside S's DRC) wrote the views of all three
+layouts and checked them: 36 files passed, each with its manifest entry.
+The hand-off GDS files are those of the tables above.
 
 Not run
 -------
 
-S's DRC, verdict and own checks, revision B's whole run and ``make
-handoff`` had not ended when this record was committed. S's hand-off views
-in the build folder are still r20-signoff's layout's.
+S's DRC, verdict and the own checks that follow the run in ``make
+signoff-s`` had not ended when this record was committed, and revision B's
+whole run did not run.

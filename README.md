@@ -50,10 +50,11 @@ the output bond pads' slew into the board load and the count of ports on
 the bond pads' TopMetal2. The repair stage has since gained a step that
 buffers clock pins past 150 ps (commits ef20ff4 and 4ecda1f); with it,
 revision A's final database and GDS are byte-identical to r19-relayout's
-(run r22-signoff), so that verdict stands. Revision B's run of r20-signoff
-had passed 26 checks, LVS, frozen, equivalence and slack among them, with
-only those two rows open, and was still in DRC when its record was
-committed, so it has no verdict. Derivative S, laid out again with the
+(run r22-signoff), so that verdict stands. Revision B's stage on it also
+ends byte-identical to r20-signoff's. Revision B's run of r20-signoff had
+passed 26 checks, LVS, frozen, equivalence and slack among them, with only
+those two rows open, and was still in DRC when its record was committed,
+so it has no verdict. Derivative S, laid out again with the
 new step (run r22-signoff), passes the clocks check that failed in
 r20-signoff (22 of 22), and its whole run had passed every other check
 that had ended, LVS included, with only the two `tool:` rows open, while
@@ -150,7 +151,7 @@ r20-signoff are of the layout before that stage.
   revision B candidate list on revision A, S's densities, and the
   four-state reset simulation (r20-signoff);
 - the hand-off views of all three layouts with their manifests (`make
-  handoff`, r20-signoff).
+  handoff`, r22-signoff).
 
 ## Open
 
@@ -172,8 +173,7 @@ r20-signoff are of the layout before that stage.
 - derivative S's whole run on its new layout (r22-signoff) was still in
   DRC when this commit was made, so its verdict, its own checks after the
   run and its recorded figures are still to come; `runs/signoff.csv` holds
-  r20-signoff's figures under `trk_s`, and S's hand-off views are still
-  those of r20-signoff's layout;
+  r20-signoff's figures under `trk_s`;
 - the repair stage's clock-pin step judges clock pins at the slow corner
   against the clocks check's typical-corner limit, which is stricter than
   sign-off, and it repairs in the stage what the tree builder causes by
