@@ -16,8 +16,8 @@ revisions ship from one layout: revision A, and revision B, a hold and
 transition ECO on it. Revision A passed every check of its whole sign-off
 run (r20-signoff) except the two items of section 9 that stand open as
 faults of the sign-off command. Revision B's whole run had passed every
-check but those two items and DRC, which was still running when these
-notes were written. Neither is signed off. The present flow rebuilds both
+check but those two items and DRC, which had not ended when that run
+was stopped. Neither is signed off. The present flow rebuilds both
 layouts byte for byte (run r22-signoff).
 
 These notes describe the layouts of the present RTL (runs r19-relayout
@@ -349,7 +349,7 @@ r22-signoff).
 ====================================  ==========================
 Figure                                Derivative S
 ====================================  ==========================
-Power of the IR drop check            75.8 mW
+Power of the IR drop check            76.2 mW
 Static IR drop, VDD (limit 3%)        0.56% (6.67 mV)
 Static IR drop, VSS                   0.39% (4.63 mV)
 Setup slack, worst of modes, corners  +0.108 ns
@@ -376,9 +376,8 @@ Section 8 gives the GDS checksum.
 10.4 Open items
 ---------------
 
-S's whole sign-off run on its present layout (r22-signoff) had passed
-every check that had ended, clocks and LVS included, except the two items
-of section 9, which stand for S too (rows ``trk_s:electrical`` and
-``trk_s:routing:top_layer``). Its DRC had not ended when these notes were
-written. The repair stage puts every register and clock-gate clock pin
+S's whole sign-off run on its present layout (r22-signoff) passed every
+check, clocks, DRC and LVS included, except the two items of section 9,
+which stand for S too (rows ``trk_s:electrical`` and
+``trk_s:routing:top_layer``). The repair stage puts every register and clock-gate clock pin
 past 150 ps at the slow corner on a buffer of its own.

@@ -69,20 +69,24 @@ the run was started again. That run reads::
     OPEN  electrical   13 of 19 items passed, 949 s
     OPEN  routing      5 of 6 items passed, 6130 s
 
+    PASS  drc          3 of 3 items passed, 13220 s
+    SIGNOFF OPEN trk_s (not signed off): 27 passed; open: routing, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
 The two open items are the ``tool:`` rows that S shares with revisions A
 and B (16 output bond pads at 2.812 ns slow into 10 pF, and the 42 ports
-on the bond pads' TopMetal2). Every other check that had ended passed:
-lock, design, size, structure, antenna, crossings, placement, grid, equiv,
-parasitics, corners, exceptions, constrained, sdc, coverage, bench,
-macros, power, ir, gatesim, rtl and mutants. DRC was still running when
-this record was committed: every deck but one had ended, and the longest,
-the extra rules' first group, had run 1 h 30 min.
+on the bond pads' TopMetal2). Every other check passed. DRC took 3 h 40
+min, of which the extra rules' first group ran over 2 h 30 min alone.
+``make signoff-s``'s own checks then passed: the floorplan check on the
+five base stages and on the routed and final databases (70.25%), the hold
+buffers after the tree (1.01%, 676 cells) and at the end (1.53%, 1,033),
+every density window at placement, after the tree and at the end
+(highest 0.737), scan shift through the six chains, and the four-state
+reset simulation (538 edges, none with an unknown output). The run wrote
+S's figures to ``runs/signoff.csv``.
 
-The slack, IR drop and power figures below are read from the run's own
-reports (``timing/*/*/sta.tsv``, ``ir/*.log``); the hold buffers and
-density windows come from ``make check-holdbuf`` and ``make
-check-density`` on the final database with ``make signoff-s``'s
-arguments, run by hand while the DRC ran.
+The slack and IR drop figures below are read from the run's own reports
+(``timing/*/*/sta.tsv``, ``ir/*.log``), and power from its recorded
+figures.
 
 =====================================  ==================  ==================
 Figure                                 r20-signoff         r22-signoff
@@ -93,10 +97,10 @@ Setup, shift slow (lowest)             2.977 ns            2.997 ns
 Hold, worst (60 ps)                    +0.0530 ns          +0.0436 ns
 Clock-pin slew, typical                201.95 ps (1 pin)   within 150 ps
 Static IR drop, VDD and VSS            0.555%, 0.386%      0.56%, 0.39%
-Power of the IR drop check             76.1 mW             75.8 mW
+Power, workload at typical             76.12 mW            76.16 mW
 Hold buffers at the end                1.52% (1,027)       1.53% (1,033)
 Highest density window, final          0.737               0.737
-LVS                                    25 of 25            25 of 25
+DRC, LVS                               0, 25 of 25         0, 25 of 25
 =====================================  ==================  ==================
 
 S's final database and GDS:
@@ -138,6 +142,4 @@ The hand-off GDS files are those of the tables above.
 Not run
 -------
 
-S's DRC, verdict and the own checks that follow the run in ``make
-signoff-s`` had not ended when this record was committed, and revision B's
-whole run did not run.
+Revision B's whole run did not run, so revision B still has no verdict.

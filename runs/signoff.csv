@@ -29,16 +29,16 @@ trk_revb,synth_cells,45240
 trk_revb,timed_endpoints,50887
 trk_revb,wire_length_um,4.33585e+06
 trk_s,bench_replay_cycles,40920
-trk_s,cell_area_um2,1.10612e+06
+trk_s,cell_area_um2,1.10615e+06
 trk_s,core_area_um2,2.92065e+06
 trk_s,die_area_um2,6.00264e+06
 trk_s,excepted_endpoints,18646
 trk_s,exceptions,9
-trk_s,hold_slack_ns,0.052972
+trk_s,hold_slack_ns,0.04356
 trk_s,max_delays_ns,57.5
 trk_s,period_ns,7.5
-trk_s,power_mw,76.1193
-trk_s,setup_slack_ns,0.114029
+trk_s,power_mw,76.1563
+trk_s,setup_slack_ns,0.108257
 trk_s,synth_cells,45518
 trk_s,timed_endpoints,51290
-trk_s,wire_length_um,4.26284e+06
+trk_s,wire_length_um,4.2635e+06

@@ -56,11 +56,11 @@ passed 26 checks, LVS, frozen, equivalence and slack among them, with only
 those two rows open, and was still in DRC when its record was committed,
 so it has no verdict. Derivative S, laid out again with the
 new step (run r22-signoff), passes the clocks check that failed in
-r20-signoff (22 of 22), and its whole run had passed every other check
-that had ended, LVS included, with only the two `tool:` rows open, while
-its DRC was still running. So none is signed off, and every own check
-that ran passes. Revision B's slack check shows its setup at or above
-revision A's in every mode and at every corner. The figures below are
+r20-signoff (22 of 22). Its whole run passes every other check, DRC and
+LVS included, and ends **SIGNOFF OPEN on the two `tool:` rows alone**. So
+none is signed off, and every own check passes on all three. Revision B's
+slack check shows its setup at or above revision A's in every mode and at
+every corner. The figures below are
 from those runs; `runs/signoff.csv` holds the recorded ones.
 
 The layouts of the earlier RTL were released as 1.0 (commit 36bc4e1),
@@ -108,8 +108,7 @@ budgets in 2,520 x 2,382 um, laid out anew to revision B's hold
 uncertainty and transition limit (`flow/config_s.mk`, `make signoff-s`).
 Its outline was chosen at global route in run d02-grt (commit 360d9f4).
 The present layout of S is from run r22-signoff (S's base layout from
-r19-relayout, repair stage with the clock-pin step); figures marked
-r20-signoff are of the layout before that stage.
+r19-relayout, repair stage with the clock-pin step).
 
 | Target | Specification | Derivative S | Run |
 |---|---|---|---|
@@ -120,12 +119,12 @@ r20-signoff are of the layout before that stage.
 | Hold, every mode and corner | 60 ps uncertainty | +0.0436 ns (fast) | r22-signoff |
 | Max transition, core nets | 0.8 ns | none over | r22-signoff |
 | Clock-pin slew | 150 ps at typical | within 150 ps (clocks 22 of 22) | r22-signoff |
-| Hold buffers | under 10% of cell area | 1.01% after the tree (r20-signoff), 1.53% (1,033) at the end | r22-signoff |
+| Hold buffers | under 10% of cell area | 1.01% after the tree, 1.53% (1,033) at the end | r22-signoff |
 | Density at SRAM data-out edges and FIFOs | at most 0.75 | highest 0.737 (bank 1, final) | r22-signoff |
 | Static IR drop | under 3% per rail | 0.56% VDD (6.67 mV), 0.39% VSS (4.63 mV) | r22-signoff |
 | LVS, equivalence | clean, proved | 25 of 25, every point proved | r22-signoff |
-| DRC on GDS | clean | running (r20-signoff's layout: 0 counted, 958 uncounted Pad.fR) | r22-signoff |
-| Sign-off verdict | SIGNOFF PASS | no verdict yet: every check that ended passes but the two `tool:` rows, DRC running | r22-signoff |
+| DRC on GDS | clean | 0 counted (958 uncounted Pad.fR) | r22-signoff |
+| Sign-off verdict | SIGNOFF PASS | OPEN on the two `tool:` rows alone | r22-signoff |
 
 ## Closed
 
@@ -146,10 +145,12 @@ r20-signoff are of the layout before that stage.
   `make revb`): hold met with 60 ps, every core pin within 0.8 ns, and
   setup held to revision A's in every mode and corner by a sizing round
   a mode (`flow/revb_ports.tcl`); frozen, equiv and rtl pass;
-- revision A's whole sign-off run, OPEN on the two `tool:` rows alone,
-  and every own check on all three layouts: floorplan check, hold buffers, scan shift through all six chains, the
-  revision B candidate list on revision A, S's densities, and the
-  four-state reset simulation (r20-signoff);
+- the whole sign-off runs of revision A (r20-signoff) and derivative S
+  (r22-signoff), each OPEN on the two `tool:` rows alone, and every own
+  check on all three layouts: floorplan check, hold buffers, scan shift
+  through all six chains, the revision B candidate list on revision A,
+  S's densities, and the four-state reset simulation (r20-signoff,
+  r22-signoff);
 - the hand-off views of all three layouts with their manifests (`make
   handoff`, r22-signoff).
 
@@ -170,10 +171,6 @@ r20-signoff are of the layout before that stage.
   - sign-off's routing item counts the 42 signal ports, which lie on the
     bond pads' TopMetal2, as nets above TopMetal1. The floorplan check's
     routing-layers item stands in for it and passes on every layout;
-- derivative S's whole run on its new layout (r22-signoff) was still in
-  DRC when this commit was made, so its verdict, its own checks after the
-  run and its recorded figures are still to come; `runs/signoff.csv` holds
-  r20-signoff's figures under `trk_s`;
 - the repair stage's clock-pin step judges clock pins at the slow corner
   against the clocks check's typical-corner limit, which is stricter than
   sign-off, and it repairs in the stage what the tree builder causes by
