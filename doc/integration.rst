@@ -20,8 +20,8 @@ check but those two items and DRC, which had not ended when that run
 was stopped. Neither is signed off. The present flow rebuilds both
 layouts byte for byte (run r22-signoff).
 
-These notes describe the layouts of the present RTL (runs r19-relayout
-and r20-signoff), which mends the loop update's scaling and ``LOOP_GAIN``
+These notes describe the layouts of the present RTL (runs r19-relayout,
+r20-signoff and r22-signoff), which mends the loop update's scaling and ``LOOP_GAIN``
 reset value, the capture of the gains per loop update, and the sample
 side's restart (specification, sections 3.6 and 5.3). Releases 1.0
 (commit 36bc4e1), 1.0.1 (ed8d06b) and 1.1 (929731f) carry the RTL from
@@ -160,7 +160,7 @@ whole run had not ended.
 ====================================  ====================  ====================
 Figure                                Revision A            Revision B
 ====================================  ====================  ====================
-Power of the IR drop check            75.7 mW               not read
+Power, workload at typical            75.7 mW               not read
 Static IR drop, VDD (limit 3%)        0.415% (4.98 mV)      0.415% (4.98 mV)
 Static IR drop, VSS                   0.335% (4.02 mV)      0.337% (4.04 mV)
 Setup slack, worst of modes, corners  +0.191 ns             +0.374 ns
@@ -349,7 +349,7 @@ r22-signoff).
 ====================================  ==========================
 Figure                                Derivative S
 ====================================  ==========================
-Power of the IR drop check            76.2 mW
+Power, workload at typical            76.2 mW
 Static IR drop, VDD (limit 3%)        0.56% (6.67 mV)
 Static IR drop, VSS                   0.39% (4.63 mV)
 Setup slack, worst of modes, corners  +0.108 ns
@@ -379,5 +379,4 @@ Section 8 gives the GDS checksum.
 S's whole sign-off run on its present layout (r22-signoff) passed every
 check, clocks, DRC and LVS included, except the two items of section 9,
 which stand for S too (rows ``trk_s:electrical`` and
-``trk_s:routing:top_layer``). The repair stage puts every register and clock-gate clock pin
-past 150 ps at the slow corner on a buffer of its own.
+``trk_s:routing:top_layer``).

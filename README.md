@@ -54,14 +54,14 @@ revision A's final database and GDS are byte-identical to r19-relayout's
 ends byte-identical to r20-signoff's. Revision B's run of r20-signoff had
 passed 26 checks, LVS, frozen, equivalence and slack among them, with only
 those two rows open, and was still in DRC when its record was committed,
-so it has no verdict. Derivative S, laid out again with the
-new step (run r22-signoff), passes the clocks check that failed in
-r20-signoff (22 of 22). Its whole run passes every other check, DRC and
-LVS included, and ends **SIGNOFF OPEN on the two `tool:` rows alone**. So
-none is signed off, and every own check passes on all three. Revision B's
-slack check shows its setup at or above revision A's in every mode and at
-every corner. The figures below are
-from those runs; `runs/signoff.csv` holds the recorded ones.
+so it has no verdict. Derivative S, laid out again with the new step
+(run r22-signoff), passes the clocks check that failed in r20-signoff (22
+of 22). Its whole run passes every other check, DRC and LVS included, and
+ends **SIGNOFF OPEN on the two `tool:` rows alone**. So none is signed
+off, and every own check passes on all three. Revision B's slack check
+shows its setup at or above revision A's in every mode and at every
+corner. The figures below are from those runs; `runs/signoff.csv` holds
+the recorded ones.
 
 The layouts of the earlier RTL were released as 1.0 (commit 36bc4e1),
 1.0.1 (ed8d06b, the same layouts with hand-off checks) and 1.1 (929731f,
@@ -162,7 +162,7 @@ r19-relayout, repair stage with the clock-pin step).
   `runs/signoff.csv` holds r16-revb's figures under `trk_revb`;
 - none of the three layouts is signed off. Each fails two items that
   stand in `signoff/pending` as faults of the command, tried again with
-  signoff 1.6d in r20-signoff and r21-rebuild:
+  signoff 1.6d in r20-signoff, r21-rebuild and r22-signoff (S):
   - the 16 output bond pads are judged for slew into the 10 pF board load
     (2.81 ns slow, 1.84 typical, 1.30 fast). Their pads are listed under
     [[timing.macro_pin]], but the command refuses the bond pad's pin,
