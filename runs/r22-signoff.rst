@@ -68,7 +68,6 @@ the run was started again. That run reads::
     PASS  lvs          25 of 25 items passed, 3301 s
     OPEN  electrical   13 of 19 items passed, 949 s
     OPEN  routing      5 of 6 items passed, 6130 s
-
     PASS  drc          3 of 3 items passed, 13220 s
     SIGNOFF OPEN trk_s (not signed off): 27 passed; open: routing, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
