@@ -244,11 +244,10 @@ constraint that matches nothing, an illegal macro or an unconnected supply.
 The reset-crossing check fails when a flip-flop that the chip reset alone
 resets takes data or an enable from logic that the sample-domain restart
 clears asynchronously, other than through the run flag. `.ci/run` passed
-in 29 min 20 s from a clean clone of c2c8561 with an empty home folder,
-beside S's whole sign-off run and revision B's stage on the 2.0 GHz
-machine of r21-rebuild, and in 21 min 39 s from 534d0ef alone on that
-machine (16.5 minutes at 9c01a13 on an idle, faster machine), so it is
-over its 20-minute aim here.
+in 23 min 8 s from a clean clone of 3a4827b with an empty home folder,
+alone on the 2.0 GHz machine of r21-rebuild (29 min 20 s at c2c8561 beside
+S's whole sign-off run, and 16.5 minutes at 9c01a13 on an idle, faster
+machine), so it is over its 20-minute aim here.
 
 ## Building and signing off
 
