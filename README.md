@@ -156,10 +156,13 @@ r19-relayout, repair stage with the clock-pin step).
 
 ## Open
 
-- revision B's whole run was in DRC when this commit was made (26 checks
-  passed, only the two `tool:` rows open, r20-signoff); its verdict, its
-  goals check and its recorded figures are still to come, and
-  `runs/signoff.csv` holds r16-revb's figures under `trk_revb`;
+- revision B's whole run on the present layout (r23-signoff) was in DRC
+  when this commit was made, with every other check passed but the two
+  `tool:` rows; its verdict, its goals check and its recorded figures are
+  still to come, and `runs/signoff.csv` holds r16-revb's figures under
+  `trk_revb`. The last layout of revision B whose whole run finished is
+  release 1.0's (commit 36bc4e1, run r16-revb), which carries the three
+  faults above;
 - none of the three layouts is signed off. Each fails two items that
   stand in `signoff/pending` as faults of the command, tried again with
   signoff 1.6d in r20-signoff, r21-rebuild and r22-signoff (S):
@@ -244,10 +247,10 @@ constraint that matches nothing, an illegal macro or an unconnected supply.
 The reset-crossing check fails when a flip-flop that the chip reset alone
 resets takes data or an enable from logic that the sample-domain restart
 clears asynchronously, other than through the run flag. `.ci/run` passed
-in 23 min 8 s from a clean clone of 3a4827b with an empty home folder,
-alone on the 2.0 GHz machine of r21-rebuild (29 min 20 s at c2c8561 beside
-S's whole sign-off run, and 16.5 minutes at 9c01a13 on an idle, faster
-machine), so it is over its 20-minute aim here.
+in 12 min 31 s from a clean clone of 7bbf63f with an empty home folder,
+beside revision A's flow at 10 threads on the 15-core machine of
+r23-signoff. On the slower machine of r21-rebuild and r22-signoff it took
+23 min 8 s alone, over its 20-minute aim.
 
 ## Building and signing off
 
