@@ -67,8 +67,13 @@ passed apart from the two items that stand as ``tool:`` rows::
     PASS  mutants      2 of 2 items passed, 2650 s
 
 DRC was then in the extra rules' first and fifth groups, 48 minutes in.
-The run has no verdict yet, and ``runs/signoff.csv`` still holds r16-revb's
-figures under ``trk_revb``.
+The fifth group ended at 13:28. The first was still running at 14:05, when
+the session's time ran out, so the run did not finish: it has no verdict,
+its ``goals`` and ``record`` checks did not run, and ``runs/signoff.csv``
+still holds r16-revb's figures under ``trk_revb``. The last layout of
+revision B whose whole run finished is release 1.0's (commit 36bc4e1,
+run r16-revb), which carries the three faults that the present RTL
+mends.
 
 The own checks of ``make signoff-b`` passed: the floorplan check on the
 routed and final databases (56.12%, 61,393 routed nets on TopMetal1 or

@@ -156,10 +156,11 @@ r19-relayout, repair stage with the clock-pin step).
 
 ## Open
 
-- revision B's whole run on the present layout (r23-signoff) was in DRC
-  when this commit was made, with every other check passed but the two
-  `tool:` rows; its verdict, its goals check and its recorded figures are
-  still to come, and `runs/signoff.csv` holds r16-revb's figures under
+- revision B's whole run on the present layout (r23-signoff) did not
+  finish: the first group of DRC's extra rules was still running after nearly 3
+  hours when the session's time ran out. Every other check had passed
+  but the two `tool:` rows, but the run has no verdict, its goals check
+  did not run, and `runs/signoff.csv` holds r16-revb's figures under
   `trk_revb`. The last layout of revision B whose whole run finished is
   release 1.0's (commit 36bc4e1, run r16-revb), which carries the three
   faults above;
