@@ -13,15 +13,14 @@ Reedbuck-TRK Integration Notes
 pad ring, bond pads, seal ring and density fill. Its function and packets
 are given in the specification and its ports in the interface document. Two
 revisions ship from one layout: revision A, and revision B, a hold and
-transition ECO on it. Revision A passed every check of its whole sign-off
-run (r20-signoff) except the two items of section 9 that stand open as
-faults of the sign-off command. Revision B's whole run had passed every
-check but those two items and DRC, which had not ended when that run
-was stopped. Neither is signed off. The present flow rebuilds both
-layouts byte for byte (run r22-signoff).
+transition ECO on it. The whole sign-off runs of revision A
+(r20-signoff) and revision B (r23-signoff) passed every check except the
+two items of section 9, which stand open as faults of the sign-off
+command, so neither is signed off. The present flow rebuilds both layouts
+byte for byte from an empty folder (run r23-signoff).
 
 These notes describe the layouts of the present RTL (runs r19-relayout,
-r20-signoff and r22-signoff), which mends the loop update's scaling and ``LOOP_GAIN``
+r20-signoff, r22-signoff and r23-signoff), which mends the loop update's scaling and ``LOOP_GAIN``
 reset value, the capture of the gains per loop update, and the sample
 side's restart (specification, sections 3.6 and 5.3). Releases 1.0
 (commit 36bc4e1), 1.0.1 (ed8d06b) and 1.1 (929731f) carry the RTL from
@@ -154,13 +153,12 @@ IOVDD, IOVSS   4 each       3.0 to 3.6    Pad ring, by abutment
 ------------------------------
 
 The figures below were measured by sign-off on revision A's and revision
-B's layouts (run r20-signoff). Revision B's power was not read, since its
-whole run had not ended.
+B's layouts (runs r20-signoff and r23-signoff).
 
 ====================================  ====================  ====================
 Figure                                Revision A            Revision B
 ====================================  ====================  ====================
-Power, workload at typical            75.7 mW               not read
+Power, workload at typical            75.7 mW               75.7 mW             
 Static IR drop, VDD (limit 3%)        0.415% (4.98 mV)      0.415% (4.98 mV)
 Static IR drop, VSS                   0.335% (4.02 mV)      0.337% (4.04 mV)
 Setup slack, worst of modes, corners  +0.191 ns             +0.374 ns
@@ -249,7 +247,8 @@ uncertainty of 0.06 ns and a transition limit of 0.8 ns (``TRK_REV`` = B in
 A's placed cells. After its rounds, ``flow/revb_ports.tcl`` sizes up cells
 on any path whose setup fell below revision A's in a mode. Sign-off's
 equivalence check proves the ECO's netlist against the RTL and revision
-A's synthesized netlist in each whole run (``runs/r20-signoff.rst``).
+A's synthesized netlist in each whole run (runs r20-signoff and
+r23-signoff).
 
 ``make handoff`` writes both revisions' views from their final databases
 into ``build/trk/handoff/revA`` and ``revB``, as listed below, with a

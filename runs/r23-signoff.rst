@@ -50,8 +50,7 @@ Revision B's whole run
 The whole run started at 10:57 on variant ``revb`` (round
 ``revb_shift``).
 
-By 11:57 every check but DRC, goals and record had ended, and all had
-passed apart from the two items that stand as ``tool:`` rows::
+The run ends::
 
     PASS  frozen       8 of 8 items passed, 285 s
     OPEN  electrical   13 of 19 items passed, 378 s
@@ -60,25 +59,47 @@ passed apart from the two items that stand as ``tool:`` rows::
     PASS  clocks       22 of 22 items passed, 568 s
     OPEN  routing      5 of 6 items passed, 755 s
             fail top_layer: 42 nets above TopMetal1: clk_core on TopMetal2 at 1260.000 105.000 um, ...
-    PASS  ir           2 of 2 items passed, 827 s
     PASS  lvs          25 of 25 items passed, 2090 s
-    PASS  gatesim      24 of 24 items passed, 2090 s
-    PASS  rtl          6 of 6 items passed, 2544 s
-    PASS  mutants      2 of 2 items passed, 2650 s
+    PASS  drc          3 of 3 items passed, 12076 s
+    PASS  goals        9 of 9 items passed, 0 s
+    SIGNOFF OPEN trk_revb (not signed off): 28 passed; open: routing, electrical; not applicable: rebuilt, levels, faults, record
 
-DRC was then in the extra rules' first and fifth groups, 48 minutes in.
-The fifth group ended at 13:28. The first was still running at 14:05, when
-the session's time ran out, so the run did not finish: it has no verdict,
-its ``goals`` and ``record`` checks did not run, and ``runs/signoff.csv``
-still holds r16-revb's figures under ``trk_revb``. The last layout of
-revision B whose whole run finished is release 1.0's (commit 36bc4e1,
-run r16-revb), which carries the three faults that the present RTL
-mends.
+The two open items are the ``tool:`` rows that revision B shares with
+revision A and derivative S: the 16 output bond pads into the 10 pF board
+load (2.812 ns slow, 1.835 typical, 1.298 fast, against revision B's 0.8)
+and the 42 signal ports on the bond pads' TopMetal2. With signoff 1.6d
+they fail as in every earlier run, so both rows stay. Every other check
+passed, the goals check among them, and the run wrote revision B's
+figures to ``runs/signoff.csv`` in place of r16-revb's. DRC took
+3 h 21 min, most of it in the extra rules' first and fifth groups; the run
+ended at 14:17.
 
-The own checks of ``make signoff-b`` passed: the floorplan check on the
-routed and final databases (56.12%, 61,393 routed nets on TopMetal1 or
-below), hold buffers at 1.55% of the cell area (1,043 cells) and scan
-shift through the six chains.
+The own checks of ``make signoff-b`` ran beside it with the same commands
+and passed: the floorplan check on the routed and final databases (56.12%
+at placement, 61,393 routed nets on TopMetal1 or below), hold buffers at
+1.55% of the cell area (1,043 cells) and scan shift through the six
+chains.
+
+The slack figures are read from the run's timing reports
+(``timing/*/*/sta.tsv``) and equal r20-signoff's unfinished run of the
+same layout. Revision A's are r20-signoff's, whose layout this run
+repeats:
+
+==================  ==================  ==================
+Mode and corner     Revision A          Revision B
+==================  ==================  ==================
+func slow           +0.1914 ns          +0.3742 ns
+func typical        3.0038 ns           3.0952 ns
+func fast           4.5335 ns           4.5887 ns
+shift slow          3.7230 ns           3.7245 ns
+shift typical       6.7797 ns           6.7799 ns
+shift fast          8.1956 ns           8.1991 ns
+Hold, worst         +0.0345 ns (40 ps)  +0.0311 ns (60 ps)
+==================  ==================  ==================
+
+Static IR drop is 0.41% on VDD (4.98 mV) and 0.34% on VSS (4.04 mV)
+(``ir/*.log``), and the workload power that the run recorded is
+75.75 mW at the typical corner.
 
 Continuous integration
 ----------------------

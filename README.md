@@ -42,26 +42,20 @@ Each fault has a bench test that fails on the RTL before the fix
 (`loop_pull_in`, `gain_write`, and the reset-crossing check `make rdc`,
 which `make ci` runs), and `stop_on_word` guards the discard of a stopped
 clock's last word. Revision A, revision B's ECO on it and derivative S were
-laid out again from this RTL (run r19-relayout) and went through their
-whole sign-off runs with `--record` and the project's own checks (run
-r20-signoff, with the layout inputs and sign-off configurations of commit
-4aa2451). Revision A ends **SIGNOFF OPEN on the two `tool:` rows alone**,
-the output bond pads' slew into the board load and the count of ports on
-the bond pads' TopMetal2. The repair stage has since gained a step that
-buffers clock pins past 150 ps (commits ef20ff4 and 4ecda1f); with it,
-revision A's final database and GDS are byte-identical to r19-relayout's
-(run r22-signoff), so that verdict stands. Revision B's stage on it also
-ends byte-identical to r20-signoff's. Revision B's run of r20-signoff had
-passed 26 checks, LVS, frozen, equivalence and slack among them, with only
-those two rows open, and was still in DRC when its record was committed,
-so it has no verdict. Derivative S, laid out again with the new step
-(run r22-signoff), passes the clocks check that failed in r20-signoff (22
-of 22). Its whole run passes every other check, DRC and LVS included, and
-ends **SIGNOFF OPEN on the two `tool:` rows alone**. So none is signed
-off, and every own check passes on all three. Revision B's slack check
-shows its setup at or above revision A's in every mode and at every
-corner. The figures below are from those runs; `runs/signoff.csv` holds
-the recorded ones.
+laid out again from this RTL and went through their whole sign-off runs
+with `--record` and the project's own checks: revision A in r20-signoff,
+derivative S in r22-signoff, after the repair stage gained a step that
+buffers clock pins past 150 ps (commits ef20ff4 and 4ecda1f), and
+revision B in r23-signoff. Run r23-signoff built revision A and revision
+B's stage again from an empty folder with the present flow (commit
+7bbf63f), and every database and GDS came out byte-identical to
+r19-relayout's and r20-signoff's, so revision A's verdict stands for the
+present flow. All three end **SIGNOFF OPEN on the two `tool:` rows
+alone**, the output bond pads' slew into the board load and the count of
+ports on the bond pads' TopMetal2. So none is signed off, and every own
+check passes on all three. Revision B's goals check shows its setup at or
+above revision A's in every mode and at every corner. The figures below
+are from those runs; `runs/signoff.csv` holds the recorded ones.
 
 The layouts of the earlier RTL were released as 1.0 (commit 36bc4e1),
 1.0.1 (ed8d06b, the same layouts with hand-off checks) and 1.1 (929731f,
@@ -71,34 +65,36 @@ d03-signoff. No release has been cut from the present RTL.
 ## Targets
 
 The table gives the specification's targets against revision A's and
-revision B's measured figures. Timing is sign-off's, on its own
+revision B's measured figures. Revision A's are from r20-signoff and
+revision B's from r23-signoff, whose layout of revision B is
+byte-identical to r20-signoff's. Timing is sign-off's, on its own
 extraction, with 5% OCV, in both modes (func, shift) at three corners.
 
 | Target | Specification | Revision A | Revision B | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | OPEN on two `tool:` rows | no verdict: 26 checks pass, the two `tool:` rows open, DRC unfinished | r20-signoff |
+| Sign-off verdict | SIGNOFF PASS | OPEN on two `tool:` rows | OPEN on the same two `tool:` rows | r20-signoff, r23-signoff |
 | Replay of four passes | 40,920 cycles | 40,920 | same RTL | r20-signoff |
 | Bench coverage | 90% lines and branches | 98.97% lines, 98.62% branches | same RTL | f05-function (cd9de82) |
 | Mutants caught | 85% overall, 70% control | 93.3% (28 of 30), 95% (19 of 20) | same RTL | f05-function (cd9de82) |
 | Cell count (estimate) | about 31,000 | 45,518 synthesized at `LAGS` 2, the nearest of 2, 3, 4 | - | s01-synth, r20-signoff |
 | Starting utilization | 56% | 56.12% | - | r20-signoff (floorplan check) |
 | Core aspect | at most 1.2 | 1.15 | - | outline, 87a0d87 |
-| Die area (goal) | at most 7,040,880 um2 | 7,040,880 um2 | 7,040,880 um2 | r20-signoff |
-| Setup, 133 MHz core, slow, 5% OCV | met; B no worse than A | +0.1914 ns | +0.3742 ns | r20-signoff |
-| Setup, every mode and corner | B no worse than A | lowest typ 3.004, fast 4.533, shift 3.723 ns | lowest typ 3.095, fast 4.589, shift 3.724 ns; shift fast 8.199 ns against A's 8.196 | r20-signoff |
-| Hold, every mode and corner | 40 ps (A), 60 ps (B) uncertainty | +0.0345 ns | +0.0311 ns | r20-signoff |
-| Port budgets and port skew | sample 1/10 ns, link 2/10 ns in, 12 ns out | met (slack and clocks checks) | met | r20-signoff |
-| Max transition, core nets | 1.2 ns (A), 0.8 ns (B) | none over | none over | r20-signoff |
-| Output bond pads into 10 pF | as core nets | 2.81 ns slow (`tool:` row) | 2.81 ns slow (`tool:` row) | r20-signoff |
-| Clock-pin slew | 150 ps at typical | 75.8 ps | within 150 ps (clocks 22 of 22) | r20-signoff |
-| Hold buffers | under 10% of cell area | 1.55% (1,030 cells) | 1.55% (1,043 cells) | r20-signoff |
-| ECO cells added or resized | at most 3% of A's | - | 0.96% (325 added, 266 resized), one inverter moved to legalize (listed) | r20-signoff |
-| Frozen clock tree, logic, pads, placement | unchanged | - | 8 of 8, one inverter one site east (listed) | r20-signoff |
-| Equivalence | proved | netlist and RTL, all points proved | netlist and RTL, all points proved | r20-signoff |
-| Static IR drop | under 3% per rail | 0.415% (4.98 mV) | 0.415% (4.98 mV) | r20-signoff |
-| DRC on GDS | clean | 0 counted (958 uncounted Pad.fR) | 0 counted (958 uncounted Pad.fR) | r20-signoff |
-| LVS on GDS | clean | 25 of 25 | 25 of 25 | r20-signoff |
-| Router markers, antenna | none | 0, pass | 0, pass | r20-signoff |
+| Die area (goal) | at most 7,040,880 um2 | 7,040,880 um2 | 7,040,880 um2 | r20-signoff, r23-signoff |
+| Setup, 133 MHz core, slow, 5% OCV | met; B no worse than A | +0.1914 ns | +0.3742 ns | r20-signoff, r23-signoff |
+| Setup, every mode and corner | B no worse than A | lowest typ 3.004, fast 4.533, shift 3.723 ns | lowest typ 3.095, fast 4.589, shift 3.724 ns; shift fast 8.199 ns against A's 8.196 | r20-signoff, r23-signoff |
+| Hold, every mode and corner | 40 ps (A), 60 ps (B) uncertainty | +0.0345 ns | +0.0311 ns | r20-signoff, r23-signoff |
+| Port budgets and port skew | sample 1/10 ns, link 2/10 ns in, 12 ns out | met (slack and clocks checks) | met | r20-signoff, r23-signoff |
+| Max transition, core nets | 1.2 ns (A), 0.8 ns (B) | none over | none over | r20-signoff, r23-signoff |
+| Output bond pads into 10 pF | as core nets | 2.81 ns slow (`tool:` row) | 2.81 ns slow (`tool:` row) | r20-signoff, r23-signoff |
+| Clock-pin slew | 150 ps at typical | 75.8 ps | within 150 ps (clocks 22 of 22) | r20-signoff, r23-signoff |
+| Hold buffers | under 10% of cell area | 1.55% (1,030 cells) | 1.55% (1,043 cells) | r20-signoff, r23-signoff |
+| ECO cells added or resized | at most 3% of A's | - | 0.96% (325 added, 266 resized), one inverter moved to legalize (listed) | r20-signoff, r23-signoff |
+| Frozen clock tree, logic, pads, placement | unchanged | - | 8 of 8, one inverter one site east (listed) | r20-signoff, r23-signoff |
+| Equivalence | proved | netlist and RTL, all points proved | netlist and RTL, all points proved | r20-signoff, r23-signoff |
+| Static IR drop | under 3% per rail | 0.415% (4.98 mV) | 0.415% (4.98 mV) | r20-signoff, r23-signoff |
+| DRC on GDS | clean | 0 counted (958 uncounted Pad.fR) | 0 counted (958 uncounted Pad.fR) | r20-signoff, r23-signoff |
+| LVS on GDS | clean | 25 of 25 | 25 of 25 | r20-signoff, r23-signoff |
+| Router markers, antenna | none | 0, pass | 0, pass | r20-signoff, r23-signoff |
 
 ## Derivative S
 
@@ -145,28 +141,23 @@ r19-relayout, repair stage with the clock-pin step).
   `make revb`): hold met with 60 ps, every core pin within 0.8 ns, and
   setup held to revision A's in every mode and corner by a sizing round
   a mode (`flow/revb_ports.tcl`); frozen, equiv and rtl pass;
-- the whole sign-off runs of revision A (r20-signoff) and derivative S
-  (r22-signoff), each OPEN on the two `tool:` rows alone, and every own
-  check on all three layouts: floorplan check, hold buffers, scan shift
-  through all six chains, the revision B candidate list on revision A,
-  S's densities, and the four-state reset simulation (r20-signoff,
-  r22-signoff);
+- the whole sign-off runs of revision A (r20-signoff), revision B
+  (r23-signoff) and derivative S (r22-signoff), each OPEN on the two
+  `tool:` rows alone, with revision B's setup at or above revision A's in
+  every mode and at every corner, and every own check on all three
+  layouts: floorplan check, hold buffers, scan shift through all six
+  chains, the revision B candidate list on revision A, S's densities, and
+  the four-state reset simulation (r20-signoff, r22-signoff,
+  r23-signoff);
 - the hand-off views of all three layouts with their manifests (`make
   handoff`, r22-signoff).
 
 ## Open
 
-- revision B's whole run on the present layout (r23-signoff) did not
-  finish: the first group of DRC's extra rules was still running after nearly 3
-  hours when the session's time ran out. Every other check had passed
-  but the two `tool:` rows, but the run has no verdict, its goals check
-  did not run, and `runs/signoff.csv` holds r16-revb's figures under
-  `trk_revb`. The last layout of revision B whose whole run finished is
-  release 1.0's (commit 36bc4e1, run r16-revb), which carries the three
-  faults above;
 - none of the three layouts is signed off. Each fails two items that
   stand in `signoff/pending` as faults of the command, tried again with
-  signoff 1.6d in r20-signoff, r21-rebuild and r22-signoff (S):
+  signoff 1.6d in r20-signoff, r21-rebuild, r22-signoff (S) and
+  r23-signoff (B):
   - the 16 output bond pads are judged for slew into the 10 pF board load
     (2.81 ns slow, 1.84 typical, 1.30 fast). Their pads are listed under
     [[timing.macro_pin]], but the command refuses the bond pad's pin,

@@ -39,7 +39,7 @@ with 5% OCV unless a row says otherwise.
 | r20-signoff | 4aa2451 (layouts of 7ad5ed3, S rounds b295840, B round 4aa2451) | whole sign-off with --record of A and S, of B to DRC; S's repair stage again (3 rounds, round 4 met); B's sizing round in shift | +0.1914 (A), +0.3742 (B), +0.1140 (S, repair stage) | 0 | +0.0345 (A), +0.0311 (60 ps) (B), +0.0530 (60 ps) (S) | 0 | DRC 3 of 3 pass (958 uncounted Pad.fR) on all three; 0 router markers | 1,090,977 (A) | A SIGNOFF OPEN on the two tool rows alone; B 26 checks pass, tool rows open, DRC unfinished at landing (no verdict); S SIGNOFF FAIL on clocks (one pin 201.95 ps at typical) besides the tool rows; every own check passes; S's third repair round crashed the sizer until the global routes were loaded; B held to A's setup by one register sized up |
 | r21-rebuild | 3068ced (layout inputs), ef20ff4 and 4ecda1f (repair stage) | new machine, empty folder: A's flow and first repair round, S's flow and first repair round, unfinished | -0.728 (A base, extracted) | - | -0.089 (A base) | 0 | - | - | A's and S's placed and routed databases byte-identical to r19-relayout's; the repair stage's clock-pin step finds 61 pins past 150 ps on A's base, all among the far sinks; on S's base it buffers the pin that failed clocks (247.1 ps slow) and two more; its first form buffered the bond pads and stopped on DRT-0218; no whole run |
 | r22-signoff | c2c8561 (flow of 534d0ef) | A: repair stage; B: stage; hand-off; S: repair stage (2 rounds, round 3 met), whole sign-off with --record | +0.1914 (A), +0.1083 (S), extracted | 0 | +0.0345 (A, 40 ps), +0.0436 (S, 60 ps) | 0 | DRC 3 of 3 pass (958 uncounted Pad.fR), 0 router markers (S) | 1,106,150 (S) | A's and B's final databases and GDS byte-identical to r19-relayout's and r20-signoff's; S's clock-pin step buffers 3 pins, clocks 22 of 22; S SIGNOFF OPEN on the two tool rows alone |
-| r23-signoff | 7bbf63f | empty folder: A's flow, repair stage (2 rounds, round 3 met), B's stage; B's whole sign-off with --record | +0.3742 (B), extracted | 0 | +0.0311 (B, 60 ps) | 0 | B: DRC unfinished (extra rules' first group still running after 2 h 57 min) | - | every database byte-identical to r19-relayout's and r20-signoff's; B passes every check but DRC, goals and record, which did not end, the two tool rows open; no verdict; B's own checks pass; CI 12 min 31 s |
+| r23-signoff | 7bbf63f | empty folder: A's flow, repair stage (2 rounds, round 3 met), B's stage; B's whole sign-off with --record | +0.3742 (B), extracted | 0 | +0.0311 (B, 60 ps) | 0 | B: DRC 3 of 3 pass (958 uncounted Pad.fR), 0 router markers | 1,096,132 (B) | every database byte-identical to r19-relayout's and r20-signoff's; B SIGNOFF OPEN on the two tool rows alone, goals met in every mode and corner, DRC in 3 h 21 min; B's own checks pass; CI 12 min 31 s |
 
 Records: `f01-function.rst`, `m01-murphi.rst`, `p01-place.rst`,
 `s01-synth.rst`, `p02-place.rst`, `f02-function.rst`, `r01-route.rst`,
@@ -49,4 +49,4 @@ Records: `f01-function.rst`, `m01-murphi.rst`, `p01-place.rst`,
 `r14-rebuild.rst`, `r15-revb-trial.rst`, `f04-function.rst`,
 `r16-revb.rst`, `r17-record.rst`, `r18-release.rst`, `d02-floorplan.rst` (d01 and d02), `d03-signoff.rst`, `f05-function.rst`, `r19-relayout.rst`, `r20-signoff.rst`, `r21-rebuild.rst`, `r22-signoff.rst`, `r23-signoff.rst`. `signoff.csv` holds the figures that
 sign-off recorded for revision A (r20-signoff, name `trk`), revision B
-(r16-revb, `trk_revb`) and derivative S (r22-signoff, `trk_s`).
+(r23-signoff, `trk_revb`) and derivative S (r22-signoff, `trk_s`).
